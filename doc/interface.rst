@@ -115,6 +115,7 @@ outcomes below.
      - ``RX_CELLS``, ``CLASS_CELLS``
    * - invalid
      - the entry was never written since ``rst_n``, or its valid bit is 0, or its port map is 0
+       while the connection holds no cells
      - ``RX_CELLS``, ``RX_DROPS``, ``DROP_INVALID``
    * - queue limit
      - the connection already holds ``QUEUE_LIMIT`` or more cells
@@ -136,7 +137,12 @@ the first nibble of a new cell.
 A connection holds a cell from its acceptance until the cell has been read out for every port of
 its copy set. The queue limit compares that number with ``QUEUE_LIMIT`` before the new cell is
 added, so a limit of 0 drops every cell of the connection and a limit of 5 lets the connection hold
-at most 5.
+at most 5. A cell is judged within 240 ``core_clk`` cycles after it was received whole, so a copy
+read out in that window may or may not count against the limit. A port finds no free buffer when
+its last refill, tried every 120 ``core_clk`` cycles, found every buffer taken.
+
+``FREE_BUFFERS`` counts the buffers that hold neither an accepted cell nor a cell being received
+or waiting to be judged. A port's spare buffer, which holds no cell, counts as free.
 
 Egress
 ------
@@ -157,8 +163,8 @@ sent once on every port of its copy set.
 
 Each egress port makes one scheduling decision per cell time of 240 ``core_clk`` cycles, serving
 the connections that have cells for it in round-robin order of connection index, starting after
-the connection it served last. A cell is sent on a port at least one line cell time after the cell
-was received whole, and on a port that is not backlogged within four line cell times of that.
+the connection it served last. A copy starts at an egress cell boundary after its cell was
+received whole, and on a port that has no other copy waiting, within four line cell times of that.
 
 Throughput
 ----------
@@ -442,11 +448,13 @@ Resets
      - 100 ns
      - Resets the SPI frame logic
 
-A core hold is applied in three steps. From the write of ``CORE_HOLD`` = 1 the chip accepts no
-cell and makes no scheduling decision. A cell received whole from then on is dropped as held, and a
-cell being received when the hold is applied is a runt. Copies already being sent finish on
-``tx_data``, and once the last of them has left, the switching logic is reset and
-``STATUS.CORE_HELD`` reads 1. The accepted cells still in the buffer are discarded then and counted
+A core hold is applied in three steps. Once the write of ``CORE_HOLD`` = 1 has reached the core,
+the chip makes no scheduling decision, and a cell received whole from then on is dropped as held.
+A cell received whole before that may still be accepted. A cell being received when the hold is
+applied is a runt, and is counted by the time the first cell after the hold has been received
+whole. Copies whose read-out has started finish on
+``tx_data``, and a copy that was scheduled but not started is not sent. Once the last started copy
+has left ``tx_data``, the switching logic is reset and ``STATUS.CORE_HELD`` reads 1. The accepted cells still in the buffer are discarded then and counted
 in ``FLUSHED``. Egress ports send idle cells while the hold is applied. When ``CORE_HOLD`` is
 cleared, the queues are empty, all 1,024 buffers are free, and ingress ports accept cells from the
 next ``rx_sync``. ``STATUS.CORE_HELD`` reads 0 within 1 us of the write.
@@ -457,7 +465,8 @@ ports send idle cells, and ``tx_sync`` goes on. The chip makes no scheduling dec
 port, so cells queue for it and meet their limits. A copy that was being read out when the hold
 took effect is read to its end and discarded. The hold is released at the first egress cell
 boundary after ``LINE_HOLD`` is cleared, and ingress ports then accept cells from the next
-``rx_sync``. ``STATUS.LINE_HELD`` reads 1 while the hold is in effect.
+``rx_sync``. A cell cut by a line hold is counted as a runt by the time the first cell after the
+hold has been received whole. ``STATUS.LINE_HELD`` reads 1 while the hold is in effect.
 
 After ``rst_n`` rises, the first SPI frame can start once ``spi_cs_n`` has been high for 100 ns,
 and the first cell is accepted at the first ``rx_sync`` after ``CORE_HOLD`` is cleared.
