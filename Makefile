@@ -1,0 +1,39 @@
+# Serval-CSW build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: all lint bench latency xcheck function early-core early-chip floorplan-check ci
+
+all: core-place chip-floorplan
+
+include flow/core.mk
+include flow/chip.mk
+-include formal/model.mk
+
+# Lint the RTL of both levels
+lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-EOFNEWLINE --top-module serval_chip flow/lint.vlt \
+	  -DFUNCTIONAL $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(foreach size,1024x64 256x48 256x32 1024x32 1024x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+	  $(sort $(wildcard rtl/*.sv))
+
+# Run every testbench run on the RTL
+bench:
+	bash tests/run_bench.sh
+
+# Measure bank read and write latency under a sustained workload
+latency:
+	bash tests/latency/run.sh
+
+# Check that no control output is unknown after reset
+xcheck:
+	bash tests/xcheck/run.sh
+
+# Sign-off function checks on both levels
+function:
+	signoff run signoff/serval_core.toml --only lock,design,bench
+	signoff run signoff/serval_chip.toml --only lock,design,bench

@@ -1,0 +1,86 @@
+// Ingress line port
+
+module serval_ingress_port (
+  input  logic        line_clk,
+  input  logic        port_rst_n,
+  input  logic [3:0]  rx_nibble,
+  input  logic        rx_sync,
+  output logic        fifo_write,
+  output logic [66:0] fifo_data,
+  input  logic        fifo_full
+);
+
+  logic [3:0]  nibble_q;
+  logic [59:0] shift_q;
+  logic [6:0]  count_q;
+  logic        receiving_q;
+  logic        label_seen_q;
+  logic        keep_q;
+  logic [6:0]  position;
+  logic        active;
+  logic        chunk_done;
+  logic        first_chunk;
+  logic        label_nibble;
+  logic        label_seen;
+  logic        keep;
+  logic        cut_in_header;
+
+  // Register the nibble at the pin
+  // rx_sync arrives already registered at its own pin, so it lines up with nibble_q.
+  always_ff @(posedge line_clk) begin
+    nibble_q <= rx_nibble;
+  end
+
+  // Track the nibble position in the cell
+  assign position = rx_sync ? 7'd0 : count_q;
+  assign active = rx_sync | receiving_q;
+  assign chunk_done = active & (position[3:0] == 4'd15);
+  assign first_chunk = position[6:4] == 3'd0;
+
+  always_ff @(posedge line_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      count_q <= '0;
+      receiving_q <= 1'b0;
+    end else if (active) begin
+      count_q <= position + 7'd1;
+      receiving_q <= position != 7'd127;
+    end
+  end
+
+  // Pack nibbles into a chunk
+  always_ff @(posedge line_clk) begin
+    shift_q <= {shift_q[55:0], nibble_q};
+  end
+
+  assign fifo_data = {position[6:4], shift_q, nibble_q};
+
+  // Note a non-zero label in the first six nibbles
+  assign label_nibble = (position < 7'd6) & (nibble_q != 4'd0);
+  assign label_seen = rx_sync ? label_nibble : label_seen_q | label_nibble;
+
+  always_ff @(posedge line_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      label_seen_q <= 1'b0;
+    end else if (active) begin
+      label_seen_q <= label_seen;
+    end
+  end
+
+  // Drop idle cells and cells that lost a chunk to a full FIFO
+  assign keep = first_chunk ? label_seen_q : keep_q;
+
+  always_ff @(posedge line_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      keep_q <= 1'b0;
+    end else if (chunk_done) begin
+      keep_q <= keep & ~fifo_full;
+    end
+  end
+
+  // Pass a cell cut short inside chunk 0 on as a lone chunk 0
+  // Without it the queue manager would never see the cell, and it must still count as a runt.
+  // The chunk carries index 0 because the position has just restarted.
+  assign cut_in_header = rx_sync & receiving_q & (count_q[6:4] == 3'd0) & label_seen_q;
+  assign fifo_write = (chunk_done & keep) | cut_in_header;
+
+endmodule
