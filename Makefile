@@ -5,6 +5,8 @@ export TMPDIR := /tmp
 
 .PHONY: all lint bench latency xcheck function early-core early-chip floorplan-check ci
 
+CI_FUNCTION ?= lock,design,bench
+
 all: core-place chip-floorplan
 
 include flow/core.mk
@@ -37,3 +39,32 @@ xcheck:
 function:
 	signoff run signoff/serval_core.toml --only lock,design,bench
 	signoff run signoff/serval_chip.toml --only lock,design,bench
+
+# Continuous integration: function checks, the core through global placement, early sign-off
+CI_STEPS := ci-core-function ci-chip-function ci-core-gpl ci-core-early ci-chip-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-core-function:
+	signoff run signoff/serval_core.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_core_function
+
+ci-chip-function:
+	signoff run signoff/serval_chip.toml --only lock,design,bench -j 4 --out build/signoff/ci_chip_function
+
+ci-core-gpl: core-gpl
+
+ci-core-early: core-gpl
+	signoff run signoff/serval_core.toml --early $(CORE_BUILD)/global_place.odb -j 4 --out build/signoff/ci_core_early
+
+ci-chip-early: chip-synth
+	signoff run signoff/serval_chip.toml --early $(CHIP_NETLIST) -j 4 --out build/signoff/ci_chip_early
+
+ci-floorplan: core-check

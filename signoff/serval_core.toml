@@ -30,3 +30,58 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+# Partition budgets, derived from the chip's in doc/budgets.rst
+[[timing.port]]
+name = ["rx_*"]
+modes = ["func", "shift"]
+input_ns = [1.75, 13.41]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["func", "shift"]
+output_ns = [1.21, 11.98]
+load_ff = 90.0
+
+[[timing.port]]
+name = ["spi_cs_n", "spi_mosi"]
+modes = ["func"]
+input_ns = [-0.25, 45.41]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["spi_cs_n", "spi_mosi"]
+modes = ["shift"]
+input_ns = [1.75, 13.41]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["func"]
+output_ns = [1.30, 49.12]
+load_ff = 80.0
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["shift"]
+output_ns = [1.30, 12.12]
+load_ff = 80.0
+
+[[timing.port]]
+name = ["spi_miso_en"]
+modes = ["func"]
+output_ns = [0.85, 49.12]
+load_ff = 80.0
+
+[[timing.port]]
+name = ["spi_miso_en"]
+modes = ["shift"]
+output_ns = [0.85, 12.12]
+load_ff = 80.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 90.0

@@ -1,0 +1,17 @@
+# Kit views for the core flow
+
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist}
+
+# Physical views
+set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set stdcell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lefs [lmap macro $sram_masters {string cat $pdk_ref/sg13g2_sram/lef/$macro.lef}]
+
+# Timing views by corner (the SRAM fast view is characterized at -55 C, the cells at -40 C)
+set stdcell_lib(slow) $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_lib(fast) $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set stdcell_lib(typ) $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_libs(slow) [lmap macro $sram_masters {string cat $pdk_ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib}]
+set sram_libs(fast) [lmap macro $sram_masters {string cat $pdk_ref/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib}]
+set sram_libs(typ) [lmap macro $sram_masters {string cat $pdk_ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib}]
