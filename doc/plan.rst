@@ -439,3 +439,240 @@ In ``test_mode`` the reset synchronizers pass ``rst_n`` directly and the clock g
 is needed. Chain i enters on ``rx_data[i]`` and leaves on ``tx_data[i]`` through
 ``serval_scan_mux``, a kit multiplexer per bit selected by ``test_mode``, at most 32 chains. Clock
 gates are explicit in the RTL as ``serval_clock_gate`` on ``sg13g2_slgcp_1``.
+
+Clocking
+--------
+
+The line clock enters at the middle of the south edge, the core clock beside it. The line-clock
+tree is built as a trunk up the central street to the spine and out to the four bands, balanced
+across every ``line_clk`` register, so that the port registers lie within 600 ps of the mean
+arrival of all of them. The insertion from the pad to every port flop must stay within 3.5 ns.
+
+The insertion is bounded from below by hold at the pins. An ``rx_`` input changes 2.0 ns after the
+clock at the pads at the earliest, and reaches its first flop through the input pad (0.16 ns at
+the slow corner, rise) and its wiring, while the clock reaches the flop through its own pad and
+the tree. Hold therefore needs
+
+.. math::
+
+   L \le t_{in,min} + 0.95\,d_{pad} + d_{wire} - 1.05\,d_{clock\,pad} - t_{hold} - 0.05
+
+which is about 1.9 ns at the slow corner with no delay cell. The trunk aims at about 2 ns at the
+slow corner, and delay cells placed at the port flops cover the rest on the ``rx_``, ``spi_`` and
+scan-in paths. An ``spi_`` input may change at the clock edge itself (minimum input delay 0), so
+its first flops always need delay cells for the SPI clock's insertion. Setup leaves
+20 - 13.0 - 0.6 = 6.4 ns plus the insertion for the pad, the wire and the flop.
+
+The SRAM read binds the core clock. At the slow corner the 1024x64 gives data 7.3 to 7.5 ns after
+its clock, about 7.8 ns with the 5% derate, which leaves about 1.8 ns of the 10 ns period (less
+0.3 ns of uncertainty) for the data wire, the capture register's setup and skew. The capture
+registers therefore sit against the pin edge. The SRAM inputs need 1.05 ns of hold (0.85 ns on
+the address) at the slow corner, more than a register at the pins gives, so the SRAM clock pins
+are made to lead their pin registers by about 1 ns, which also widens the read path, and delay
+cells cover what remains.
+
+Port budgets
+------------
+
+Every signal port of ``serval_chip`` reaches ``serval_core`` through one pad, and the clocks enter
+through ``sg13g2_IOPadIn`` pads of their own. The chip's budgets count from the clock at its pads,
+and the partition's count from the clock at its own pins (pin timing, ``against = "pin"``). You get
+a partition budget from a chip budget by moving it across the data pad and the clock pad. The
+constraints in ``constraints/serval_core.common.sdc`` carry the results, and both mode files use
+them.
+
+Pad delays
+~~~~~~~~~~
+
+The delays were read from the kit's ``sg13g2_io`` Liberty at the slow corner (1.08 V, 125 C) and
+the fast corner (1.32 V, -40 C) with OpenSTA's ``report_dcalc``. An input pad sees the board's
+``sg13g2_buf_8`` and drives 50 fF at ``p2c`` (about 300 um of chip wiring and the core's pin). An
+output pad is driven with a 0.2 ns transition at ``c2p`` and drives the board's 6 pF.
+
+.. list-table:: Pad and driver delays (ns, rise / fall)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Fast
+   * - ``sg13g2_IOPadIn`` pad to p2c, data and clock pads
+     - 0.163 / 0.747
+     - 0.066 / 0.306
+   * - ``sg13g2_buf_4`` A to X into 50 fF, the partition's driving cell
+     - 0.244 / 0.213
+     - 0.129 / 0.109
+   * - ``sg13g2_IOPadOut16mA`` c2p to pad into 6 pF
+     - 3.622 / 3.414
+     - 1.567 / 1.216
+   * - ``sg13g2_IOPadTriOut16mA`` c2p to pad into 6 pF
+     - 3.758 / 3.641
+     - 1.597 / 1.312
+   * - ``sg13g2_IOPadTriOut16mA`` c2p_en to pad, enable
+     - 3.753 / 3.488
+     - 1.614 / 1.251
+   * - ``sg13g2_IOPadTriOut16mA`` c2p_en to pad, disable
+     - 2.096 / 2.664
+     - 0.838 / 0.909
+
+Note that 6 pF is beyond the output pads' own ``max_capacitance`` (2.1 pF for
+``sg13g2_IOPadOut16mA``). The delay tables reach 15 pF, so the figures above are looked up, not
+extrapolated.
+
+Derivation
+~~~~~~~~~~
+
+The partition's inputs are driven by ``sg13g2_buf_4``, whose drive is closest to that of a
+``p2c`` pin (1.2 to 1.6 ns/pF against 1.1 to 1.3 ns/pF), and the timer adds that cell's own delay
+to every input. The input budgets therefore take the pad's delay less the driving cell's. Each
+budget applies the 5% derates of sign-off, late on the data and early on the clock for the maximum
+and the reverse for the minimum, and takes the worse edge and corner:
+
+- input maximum = chip maximum + 1.05 (pad - driving cell) - 0.95 clock pad
+- input minimum = chip minimum + 0.95 (pad - driving cell) - 1.05 clock pad
+- output maximum = chip maximum + 1.05 (clock pad + pad)
+- output minimum = chip minimum + 0.95 (clock pad + pad)
+
+The clock pad counts with its rising edge. An output minimum is the value of
+``set_output_delay -min``, so a positive figure lets the data change that long before the clock
+edge at the partition's pin.
+
+.. list-table:: Partition budgets (ns)
+   :header-rows: 1
+
+   * - Port group
+     - Modes
+     - Clock
+     - Chip budget (min / max)
+     - Pad delays
+     - Partition budget (min / max)
+   * - ``rx_data``, ``rx_sync``
+     - func, shift
+     - ``line_clk``
+     - 2.0 / 13.0
+     - ``sg13g2_IOPadIn``
+     - 1.75 / 13.41
+   * - ``tx_data``, ``tx_sync``
+     - func, shift
+     - ``line_clk``
+     - 0.0 / 8.0 into 6 pF
+     - ``sg13g2_IOPadOut16mA`` c2p
+     - 1.21 / 11.98
+   * - ``spi_cs_n``, ``spi_mosi``
+     - func
+     - ``spi_sclk``
+     - 0.0 / 45.0
+     - ``sg13g2_IOPadIn``
+     - -0.25 / 45.41
+   * - ``spi_miso``
+     - func
+     - ``spi_sclk``
+     - 0.0 / 45.0 into 6 pF
+     - ``sg13g2_IOPadTriOut16mA`` c2p
+     - 1.30 / 49.12
+   * - ``spi_miso_en``
+     - func
+     - ``spi_sclk``
+     - that of ``spi_miso``
+     - ``sg13g2_IOPadTriOut16mA`` c2p_en
+     - 0.85 / 49.12
+   * - ``spi_cs_n``, ``spi_mosi``
+     - shift
+     - ``spi_sclk``
+     - 2.0 / 13.0 (tester)
+     - ``sg13g2_IOPadIn``
+     - 1.75 / 13.41
+   * - ``spi_miso``
+     - shift
+     - ``spi_sclk``
+     - 0.0 / 8.0 into 6 pF (tester)
+     - ``sg13g2_IOPadTriOut16mA`` c2p
+     - 1.30 / 12.12
+   * - ``spi_miso_en``
+     - shift
+     - ``spi_sclk``
+     - that of ``spi_miso``
+     - ``sg13g2_IOPadTriOut16mA`` c2p_en
+     - 0.85 / 12.12
+
+The chip gives the SPI pads no budget in ``shift``, and the two rows marked "tester" propose the
+strobes of the line ports for them, so that every data pad is timed alike while the tester shifts.
+The chip's SDC must use the same figures in ``shift``.
+
+``spi_miso`` launches on a rising edge of ``spi_sclk`` and the master samples it on the next rising
+edge, so the output has a full period. Because ``spi_miso_en`` follows ``spi_cs_n`` through one
+gate, the path between the two ports has 100 ns less 45.41 ns, 49.12 ns and 3.0 ns of uncertainty,
+which leaves 2.47 ns for the gate and its wiring. Hold delay cells on ``spi_cs_n`` must therefore
+sit on its branches to the registers, never ahead of that gate.
+
+Ports without a budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``irq`` have no board timing. Both are asynchronous, so the partition bounds them
+with ``set_max_delay 10.0 -ignore_clock_latency`` and removes their hold checks. ``test_mode`` and
+``scan_en`` are held by case analysis in both modes.
+
+Outputs are loaded with the largest ``c2p`` or ``c2p_en`` capacitance of their pad over the
+corners plus 50 fF of chip wiring, which gives 90 fF on ``tx_data``, ``tx_sync`` and ``irq`` and
+80 fF on ``spi_miso`` and ``spi_miso_en``.
+
+Floorplan
+---------
+
+The floorplan is laid out from the data flow and is given in full, with every derived width and
+position, in the core floorplan document (Core floorplan). The eight banks stand in two columns of
+four either side of a central street, whose width carries the buses of two banks. A spine across
+the middle holds the rotators, the header unit, the queue manager and their four SRAMs, with the
+connection table toward the west and the queue manager's tables toward the east. Banks 2 to 5 face
+the spine with their pins, banks 0, 1, 6 and 7 face the north and south bands. Port units sit
+against their pads, and every partition pin sits on the edge facing its pad, in pad order.
+
+The core is sized so that standard cells and macros fill 52% of it after the clock tree and
+repair. With the first synthesized netlist (1.05 mm2 of cells, 0.19 mm2 more for scan, 20% for
+the tree and repair, 2.45 mm2 of SRAM) that gives a core of 2,754 x 2,756 um, and a partition
+outline of 2,774 x 2,778 um. The chip adds, on each side, 70 um of seal-ring offset, a 70 um bond
+pad, the 180 um pad cell and an 18 um core ring of each supply with its spacing and offsets, so
+the die is 3,527 x 3,531 um. The pad ring alone would need 2,665 um. The chip document (Chip
+level) derives these terms.
+
+Power
+-----
+
+The partition's grid is Metal1 rails, TopMetal1 stripes, which are its supply pins, and Metal5
+straps over every SRAM crossing its Metal4 supply pins. The chip adds a core ring on TopMetal1 and
+TopMetal2 joined to every supply pad, and TopMetal2 straps that join the partition's TopMetal1.
+The 3% static drop per rail is split as 1% for the chip and 2% for the partition. The ring width
+of 18 um follows from the chip's 1% at an estimated core power of 51 mW. The four core VDD pads and
+four VSS pads each carry about 11 mA at that power, far below their DC electromigration limits.
+
+Sizing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Plan (cells)
+     - First synthesis
+   * - Queue manager with 2,048 eligibility bits
+     - 7,000
+     - about 19,700
+   * - Header unit
+     - 800
+     - about 1,300
+   * - SPI, registers, reset control
+     - 5,000
+     - 5,424
+   * - Port units, FIFOs, rotators, banks
+     - 17,500
+     - about 14,500 (generic)
+   * - Total, logic cells without buffers and ties
+     - 31,000
+     - 37,531
+   * - Total with buffers and ties
+     -
+     - 48,259
+
+The first synthesis was made at ``FIFO_DEPTH`` = 2 and at 3. Depth 3 adds about 2,700 logic cells,
+so depth 2, nearer the planned size, is built. The queue manager exceeds its estimate because every
+eligibility bit needs its own set and clear logic and two 256-way read trees select among them.
