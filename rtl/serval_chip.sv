@@ -1,9 +1,10 @@
 // Serval-CSW chip top
 
 // The kit's pad models declare every pad pin inout, which Verilator reads as a drive of the chip's
-// inputs, and they list supply pins that only the layout joins.
+// inputs and as an input that nothing reads, and they list supply pins that only the layout joins.
 /* verilator lint_off ASSIGNIN */
 /* verilator lint_off PINMISSING */
+/* verilator lint_off UNUSEDSIGNAL */
 
 module serval_chip (
   input  wire  [31:0] rx_data,

@@ -24,6 +24,8 @@ module serval_ingress_port (
   logic        label_seen;
   logic        keep;
   logic        cut_in_header;
+  logic        close_marker;
+  logic        open_q;
 
   // Register the nibble at the pin
   // rx_sync arrives already registered at its own pin, so it lines up with nibble_q.
@@ -52,7 +54,8 @@ module serval_ingress_port (
     shift_q <= {shift_q[55:0], nibble_q};
   end
 
-  assign fifo_data = {position[6:4], shift_q, nibble_q};
+  // Mark a chunk cut inside the header as a cell, whatever its partial label reads
+  assign fifo_data = {position[6:4], shift_q[59:37], shift_q[36] | cut_in_header, shift_q[35:0], nibble_q};
 
   // Note a non-zero label in the first six nibbles
   assign label_nibble = (position < 7'd6) & (nibble_q != 4'd0);
@@ -81,6 +84,20 @@ module serval_ingress_port (
   // Without it the queue manager would never see the cell, and it must still count as a runt.
   // The chunk carries index 0 because the position has just restarted.
   assign cut_in_header = rx_sync & receiving_q & (count_q[6:4] == 3'd0) & label_seen_q;
-  assign fifo_write = (chunk_done & keep) | cut_in_header;
+
+  // Close a cut cell with the idle cell that follows it
+  // The idle cell's chunk 0 goes to the FIFO only to end the open cell, which is then counted as a
+  // runt. Without it a cut cell followed by idle cells would stay open in the queue manager.
+  assign close_marker = chunk_done & first_chunk & ~label_seen_q & open_q;
+  assign fifo_write = (chunk_done & keep) | cut_in_header | close_marker;
+
+  // Track a cell whose chunk 7 has not been written
+  always_ff @(posedge line_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      open_q <= 1'b0;
+    end else if (fifo_write & ~fifo_full) begin
+      open_q <= (position[6:4] != 3'd7) & ~close_marker;
+    end
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module serval_queue_ingress #(
     input  logic       pop,
     input  logic [2:0] index,
     input  logic [7:0] label,
+    input  logic       idle,
     input  logic       drain,
     input  logic       line_release,
     output logic       write,
@@ -44,6 +45,7 @@ module serval_queue_ingress #(
     logic       cell_whole;
     logic       cell_broken;
     logic       cell_cut;
+    logic       cell_close;
     logic       take_spare;
     logic       start_buffered;
     logic [9:0] chunk_address;
@@ -51,7 +53,8 @@ module serval_queue_ingress #(
 
     // Classify the popped chunk
     assign in_progress    = expected_q != 3'd0;
-    assign cell_start     = pop & (index == 3'd0);
+    assign cell_start     = pop & (index == 3'd0) & ~idle;
+    assign cell_close     = pop & (index == 3'd0) & idle;
     assign cell_continue  = pop & in_progress & (index != 3'd0) & (index == expected_q);
     assign cell_broken    = pop & in_progress & (index != 3'd0) & (index != expected_q);
     assign cell_whole     = cell_continue & (index == 3'd7);
@@ -69,7 +72,7 @@ module serval_queue_ingress #(
             expected_q <= '0;
         end else if (cell_start) begin
             expected_q <= 3'd1;
-        end else if (cell_whole | cell_broken | cell_cut) begin
+        end else if (cell_whole | cell_broken | cell_cut | cell_close) begin
             expected_q <= 3'd0;
         end else if (cell_continue) begin
             expected_q <= index + 3'd1;
@@ -140,12 +143,12 @@ module serval_queue_ingress #(
     assign pending_valid   = pending_valid_q;
     assign pending_buffer  = pending_buffer_q;
     assign pending_label   = pending_label_q;
-    assign receiving       = cell_start | (in_progress & ~(cell_whole | cell_broken | cell_cut));
+    assign receiving       = cell_start | (in_progress & ~(cell_whole | cell_broken | cell_cut | cell_close));
     assign filling         = in_progress & fill_valid_q;
 
     // Report cell outcomes decided at arrival
     assign event_cell      = cell_whole;
-    assign event_runt      = (cell_start & in_progress) | cell_broken | cell_cut;
+    assign event_runt      = ((cell_start | cell_close) & in_progress) | cell_broken | cell_cut;
     assign event_no_buffer = cell_whole & ~fill_valid_q & ~drain;
     assign event_held      = cell_whole & drain;
 

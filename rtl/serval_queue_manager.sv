@@ -261,6 +261,7 @@ module serval_queue_manager (
             .pop             (ingress_pop[p]),
             .index           (ingress_index[p]),
             .label           (ingress_header[p][15:8]),
+            .idle            (ingress_header[p][31:8] == 24'd0),
             .drain           (drain),
             .line_release    (line_release),
             .write           (ingress_write[p]),
