@@ -259,6 +259,13 @@ keeps it counted as a cell being received, so ``FREE_BUFFERS`` stays below 1,024
 it, and it needs rule 9, because the idle cell leaves the fill buffer kept as in case 1. Testbench
 case P3.
 
+The RTL meets the three corrections as follows. The fill buffer of ``serval_queue_ingress`` stays
+valid until its cell is whole, so a chunk 0 after a runt reuses it (case 1). The queue manager keeps
+two in-read entries per egress port, so a copy taken before the previous copy's last capture does
+not overwrite it (case 2), in place of the model's rule 10, which delays the take. The ingress port
+passes the chunk 0 of an idle cell that follows an open cell as a close marker, and the queue
+manager ends the open cell as a runt (case 3).
+
 No further fault was found. The eight-decrement burst of the design review (three decrements at
 the message model's size, two in the pipeline model) frees its buffer exactly once with the
 per-port pending-decrement registers. It is testbench case P4.
