@@ -38,7 +38,11 @@ module serval_core #(
 
   // Timing
   logic [3:0]        frame_cycle;
+  logic [2:0]        cell_slot;
+  logic [4:0]        cell_offset;
   logic              line_cell_start;
+  logic              line_hold_start;
+  logic              egress_cell_start;
   logic              line_chunk_start;
   logic              rx_sync_q;
 
@@ -134,6 +138,7 @@ module serval_core #(
     .egress_idle(egress_idle),
     .held_cells(held_cells),
     .cell_boundary(line_cell_start),
+    .line_hold_start(line_hold_start),
     .core_rst_n(core_rst_n),
     .line_rst_n(line_rst_n),
     .switch_rst_n(switch_rst_n),
@@ -145,17 +150,17 @@ module serval_core #(
     .flush_cells(flush_cells)
   );
 
-  // Core frame timer
-  // The queue manager keeps its own slot schedule, so only the rotator frame is used here.
-  /* verilator lint_off PINCONNECTEMPTY */
+  // Start no egress cell at the boundary where a line hold begins
+  assign egress_cell_start = line_cell_start & ~line_hold_start;
+
+  // Cell time and rotator frame
   serval_cell_timer u_timer (
     .clk(core_clk),
     .rst_n(switch_rst_n),
-    .cell_cycle(),
-    .frame_cycle(frame_cycle),
-    .cell_start()
+    .cell_slot(cell_slot),
+    .cell_offset(cell_offset),
+    .frame_cycle(frame_cycle)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Line timer
   serval_line_timer u_line_timer (
@@ -296,7 +301,7 @@ module serval_core #(
     serval_egress_port u_port (
       .line_clk(line_clk),
       .port_rst_n(line_port_rst_n),
-      .cell_start(line_cell_start),
+      .cell_start(egress_cell_start),
       .chunk_start(line_chunk_start),
       .fifo_data(tx_fifo_read_data[q]),
       .fifo_empty(tx_fifo_empty[q]),
@@ -317,6 +322,8 @@ module serval_core #(
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .switch_rst_n(switch_rst_n),
+    .cell_slot(cell_slot),
+    .cell_offset(cell_offset),
     .ingress_pop(ingress_pop),
     .ingress_index(ingress_index),
     .ingress_header(ingress_header),
@@ -441,8 +448,6 @@ module serval_core #(
     .table_write_data(table_write_data),
     .table_ack(table_ack),
     .table_read_data(table_read_data),
-    .connection_ack(1'b0),
-    .connection_read_data(32'd0),
     .irq(irq)
   );
 

@@ -3,6 +3,8 @@ module serval_queue_manager (
     input  logic              core_clk,
     input  logic              core_rst_n,
     input  logic              switch_rst_n,
+    input  logic [2:0]        cell_slot,
+    input  logic [4:0]        cell_offset,
     input  logic [7:0]        ingress_pop,
     input  logic [7:0][2:0]   ingress_index,
     input  logic [7:0][31:0]  ingress_header,
@@ -53,7 +55,6 @@ module serval_queue_manager (
 );
 
     // Slot offsets of the operations
-    localparam logic [4:0] LAST_OFFSET     = 5'd29;
     localparam logic [4:0] ENQUEUE_A       = 5'd1;
     localparam logic [4:0] ENQUEUE_B       = 5'd17;
     localparam logic [4:0] DECREMENT_START = 5'd7;
@@ -79,8 +80,6 @@ module serval_queue_manager (
     localparam logic [31:0] QUEUE_LENGTH_MASK = 32'h001f_fc00;
 
     // Slot counter
-    logic [4:0]  offset_q;
-    logic [2:0]  slot_q;
     logic        switch_active_q;
     logic        line_held_q;
     logic        line_release;
@@ -231,16 +230,12 @@ module serval_queue_manager (
     logic [15:0] link_mask_q;
     logic [15:0] link_word;
 
-    // Step through eight slots of 30 cycles
+    // Note the switch running and the line hold
     always_ff @(posedge core_clk or negedge switch_rst_n) begin
         if (!switch_rst_n) begin
-            offset_q        <= '0;
-            slot_q          <= '0;
             switch_active_q <= 1'b0;
             line_held_q     <= 1'b0;
         end else begin
-            offset_q        <= (offset_q == LAST_OFFSET) ? 5'd0 : offset_q + 5'd1;
-            slot_q          <= (offset_q == LAST_OFFSET) ? slot_q + 3'd1 : slot_q;
             switch_active_q <= 1'b1;
             line_held_q     <= line_held;
         end
@@ -283,8 +278,8 @@ module serval_queue_manager (
     end
 
     // Start an enqueue for port p at offset 1 and for port p+4 at offset 17
-    assign enqueue_port  = (offset_q == ENQUEUE_B) ? (slot_q ^ 3'd4) : slot_q;
-    assign enqueue_start = ((offset_q == ENQUEUE_A) | (offset_q == ENQUEUE_B)) & pending_valid[enqueue_port];
+    assign enqueue_port  = (cell_offset == ENQUEUE_B) ? (cell_slot ^ 3'd4) : cell_slot;
+    assign enqueue_start = ((cell_offset == ENQUEUE_A) | (cell_offset == ENQUEUE_B)) & pending_valid[enqueue_port];
     assign pending_clear = {8{enqueue_start}} & (8'd1 << enqueue_port);
 
     always_ff @(posedge core_clk or negedge switch_rst_n) begin
@@ -420,7 +415,7 @@ module serval_queue_manager (
                 pending_decrement_q[q] <= 1'b1;
                 decrement_buffer_q[q]  <= in_read_buffer0_q[q];
                 decrement_conn_q[q]    <= in_read_conn0_q[q];
-            end else if (decrement_start & (slot_q == 3'(q))) begin
+            end else if (decrement_start & (cell_slot == 3'(q))) begin
                 pending_decrement_q[q] <= 1'b0;
             end
         end
@@ -432,7 +427,7 @@ module serval_queue_manager (
                 next_copy_buffer_q[q] <= '0;
                 next_copy_conn_q[q]   <= '0;
                 next_copy_label_q[q]  <= '0;
-            end else if (decision_active_q & (offset_q == DECISION_LAST) & (slot_q == 3'(q))) begin
+            end else if (decision_active_q & (cell_offset == DECISION_LAST) & (cell_slot == 3'(q))) begin
                 next_copy_valid_q[q]  <= 1'b1;
                 next_copy_buffer_q[q] <= decision_buffer_q;
                 next_copy_conn_q[q]   <= decision_conn_q;
@@ -450,8 +445,8 @@ module serval_queue_manager (
     assign decrement_full = pending_decrement_q;
 
     // Decrement the reference count of egress port p's finished copy
-    assign decrement_start  = (offset_q == DECREMENT_START) & pending_decrement_q[slot_q];
-    assign decrement_decide = decrement_active_q & (offset_q == DECREMENT_LAST);
+    assign decrement_start  = (cell_offset == DECREMENT_START) & pending_decrement_q[cell_slot];
+    assign decrement_decide = decrement_active_q & (cell_offset == DECREMENT_LAST);
     assign current_copies   = link_word[13:10];
     assign decrement_frees  = decrement_decide & (current_copies == 4'd1);
 
@@ -462,16 +457,16 @@ module serval_queue_manager (
             decrement_active_conn_q   <= '0;
         end else if (decrement_start) begin
             decrement_active_q        <= 1'b1;
-            decrement_active_buffer_q <= decrement_buffer_q[slot_q];
-            decrement_active_conn_q   <= decrement_conn_q[slot_q];
+            decrement_active_buffer_q <= decrement_buffer_q[cell_slot];
+            decrement_active_conn_q   <= decrement_conn_q[cell_slot];
         end else if (decrement_decide) begin
             decrement_active_q        <= 1'b0;
         end
     end
 
     // Refill the spare of port p at offset 12 and of port p+4 at offset 23
-    assign refill_port         = (offset_q == REFILL_B) ? (slot_q ^ 3'd4) : slot_q;
-    assign refill_start        = ((offset_q == REFILL_A) | (offset_q == REFILL_B)) & ~spare_valid[refill_port];
+    assign refill_port         = (cell_offset == REFILL_B) ? (cell_slot ^ 3'd4) : cell_slot;
+    assign refill_start        = ((cell_offset == REFILL_A) | (cell_offset == REFILL_B)) & ~spare_valid[refill_port];
     assign refill_from_counter = refill_start & ~fill_count_q[10];
     assign refill_from_list    = refill_start & fill_count_q[10] & (free_count_q != 11'd0);
     assign refill_failed       = refill_start & fill_count_q[10] & (free_count_q == 11'd0);
@@ -555,7 +550,7 @@ module serval_queue_manager (
     assign held_cells   = held_count_q;
 
     // Search port p's eligible connections unless a copy is already waiting
-    assign search_start = (offset_q == SEARCH_START) & ~next_copy_valid_q[slot_q] & ~drain & ~line_held;
+    assign search_start = (cell_offset == SEARCH_START) & ~next_copy_valid_q[cell_slot] & ~drain & ~line_held;
 
     always_ff @(posedge core_clk or negedge switch_rst_n) begin
         if (!switch_rst_n) begin
@@ -565,23 +560,23 @@ module serval_queue_manager (
             decision_label_q  <= '0;
             decision_last_q   <= 1'b0;
         end else begin
-            if ((offset_q == DECISION_START) & search_found) begin
+            if ((cell_offset == DECISION_START) & search_found) begin
                 decision_active_q <= 1'b1;
                 decision_conn_q   <= search_index;
-            end else if (offset_q == DECISION_LAST) begin
+            end else if (cell_offset == DECISION_LAST) begin
                 decision_active_q <= 1'b0;
             end
-            if (offset_q == DECISION_BUFFER) begin
+            if (cell_offset == DECISION_BUFFER) begin
                 decision_buffer_q <= position;
                 decision_label_q  <= header_new_label;
             end
-            if (offset_q == DECISION_TAIL) begin
+            if (cell_offset == DECISION_TAIL) begin
                 decision_last_q <= decision_buffer_q == queue_word[9:0];
             end
         end
     end
 
-    assign position = slot_q[0] ? desc_word[19:10] : desc_word[9:0];
+    assign position = cell_slot[0] ? desc_word[19:10] : desc_word[9:0];
 
     // Share the eligibility column port between enqueue and decision
     assign column_index = decision_active_q ? decision_conn_q : enqueue_conn_q;
@@ -592,10 +587,10 @@ module serval_queue_manager (
         eligible_column_next = eligible_column | enqueue_new_ports_q;
         if (enqueue_decide) begin
             eligible_write = enqueue_accept_q;
-        end else if (decision_active_q & (offset_q == DECISION_CLEAR)) begin
+        end else if (decision_active_q & (cell_offset == DECISION_CLEAR)) begin
             eligible_write       = decision_last_q;
             eligible_index       = decision_conn_q;
-            eligible_column_next = eligible_column & ~(8'd1 << slot_q);
+            eligible_column_next = eligible_column & ~(8'd1 << cell_slot);
         end
     end
 
@@ -608,7 +603,7 @@ module serval_queue_manager (
         .write_index  (eligible_index),
         .write_column (eligible_column_next),
         .search_start (search_start),
-        .search_port  (slot_q),
+        .search_port  (cell_slot),
         .search_found (search_found),
         .search_index (search_index)
     );
@@ -624,7 +619,7 @@ module serval_queue_manager (
         .table_word       (table_word),
         .table_write_data (table_write_data),
         .core_held        (core_held),
-        .window           (offset_q == 5'd0),
+        .window           (cell_offset == 5'd0),
         .issue            (access_issue),
         .issue_store      (access_store),
         .issue_select     (access_select),
@@ -645,7 +640,7 @@ module serval_queue_manager (
     assign header_access_word       = access_word;
     assign header_access_index      = access_index[7:0];
     assign header_access_write_data = access_data;
-    assign header_lookup_read       = enqueue_start | ((offset_q == DECISION_START) & search_found);
+    assign header_lookup_read       = enqueue_start | ((cell_offset == DECISION_START) & search_found);
     assign header_lookup_index      = enqueue_start ? pending_label[enqueue_port] : search_index;
 
     // Queue table next pin values
@@ -671,13 +666,13 @@ module serval_queue_manager (
             queue_mask_next    = '1;
         end else if (decrement_start) begin
             queue_read_next    = 1'b1;
-            queue_address_next = decrement_conn_q[slot_q];
+            queue_address_next = decrement_conn_q[cell_slot];
         end else if (decrement_frees) begin
             queue_write_next   = 1'b1;
             queue_address_next = decrement_active_conn_q;
             queue_data_next    = {11'd0, queue_word[20:10] - 11'd1, 10'd0};
             queue_mask_next    = QUEUE_LENGTH_MASK;
-        end else if (decision_active_q & (offset_q == DECISION_QUEUE)) begin
+        end else if (decision_active_q & (cell_offset == DECISION_QUEUE)) begin
             queue_read_next    = 1'b1;
             queue_address_next = decision_conn_q;
         end
@@ -705,14 +700,14 @@ module serval_queue_manager (
                     desc_mask_next    = {12'h000, {10{enqueue_new_ports_q[2*k + 1]}}, {10{enqueue_new_ports_q[2*k]}}};
                 end
             end
-        end else if ((offset_q == DECISION_START) & search_found) begin
+        end else if ((cell_offset == DECISION_START) & search_found) begin
             desc_read_next    = 1'b1;
-            desc_address_next = {search_index, slot_q[2:1]};
-        end else if (decision_active_q & (offset_q == DECISION_LAST)) begin
+            desc_address_next = {search_index, cell_slot[2:1]};
+        end else if (decision_active_q & (cell_offset == DECISION_LAST)) begin
             desc_write_next   = ~decision_last_q;
-            desc_address_next = {decision_conn_q, slot_q[2:1]};
+            desc_address_next = {decision_conn_q, cell_slot[2:1]};
             desc_data_next    = {12'h000, link_word[9:0], link_word[9:0]};
-            desc_mask_next    = slot_q[0] ? 32'h000f_fc00 : 32'h0000_03ff;
+            desc_mask_next    = cell_slot[0] ? 32'h000f_fc00 : 32'h0000_03ff;
         end
     end
 
@@ -746,7 +741,7 @@ module serval_queue_manager (
             link_mask_next    = LINK_NEXT_MASK;
         end else if (decrement_start) begin
             link_read_next    = 1'b1;
-            link_address_next = decrement_buffer_q[slot_q];
+            link_address_next = decrement_buffer_q[cell_slot];
         end else if (decrement_decide) begin
             link_write_next   = 1'b1;
             link_address_next = decrement_active_buffer_q;
@@ -755,7 +750,7 @@ module serval_queue_manager (
         end else if (refill_from_list) begin
             link_read_next    = 1'b1;
             link_address_next = free_head_q;
-        end else if (decision_active_q & (offset_q == DECISION_LINK)) begin
+        end else if (decision_active_q & (cell_offset == DECISION_LINK)) begin
             link_read_next    = 1'b1;
             link_address_next = decision_buffer_q;
         end

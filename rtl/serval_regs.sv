@@ -40,8 +40,6 @@ module serval_regs (
   output logic [31:0] table_write_data,
   input  logic        table_ack,
   input  logic [31:0] table_read_data,
-  input  logic        connection_ack,
-  input  logic [31:0] connection_read_data,
 
   output logic        irq
 );
@@ -168,11 +166,7 @@ module serval_regs (
           end
         end
         ACCESS_TABLE: begin
-          if (connection_ack) begin
-            read_data_q <= connection_read_data;
-            acknowledge_q <= 1'b1;
-            access_state_q <= ACCESS_DONE;
-          end else if (table_ack) begin
+          if (table_ack) begin
             read_data_q <= table_read_data;
             acknowledge_q <= 1'b1;
             access_state_q <= ACCESS_DONE;

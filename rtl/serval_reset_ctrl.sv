@@ -16,6 +16,7 @@ module serval_reset_ctrl (
   output logic        line_rst_n,
   output logic        switch_rst_n,
   output logic        line_port_rst_n,
+  output logic        line_hold_start,
   output logic        drain,
   output logic        core_held,
   output logic        line_held,
@@ -133,6 +134,11 @@ module serval_reset_ctrl (
 
   // Apply and release the line hold at egress cell boundaries
   assign line_held_next = cell_boundary ? line_hold_sync : line_held_q;
+
+  // Tell the egress ports that the hold starts at this boundary
+  // The port reset falls just after the boundary edge, so a port that loaded its next cell there
+  // would put a pulse of nibble 0 on tx_data before the reset clears it.
+  assign line_hold_start = cell_boundary & line_hold_sync & ~line_held_q;
 
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
