@@ -40,7 +40,7 @@ set_output_delay -clock spi_sclk -max 8.0 [required get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [required get_ports spi_miso]
 
 # Asynchronous reset
-# rst_n reaches every register through the reset bypass and is held inactive while shifting, so it is only bounded as in the functional mode
-set_max_delay [expr {10.0 + $input_pad}] -ignore_clock_latency -from [required get_ports rst_n]
+# rst_n reaches every register through the reset bypass and the tester changes it only between shift sequences, so it has the core's shift bound of 40 ns plus the pad
+set_max_delay [expr {40.0 + $input_pad}] -ignore_clock_latency -from [required get_ports rst_n]
 # The bound above replaces the removal checks of the asynchronous reset
 set_false_path -hold -from [required get_ports rst_n]

@@ -42,7 +42,7 @@ set_output_delay -clock spi_sclk -max $strobe_enable_max [required get_ports spi
 set_output_delay -clock spi_sclk -min $strobe_enable_min [required get_ports spi_miso_en]
 
 # Asynchronous reset
-# rst_n reaches every register through the reset bypass and is held inactive while shifting, so it is only bounded to 10 ns
-set_max_delay 10.0 -ignore_clock_latency -from [required get_ports rst_n]
+# rst_n reaches every register through the reset bypass and the tester changes it only between shift sequences, so it is bounded to 40 ns, within one 50 ns shift period less its uncertainty
+set_max_delay 40.0 -ignore_clock_latency -from [required get_ports rst_n]
 # The bound above replaces the removal checks of the asynchronous reset
 set_false_path -hold -from [required get_ports rst_n]

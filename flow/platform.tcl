@@ -15,3 +15,19 @@ set stdcell_lib(typ) $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.li
 set sram_libs(slow) [lmap macro $sram_masters {string cat $pdk_ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib}]
 set sram_libs(fast) [lmap macro $sram_masters {string cat $pdk_ref/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib}]
 set sram_libs(typ) [lmap macro $sram_masters {string cat $pdk_ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib}]
+
+# Wire parasitics from the kit's layer values, for estimates before extraction
+proc set_kit_wire_rc {} {
+  set kit_config [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/config.tcl]
+  foreach line [split [read $kit_config] \n] {
+    if {[regexp {^dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $line -> layer kind value]} {
+      set layer_rc($layer,$kind) $value
+    }
+  }
+  close $kit_config
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_layer_rc -layer $layer -resistance $layer_rc($layer,res) -capacitance $layer_rc($layer,cap)
+  }
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+}

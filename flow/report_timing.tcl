@@ -21,14 +21,13 @@ set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CL
 puts "report_timing: reading $sdc"
 read_sdc $sdc
 
-# Estimate wires from placement, with the IHP platform's per-micron figures of the OpenROAD flow
+# Estimate wires from placement, with the kit's layer values
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isPlaced]} {
     error "report_timing: [$inst getName] is not placed, so parasitics cannot be estimated"
   }
 }
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+set_kit_wire_rc
 puts "report_timing: estimating parasitics"
 estimate_parasitics -placement
 
