@@ -449,15 +449,17 @@ Resets
      - Resets the SPI frame logic
 
 A core hold is applied in three steps. Once the write of ``CORE_HOLD`` = 1 has reached the core,
-the chip makes no scheduling decision, and a cell received whole from then on is dropped as held.
-A cell received whole before that may still be accepted. A cell being received when the hold is
-applied is a runt, and is counted by the time the first cell after the hold has been received
-whole. Copies whose read-out has started finish on
-``tx_data``, and a copy that was scheduled but not started is not sent. Once the last started copy
-has left ``tx_data``, the switching logic is reset and ``STATUS.CORE_HELD`` reads 1. The accepted cells still in the buffer are discarded then and counted
-in ``FLUSHED``. Egress ports send idle cells while the hold is applied. When ``CORE_HOLD`` is
-cleared, the queues are empty, all 1,024 buffers are free, and ingress ports accept cells from the
-next ``rx_sync``. ``STATUS.CORE_HELD`` reads 0 within 1 us of the write.
+the chip makes no scheduling decision, and a cell received whole from then until the switching
+logic is reset is dropped as held. A cell received whole before that may still be accepted.
+Copies whose read-out has started finish on ``tx_data``, and a copy that was scheduled but not
+started is not sent. Once the last started copy has left ``tx_data``, at most three egress cell times after
+the write, the switching logic is reset and ``STATUS.CORE_HELD`` reads 1. The
+accepted cells still in the buffer are discarded then and counted in ``FLUSHED``, and a cell
+being received then is a runt. While the switching logic is held in reset, which is also the state
+after ``rst_n``, the ingress ports accept nothing and count nothing, and egress ports send idle
+cells. When ``CORE_HOLD`` is cleared, the queues are empty, all 1,024 buffers are free, and ingress
+ports accept cells from the next ``rx_sync``. ``STATUS.CORE_HELD`` reads 0 within 1 us of the
+write.
 
 A line hold takes effect at the next egress cell boundary, so ``tx_data`` carries only whole cells
 or idle cells. From then on ingress ports accept nothing (a cell being received is a runt), egress

@@ -175,6 +175,8 @@ module serval_async_fifo #(
 
 `ifndef SYNTHESIS
   // Check that no write is ever offered to a full FIFO
+  // The ingress port holds back its markers from a full FIFO and checks its own chunks, so this
+  // check bites on the egress side, where the rotator's credit must keep every FIFO from filling.
   write_not_full : assert property (
     @(posedge write_clk) disable iff (!write_ready_q) !(write_en && write_full)
   );

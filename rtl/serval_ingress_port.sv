@@ -89,13 +89,21 @@ module serval_ingress_port (
   // The idle cell's chunk 0 goes to the FIFO only to end the open cell, which is then counted as a
   // runt. Without it a cut cell followed by idle cells would stay open in the queue manager.
   assign close_marker = chunk_done & first_chunk & ~label_seen_q & open_q;
-  assign fifo_write = (chunk_done & keep) | cut_in_header | close_marker;
+  // Write nothing into a full FIFO; the cell then loses a chunk and ends as a runt
+  assign fifo_write = ((chunk_done & keep) | cut_in_header | close_marker) & ~fifo_full;
+
+`ifndef SYNTHESIS
+  // Check that no chunk of a kept cell ever finds the FIFO full
+  chunk_not_lost : assert property (
+    @(posedge line_clk) disable iff (!port_rst_n) !(chunk_done && keep && fifo_full)
+  );
+`endif
 
   // Track a cell whose chunk 7 has not been written
   always_ff @(posedge line_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       open_q <= 1'b0;
-    end else if (fifo_write & ~fifo_full) begin
+    end else if (fifo_write) begin
       open_q <= (position[6:4] != 3'd7) & ~close_marker;
     end
   end
