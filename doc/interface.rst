@@ -468,7 +468,7 @@ port, so cells queue for it and meet their limits. A copy that was being read ou
 took effect is read to its end and discarded. The hold is released at the first egress cell
 boundary after ``LINE_HOLD`` is cleared, and ingress ports then accept cells from the next
 ``rx_sync``. A cell cut by a line hold is counted as a runt by the time the first cell after the
-hold has been received whole. A cell of which fewer than 16 nibbles had arrived when the hold took
+hold has been received whole. A cell of which 16 nibbles or fewer had arrived when the hold took
 effect is discarded without being counted. ``STATUS.LINE_HELD`` reads 1 while the hold is in
 effect.
 

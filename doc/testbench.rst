@@ -1,0 +1,169 @@
+Serval-CSW testbench
+====================
+
+The chip testbench drives the pins of ``serval_chip`` and checks everything that leaves them
+against a cell-level reference model. It is written from the interface specification alone and
+never looks inside the design, so the core partition is tested where it stands as
+``dut.u_core``. The top module is ``serval_tb`` in ``tb/serval_tb.sv``. The second SPI device on
+the shared bus is ``serval_spi_peer`` in ``tb/serval_spi_peer.sv``, and the model is the package
+``serval_model`` in ``model/serval_model.sv``.
+
+Running the bench
+-----------------
+
+Verilator builds the bench with ``--binary --timing`` together with the RTL and the PDK's SRAM
+(``FUNCTIONAL``), pad and standard-cell models. ``tests/run_bench.sh`` builds once under
+``build/sim/bench`` and runs every entry below from the checkout root, with
+``+period_ns=<core_clk period>`` appended last, as sign-off does. It prints each run's verdict and
+time and ends with ``N passed, M failed``. Arguments select runs by part of their name
+(``tests/run_bench.sh holds``), and ``RTL_FILES`` replaces the list of design files.
+
+A run ends with ``BENCH PASS`` when no check failed, and otherwise with ``BENCH FAIL`` after a
+summary of the errors by kind. The first three errors of each kind are printed in full. Every run
+has a watchdog (4 ms of simulated time, 8 ms for the multicast run), and a run stops early after
+300 errors. ``+seed=N`` seeds the traffic, the start states and the sampled positions.
+
+How the checks work
+-------------------
+
+The bench sends cells whose 60 bytes of payload are derived from a unique cell number, so that
+every egress cell identifies its ingress cell and any corrupted, cut or merged cell is found.
+Connection entries get a new label that differs from every other entry's. The model records each
+ingress cell with the set of outcomes that the specification allows for it. Most cells have one
+(accepted, invalid, runt and so on). Cells near a hold, a table write, a queue limit or buffer
+exhaustion can have several, because the specification leaves the exact cycle open.
+
+Each egress cell is checked when its 128th nibble arrives. It must be a whole idle cell or a whole
+copy of a cell that may have been accepted, on a port of its copy set, once per port, with the
+connection's ``NEW_LABEL`` and the original header bits 7 to 0 and payload. Copies of one
+connection on one port must follow the order of the line cells in which the cells were received
+whole. Cells of one connection received in the same line cell on different ports may leave in
+either order. At checkpoints, with the line idle and the chip drained, the bench reads the
+counters over SPI and the model searches for an assignment of the open outcomes that gives
+exactly the counter increments seen. A light checkpoint reads the six chip-wide drop counters, a
+full one every counter. Both read ``FREE_BUFFERS`` (which must be 1024 once drained) and
+``IRQ_STATUS``, check the ``irq`` pin against ``IRQ_MASK`` 100 ns later, and clear the status.
+
+Further checks run all the time:
+
+- ``tx_sync`` comes every 128 line cycles, first 2 to 140 cycles after ``rst_n`` rises, and
+  ``tx_data`` and ``tx_sync`` are low while ``rst_n`` is low.
+- A copy leaves at least one line cell time after its cell was received whole. Where the run
+  enables it, a copy on a port that had no other cell waiting leaves within four more.
+- Where enabled, a connection that waited since before another connection's last turn on a port
+  is served before that connection's next turn (round robin).
+- ``spi_miso`` is driven low while ``spi_cs_n`` is low outside the read data window. A weak
+  keeper on the bench side changes level after every frame, so a chip that drives ``spi_miso``
+  while deselected is seen.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it checks
+     - Review finding
+   * - ``+test=workload``
+     - Every ingress port at line rate for 120 line cells, each line cell covering every egress
+       port once with a random mix of unicast and multicast copy sets (other ingress ports send
+       idle cells). Every copy, its label and order, no idle egress cell once settled, latency,
+       round robin and every counter. This run gives the activity for power.
+     - R4
+   * - ``+test=throughput``
+     - Line cell of exactly 240 core cycles (``line_clk`` period 240/128 of ``core_clk``), every
+       port in and out, at 16 phases 15 core cycles apart. Prints ``FIGURE cell_cycles N``, the
+       worst core cycles per eight cells in and eight out over four settled cell times per phase.
+       Fails above 240, on any drop or on an idle cell in a measured window.
+     - R3
+   * - ``+test=backlog``
+     - Nominal clocks. Ingress ports 0 and 1 feed one connection to port 0 (limit 32) for 104
+       line cells while ports 2 to 7 carry a permutation. ``TX_CELLS[0]`` stays within one of the
+       cells sent on port 0, the queue table shows at most 32 cells held, port 0 and ports 2 to 7
+       send no idle cell, and only the backlogged connection drops.
+     - R2, R3
+   * - ``+test=multicast``
+     - 100 cells from one port multicast to all eight ports at line rate, then every ingress port
+       on two connections to all eight ports with a limit of 4 for 238 line cells (2,004 cells in
+       all). Then idle, and ``FREE_BUFFERS`` must read 1024.
+     - R1
+   * - ``+test=ppm``
+     - The workload mix with back-to-back cells and ``line_clk`` 100 ppm fast for 72 line cells,
+       then 100 ppm slow for 60. No corrupted or lost cell and no idle cell once settled.
+     - R4
+   * - ``+test=drops``
+     - Invalid cells (unwritten entry, ``VALID`` 0, ``PORT_MAP`` 0), a limit of 0, runts cut by
+       an early ``rx_sync`` at nibbles 40, 3 and 127, six cells in one line cell on a connection
+       with a limit of 5, eight cells per line cell on it, buffer exhaustion from 190 line cells
+       of 8 cells into two ports, the flush of the full buffer by a core hold and held cells.
+       ``irq`` follows ``IRQ_STATUS`` with ``IRQ_MASK`` set to each bit and to 0.
+     - R1
+   * - ``+test=spi``
+     - Reset values, unlisted addresses, read-only registers, ``IRQ_STATUS`` write one to clear,
+       connection entries with reserved bits, the word 0 staging register, the queue, descriptor
+       and link windows while ``CORE_HELD`` and a write ignored while not. Both holds, then each
+       alone: program and read back the tables, clear the hold over SPI, pass traffic. The
+       second SPI device is read between frames.
+     - R5
+   * - ``+test=spi_reset``
+     - ``rst_n`` released before each of the 56 edges of a read frame and each of the 48 edges of
+       a write frame. Nothing is written and the next frame decodes. A write cut at edge 47, a read
+       cut at edge 16 and a write with extra edges.
+     - R6
+   * - ``+test=holds +seed=1``, ``+test=holds +seed=2``
+     - ``LINE_HOLD``, ``CORE_HOLD`` and both, each asserted with the ingress cell at eight nibble
+       positions per run (seed 1: 0, 5, 7, 64, 127 and three random ones; seed 2: 1, 6, 16, 126 and
+       four random ones), so 16 positions of the 128 are covered. Only whole or idle egress
+       cells, and every cell delivered or counted. A cell and a frame in the first cycle that the
+       specification allows after each hold ends.
+     - R7, R8
+   * - ``+test=resets +seed=3``
+     - ``rst_n`` low for exactly 100 ns in mid traffic at six phases against ``core_clk`` and
+       ``line_clk`` after a random stretch of traffic. A frame 100 ns after the release, a cell at
+       the first ``rx_sync``, reset values, then a cell on every one of the 256 labels once
+       ``CORE_HOLD`` is cleared with no entry written (all invalid). Each soft reset at its
+       minimum length (two back-to-back frames) in mid traffic, alone and together, and
+       ``rst_n`` during both holds.
+     - R7, R8
+   * - ``+test=sync``
+     - Idle cells and noise on ``rx_data`` while waiting for ``rx_sync``, gaps between cells, a
+       missing ``rx_sync`` (the cell is ignored), and an early ``rx_sync`` on every port at
+       nibbles 1, 5, 6, 7, 16, 64, 100 and 127.
+     -
+
+The runs simulate about 14 ms together. On the RTL they take about 24 s of wall time in all,
+within the 40 s that sign-off allows, and the ``holds`` and ``resets`` runs take longest (3 to 6 s)
+because the model searches the open outcomes of many cells near each hold.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a case open, the model allows each reading below.
+
+- A cell is sent "at least one line cell time after it was received whole" is checked as at
+  least 127 line cycles from the rising edge that samples nibble 127 to the one that launches
+  the first nibble.
+- Cells of one connection received whole in different line cells are sent in the order of their
+  line cells, whatever their ingress ports.
+- A cell cut before its label is complete (fewer than 6 nibbles) may be counted as a runt or
+  not at all.
+- A cell that starts while a line hold is in effect may be ignored or counted as a runt. A cell
+  that arrives whole while ``CORE_HOLD`` is set after ``rst_n`` is counted as held, or is ignored
+  if its ``rx_sync`` came while the ingress ports were still leaving reset.
+- A change of ``CORE_HOLD`` takes effect at some point within 1 us of the 48th edge, so cells
+  near it may be accepted, held, runts or flushed. A line hold change is written early in an
+  egress cell, so it takes effect at the next egress cell boundary, and only cells within a
+  line cycle of that boundary are open.
+- A flush alone may or may not set ``IRQ_STATUS.DROP``. ``TX_CELLS`` may count one copy per port
+  more than were sent for each line hold, because a copy in read-out is discarded. Any cell
+  received whole before a line hold takes effect may be the one discarded on a port.
+- Every cell received whole while ``CORE_HOLD`` is set, including while ``STATUS.CORE_HELD`` is 1,
+  is counted as held, because the specification says that a cell received whole from the write
+  on is dropped as held and that every non-idle cell ends in exactly one outcome.
+- A cell cut after its sixth nibble, by an early ``rx_sync`` or by a hold, has a complete label and
+  is counted as a runt unless the label is zero.
+- An egress port may send one idle cell after traffic starts or its phase changes, because the
+  latency of a cell may depend on its ingress port. A second idle cell while the port has cells
+  to send fails.

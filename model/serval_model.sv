@@ -1,0 +1,1045 @@
+// Cell-level reference model
+package serval_model;
+
+  localparam int PORTS = 8;
+  localparam int CONNECTIONS = 256;
+  localparam int BUFFERS = 1024;
+  localparam int CELL_NIBBLES = 128;
+
+  // Outcomes of one ingress cell
+  localparam int ACCEPT = 0;
+  localparam int INVALID = 1;
+  localparam int LIMIT = 2;
+  localparam int NO_BUFFER = 3;
+  localparam int RUNT = 4;
+  localparam int HELD = 5;
+  localparam int FLUSH = 6;
+  localparam int NONE = 7;
+
+  // Counter vector, in the order of the register map
+  localparam int DROP_INVALID = 0;
+  localparam int DROP_LIMIT = 1;
+  localparam int DROP_NO_BUFFER = 2;
+  localparam int DROP_RUNT = 3;
+  localparam int DROP_HELD = 4;
+  localparam int FLUSHED = 5;
+  localparam int RX_CELLS = 6;
+  localparam int RX_DROPS = 14;
+  localparam int TX_CELLS = 22;
+  localparam int CLASS_CELLS = 30;
+  localparam int COUNTERS = 34;
+
+  // Register addresses
+  localparam logic [14:0] ADDR_ID = 15'h0000;
+  localparam logic [14:0] ADDR_CONTROL = 15'h0001;
+  localparam logic [14:0] ADDR_STATUS = 15'h0002;
+  localparam logic [14:0] ADDR_IRQ_STATUS = 15'h0003;
+  localparam logic [14:0] ADDR_IRQ_MASK = 15'h0004;
+  localparam logic [14:0] ADDR_FREE_BUFFERS = 15'h0005;
+  localparam logic [14:0] ADDR_CONN = 15'h1000;
+  localparam logic [14:0] ADDR_QUEUE = 15'h2000;
+  localparam logic [14:0] ADDR_DESC = 15'h3000;
+  localparam logic [14:0] ADDR_LINK = 15'h4000;
+  localparam logic [31:0] ID_VALUE = 32'h53435357;
+
+  // Time the chip may take to carry out a register write, plus sampling margin
+  localparam realtime WRITE_LATENCY = 1000.0;
+
+  function automatic logic [14:0] counter_address(int k);
+    if (k < 6) return 15'h0008 + 15'(k);
+    if (k < 14) return 15'h0010 + 15'(k - 6);
+    if (k < 22) return 15'h0018 + 15'(k - 14);
+    if (k < 30) return 15'h0020 + 15'(k - 22);
+    return 15'h0028 + 15'(k - 30);
+  endfunction
+
+  function automatic string counter_name(int k);
+    string names[6] = '{"DROP_INVALID", "DROP_LIMIT", "DROP_NO_BUFFER", "DROP_RUNT", "DROP_HELD", "FLUSHED"};
+    if (k < 6) return names[k];
+    if (k < 14) return $sformatf("RX_CELLS[%0d]", k - 6);
+    if (k < 22) return $sformatf("RX_DROPS[%0d]", k - 14);
+    if (k < 30) return $sformatf("TX_CELLS[%0d]", k - 22);
+    return $sformatf("CLASS_CELLS[%0d]", k - 30);
+  endfunction
+
+  function automatic string outcome_name(int o);
+    string names[8] = '{"accepted", "invalid", "queue limit", "no buffer", "runt", "held", "flushed", "ignored"};
+    return names[o];
+  endfunction
+
+  // Build the 512 bits of a cell from its identity
+  function automatic logic [511:0] cell_data(int unsigned id, logic [23:0] label, logic [7:0] low);
+    logic [511:0] data;
+    logic [31:0] x;
+    data[511:488] = label;
+    data[487:480] = low;
+    data[479:448] = id;
+    x = (id * 32'h9E3779B9) ^ 32'h5EED1234;
+    if (x == 0) x = 32'h1;
+    for (int w = 13; w >= 0; w--) begin
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+      data[32*w +: 32] = x;
+    end
+    return data;
+  endfunction
+
+  // One ingress cell and what may become of it
+  class serval_cell;
+    int unsigned id;
+    int          port;
+    longint      line_cell;
+    logic [23:0] label;
+    logic [7:0]  low;
+    int          conn;
+    int          nibbles;
+    longint      start_cycle;
+    longint      end_cycle;
+    realtime     start_time;
+    realtime     end_time;
+    int          options[$];
+    logic [7:0]  copy_sets[$];
+    logic [7:0]  delivered;
+    bit          flushable;
+    bit          discardable;
+    bit          closed;
+    bit          certain;
+    bit          released;
+    bit          unsynced;
+    longint      deadline[PORTS];
+
+    function new(int unsigned id, int port, longint line_cell, logic [23:0] label, logic [7:0] low);
+      this.id = id;
+      this.port = port;
+      this.line_cell = line_cell;
+      this.label = label;
+      this.low = low;
+      this.conn = label[7:0];
+      this.delivered = 0;
+      for (int q = 0; q < PORTS; q++) deadline[q] = -1;
+    endfunction
+
+    function bit may(int outcome);
+      foreach (options[i])
+        if (options[i] / 4 == outcome) return 1;
+      return 0;
+    endfunction
+
+    function void add(int outcome, int class_index = 0);
+      int code;
+      code = outcome * 4 + class_index;
+      foreach (options[i])
+        if (options[i] == code) return;
+      options.push_back(code);
+    endfunction
+
+    function void add_copy_set(logic [7:0] set);
+      foreach (copy_sets[i])
+        if (copy_sets[i] == set) return;
+      copy_sets.push_back(set);
+    endfunction
+
+    function logic [7:0] any_copy_set();
+      logic [7:0] all;
+      all = 0;
+      foreach (copy_sets[i]) all |= copy_sets[i];
+      return all;
+    endfunction
+
+    function logic [7:0] every_copy_set();
+      logic [7:0] common;
+      common = 8'hFF;
+      foreach (copy_sets[i]) common &= copy_sets[i];
+      return (copy_sets.size() == 0) ? 8'h00 : common;
+    endfunction
+
+    function bit complete();
+      foreach (copy_sets[i])
+        if (delivered == copy_sets[i]) return 1;
+      return 0;
+    endfunction
+
+    function string describe();
+      string s;
+      s = $sformatf("cell %0d (port %0d, line cell %0d, label 0x%06h, options", id, port, line_cell, label);
+      foreach (options[i]) s = {s, " ", outcome_name(options[i] / 4)};
+      return {s, ")"};
+    endfunction
+  endclass
+
+  // Counter increments of a set of outcomes: RX_CELLS and RX_DROPS of one port, then the chip-wide ones
+  localparam int STATE = 12;
+  typedef struct {
+    int v[STATE];
+  } state_t;
+
+  // Timed change of one control bit
+  typedef struct {
+    realtime lo;
+    realtime hi;
+    bit      value;
+  } hold_event_t;
+
+  // Shadow of one connection entry and its history
+  typedef struct {
+    realtime     when;
+    bit          written;
+    logic [31:0] word0;
+    logic [31:0] word1;
+  } entry_version_t;
+
+  // Scoreboard and reference model
+  class serval_scoreboard;
+    int          errors;
+    int          max_errors = 300;
+    realtime     line_period = 20.0;
+
+    // table and registers
+    entry_version_t entry_history[CONNECTIONS][$];
+    logic [31:0] staged_word0;
+    bit          core_hold;
+    bit          line_hold;
+    hold_event_t core_events[$];
+    hold_event_t line_events[$];
+    realtime     reset_release;
+
+    // cells
+    serval_cell  cells[int unsigned];
+    serval_cell  window[$];
+    serval_cell  staging[$];
+    serval_cell  pending[CONNECTIONS][PORTS][$];
+    int          maybe_held[CONNECTIONS];
+    serval_cell  maybe_list[CONNECTIONS][$];
+    int          maybe_used;
+    logic [7:0]  copy_set_now[CONNECTIONS][$];
+    longint      last_key[CONNECTIONS][PORTS];
+    longint      last_service[CONNECTIONS][PORTS];
+    int          waiting[PORTS];
+
+    // counters
+    logic [31:0] base[COUNTERS];
+    logic [31:0] base_light[6];
+    serval_cell  long_window[$];
+    int          tx_allowance[PORTS];
+    int          tx_window[PORTS];
+    bit          any_drop;
+    bit          any_runt;
+    bit          flush_seen;
+    bit          no_buffer_seen;
+    bit          buffer_pressure;
+
+    // checks that only some runs enable
+    bit          check_latency;
+    bit          check_round_robin;
+    int          deliveries;
+    int          idle_cells;
+
+    function new();
+      errors = 0;
+      reset(0.0);
+    endfunction
+
+    // Print the first few errors of each kind, count the rest
+    int          kind_count[string];
+
+    function void fail(string message);
+      string kind;
+      int depth;
+      kind = "";
+      depth = 0;
+      for (int i = 0; i < message.len() && kind.len() < 64; i++) begin
+        if (message[i] == "(") depth++;
+        if (depth == 0 && !(message[i] inside {["0":"9"]})) kind = {kind, message.substr(i, i)};
+        if (message[i] == ")" && depth > 0) depth--;
+      end
+      errors++;
+      if (!kind_count.exists(kind)) kind_count[kind] = 0;
+      kind_count[kind]++;
+      if (kind_count[kind] <= 3) $display("[%0t] BENCH ERROR %s", $realtime, message);
+      if (kind_count[kind] == 3) $display("[%0t] further errors of this kind are counted only", $realtime);
+    endfunction
+
+    function void summary();
+      foreach (kind_count[k]) $display("  %0d errors like: %s", kind_count[k], k);
+    endfunction
+
+    // State after rst_n; entries become unwritten, cells in flight are lost
+    function void reset(realtime release_time);
+      entry_version_t v;
+      foreach (cells[id]) cells[id].closed = 1;
+      window.delete();
+      staging.delete();
+      for (int c = 0; c < CONNECTIONS; c++) begin
+        v.when = release_time;
+        v.written = 0;
+        v.word0 = 0;
+        v.word1 = 0;
+        entry_history[c].delete();
+        entry_history[c].push_back(v);
+        maybe_held[c] = 0;
+        maybe_list[c].delete();
+        copy_set_now[c].delete();
+        for (int q = 0; q < PORTS; q++) begin
+          pending[c][q].delete();
+          last_key[c][q] = -1;
+          last_service[c][q] = -1;
+        end
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        tx_allowance[q] = 0;
+        tx_window[q] = 0;
+        waiting[q] = 0;
+      end
+      for (int k = 0; k < COUNTERS; k++) base[k] = 0;
+      for (int k = 0; k < 6; k++) base_light[k] = 0;
+      long_window.delete();
+      maybe_used = 0;
+      core_hold = 1;
+      line_hold = 0;
+      core_events.delete();
+      line_events.delete();
+      reset_release = release_time;
+      any_drop = 0;
+      any_runt = 0;
+      no_buffer_seen = 0;
+      buffer_pressure = 0;
+    endfunction
+
+    // Entry as stored at a time
+    function entry_version_t entry_at(int c, realtime t);
+      entry_version_t v;
+      v = entry_history[c][0];
+      foreach (entry_history[c][i])
+        if (entry_history[c][i].when <= t) v = entry_history[c][i];
+      return v;
+    endfunction
+
+    function entry_version_t entry_now(int c);
+      return entry_history[c][entry_history[c].size() - 1];
+    endfunction
+
+    // Register write as seen by the chip at its 48th SCLK edge; a line hold change takes
+    // effect at the egress cell boundary given, or anywhere up to a cell time later if none is given
+    function void spi_write(logic [14:0] address, logic [31:0] data, realtime when, realtime boundary = -1.0);
+      entry_version_t v;
+      hold_event_t e;
+      if (address == ADDR_CONTROL) begin
+        if (data[0] != core_hold) begin
+          e.lo = when;
+          e.hi = when + WRITE_LATENCY;
+          e.value = data[0];
+          core_events.push_back(e);
+          core_hold = data[0];
+          if (data[0]) mark_flushable();
+          end_strict_checks();
+        end
+        if (data[1] != line_hold) begin
+          if (boundary >= 0.0) begin
+            e.lo = boundary - 1.5 * line_period;
+            e.hi = boundary + 0.5 * line_period;
+          end else begin
+            e.lo = when;
+            e.hi = when + WRITE_LATENCY + (CELL_NIBBLES + 2) * line_period;
+          end
+          e.value = data[1];
+          line_events.push_back(e);
+          line_hold = data[1];
+          if (data[1]) mark_discardable();
+          end_strict_checks();
+        end
+      end else if (address >= ADDR_CONN && address < ADDR_CONN + 15'h200) begin
+        if (!address[0]) begin
+          staged_word0 = data;
+        end else begin
+          v.when = when;
+          v.written = 1;
+          v.word0 = staged_word0 & 32'h00FF_FFFF;
+          v.word1 = data & 32'h83FF_03FF;
+          entry_history[address[8:1]].push_back(v);
+        end
+      end
+    endfunction
+
+    function void end_strict_checks();
+      for (int c = 0; c < CONNECTIONS; c++)
+        for (int q = 0; q < PORTS; q++)
+          last_service[c][q] = -1;
+      check_latency = 0;
+    endfunction
+
+    function void mark_flushable();
+      foreach (window[i])
+        if (!window[i].complete() && (window[i].may(ACCEPT) || window[i].options.size() == 0)) begin
+          window[i].flushable = 1;
+          window[i].certain = 0;
+        end
+      for (int c = 0; c < CONNECTIONS; c++)
+        for (int q = 0; q < PORTS; q++)
+          pending[c][q].delete();
+    endfunction
+
+    function void mark_discardable();
+      foreach (window[i])
+        if (!window[i].complete()) begin
+          window[i].discardable = 1;
+          window[i].certain = 0;
+        end
+      for (int c = 0; c < CONNECTIONS; c++)
+        for (int q = 0; q < PORTS; q++)
+          pending[c][q].delete();
+      for (int q = 0; q < PORTS; q++) tx_allowance[q]++;
+    endfunction
+
+    // Whether a change can take effect while [s, e] is received, and the value at a time
+    function bit near_change(ref hold_event_t events[$], input realtime s, input realtime e, input realtime lead);
+      foreach (events[i])
+        if (events[i].lo - lead <= e && events[i].hi >= s) return 1;
+      return 0;
+    endfunction
+
+    function bit cut_by_change(ref hold_event_t events[$], input realtime s, input realtime e);
+      foreach (events[i])
+        if (events[i].lo <= e && events[i].hi >= s)
+          return (events[i].value && events[i].lo > s + 6 * line_period && events[i].hi < e);
+      return 0;
+    endfunction
+
+    function bit value_at(ref hold_event_t events[$], input bit initial_value, input realtime t);
+      bit v;
+      v = initial_value;
+      foreach (events[i])
+        if (events[i].lo <= t) v = events[i].value;
+      return v;
+    endfunction
+
+    // Outcomes of a cell received whole, from the table as stored around its end
+    function void normal_outcomes(serval_cell x);
+      entry_version_t versions[$];
+      entry_version_t v;
+      realtime lo;
+      realtime hi;
+      lo = x.end_time - 4 * line_period;
+      hi = x.end_time + WRITE_LATENCY + 4 * line_period;
+      versions.push_back(entry_at(x.conn, lo));
+      foreach (entry_history[x.conn][i])
+        if (entry_history[x.conn][i].when > lo - WRITE_LATENCY && entry_history[x.conn][i].when <= hi)
+          versions.push_back(entry_history[x.conn][i]);
+      foreach (versions[i]) begin
+        int limit;
+        v = versions[i];
+        limit = v.word1[25:16];
+        if (!v.written || !v.word1[31] || v.word1[7:0] == 0) begin
+          x.add(INVALID);
+        end else begin
+          if (limit == 0) begin
+            x.add(LIMIT);
+          end else begin
+            x.add(ACCEPT, v.word1[9:8]);
+            if (maybe_held[x.conn] == 0) begin
+              x.add_copy_set(v.word1[7:0]);
+            end else begin
+              foreach (copy_set_now[x.conn][k]) x.add_copy_set(copy_set_now[x.conn][k]);
+              x.add_copy_set(v.word1[7:0]);
+            end
+          end
+          if (maybe_used >= BUFFERS - 4 * PORTS) begin
+            x.add(NO_BUFFER);
+            buffer_pressure = 1;
+          end
+        end
+      end
+    endfunction
+
+    // Cell that the bench finished sending on an ingress port
+    function void received(serval_cell x);
+      bit core_edge;
+      bit line_edge;
+      bit after_reset;
+      bit held;
+      bit line_held;
+      x.options.delete();
+      x.copy_sets.delete();
+      core_edge = near_change(core_events, x.start_time, x.end_time, 16 * line_period);
+      line_edge = near_change(line_events, x.start_time, x.end_time, 0.0);
+      after_reset = (x.start_time <= reset_release + 4 * line_period);
+      held = value_at(core_events, 1'b1, x.end_time);
+      line_held = value_at(line_events, 1'b0, x.end_time);
+
+      if (x.unsynced) begin
+        x.add(NONE);
+      end else if (x.nibbles < CELL_NIBBLES) begin
+        x.add(RUNT);
+        if (x.nibbles < 6 || line_held || line_edge || after_reset) x.add(NONE);
+      end else if (after_reset) begin
+        x.add(HELD);
+        x.add(NONE);
+      end else if (line_edge && cut_by_change(line_events, x.start_time, x.end_time)) begin
+        x.add(RUNT);
+      end else if (line_held && !line_edge) begin
+        x.add(NONE);
+        x.add(RUNT);
+      end else begin
+        if (core_edge || !held) normal_outcomes(x);
+        if (core_edge || held) x.add(HELD);
+        if (core_edge) begin
+          x.add(RUNT);
+          x.flushable = 1;
+        end
+        if (line_edge) begin
+          x.add(RUNT);
+          x.add(NONE);
+          x.discardable = 1;
+        end
+      end
+      // a cell received whole after a line hold was written but before it took effect may still
+      // be queued then, so one of its copies may be read out and discarded
+      foreach (line_events[i])
+        if (line_events[i].value && x.end_time <= line_events[i].hi + 4 * line_period) x.discardable = 1;
+      staging.push_back(x);
+    endfunction
+
+    // Cells of one line cell on one connection may be accepted in any order, so the queue
+    // limit is judged for the group once every port's cell is known
+    function void line_cell_done();
+      foreach (staging[i]) begin
+        serval_cell x;
+        int group;
+        entry_version_t v;
+        x = staging[i];
+        if (!x.may(ACCEPT)) continue;
+        group = 0;
+        foreach (staging[j])
+          if (staging[j].conn == x.conn && staging[j].may(ACCEPT)) group++;
+        foreach (x.options[k])
+          if (x.options[k] / 4 == ACCEPT) begin
+            v = entry_at(x.conn, x.end_time + WRITE_LATENCY);
+            if (maybe_held[x.conn] + group - 1 >= int'(v.word1[25:16])) x.add(LIMIT);
+            v = entry_at(x.conn, x.end_time - 4 * line_period);
+            if (maybe_held[x.conn] + group - 1 >= int'(v.word1[25:16])) x.add(LIMIT);
+            break;
+          end
+      end
+
+      foreach (staging[i]) begin
+        serval_cell x;
+        x = staging[i];
+        x.certain = (x.options.size() == 1 && x.options[0] / 4 == ACCEPT && x.copy_sets.size() == 1
+                     && !x.flushable && !x.discardable);
+        if (x.may(ACCEPT)) begin
+          maybe_held[x.conn]++;
+          maybe_used++;
+          if (!x.certain) maybe_list[x.conn].push_back(x);
+          if (x.copy_sets.size() == 1) begin
+            copy_set_now[x.conn].delete();
+            copy_set_now[x.conn].push_back(x.copy_sets[0]);
+          end else begin
+            foreach (x.copy_sets[k]) begin
+              bit found;
+              found = 0;
+              foreach (copy_set_now[x.conn][m]) if (copy_set_now[x.conn][m] == x.copy_sets[k]) found = 1;
+              if (!found) copy_set_now[x.conn].push_back(x.copy_sets[k]);
+            end
+          end
+        end
+        if (x.certain)
+          for (int q = 0; q < PORTS; q++)
+            if (x.copy_sets[0][q]) begin
+              int sharing;
+              sharing = 0;
+              foreach (staging[j]) if (staging[j].any_copy_set()[q]) sharing++;
+              pending[x.conn][q].push_back(x);
+              if (check_latency && waiting[q] == 0 && sharing == 1) x.deadline[q] = x.end_cycle + 5 * CELL_NIBBLES + 2;
+              waiting[q]++;
+            end
+        cells[x.id] = x;
+        window.push_back(x);
+      end
+      staging.delete();
+    endfunction
+
+    // Labels that a copy sent at time t may carry
+    function bit label_allowed(serval_cell x, logic [23:0] label, realtime t);
+      entry_version_t v;
+      v = entry_at(x.conn, x.end_time);
+      if (v.word0[23:0] == label) return 1;
+      foreach (entry_history[x.conn][i])
+        if (entry_history[x.conn][i].when > x.end_time && entry_history[x.conn][i].when < t
+            && entry_history[x.conn][i].word0[23:0] == label) return 1;
+      return 0;
+    endfunction
+
+    function bit label_stale(serval_cell x, logic [23:0] label, realtime t);
+      entry_version_t v;
+      v = entry_at(x.conn, t - WRITE_LATENCY - 8 * CELL_NIBBLES * line_period);
+      return (v.when > x.end_time && v.word0[23:0] != label);
+    endfunction
+
+    // Egress cell that the bench received on port q
+    function void transmitted(int q, logic [511:0] data, longint start_cycle, realtime start_time);
+      serval_cell x;
+      int unsigned id;
+      logic [511:0] expected;
+      if (data == 0) begin
+        idle_cells++;
+        return;
+      end
+      if (data[511:488] == 0) begin
+        fail($sformatf("port %0d sent a cell with label 0 that is not an idle cell (%h)", q, data[511:448]));
+        return;
+      end
+      id = data[479:448];
+      if (!cells.exists(id)) begin
+        fail($sformatf("port %0d sent a cell that was never received or is corrupt (label 0x%06h, word %h)", q, data[511:488], data[479:448]));
+        return;
+      end
+      x = cells[id];
+      expected = cell_data(x.id, x.label, x.low);
+      if (data[487:0] != expected[487:0]) begin
+        fail($sformatf("port %0d sent cell %0d with corrupt contents", q, id));
+        return;
+      end
+      deliveries++;
+      tx_window[q]++;
+      if (x.closed) begin
+        fail($sformatf("port %0d sent %s after it was accounted for or lost in reset", q, x.describe()));
+        return;
+      end
+      if (!x.may(ACCEPT) && !x.may(FLUSH) && !x.flushable) begin
+        fail($sformatf("port %0d sent %s, which must not be accepted", q, x.describe()));
+        return;
+      end
+      if (!x.any_copy_set()[q]) begin
+        fail($sformatf("port %0d sent %s, which is not in its copy set %b", q, x.describe(), x.any_copy_set()));
+        return;
+      end
+      if (x.delivered[q]) begin
+        fail($sformatf("port %0d sent %s twice", q, x.describe()));
+        return;
+      end
+      x.delivered[q] = 1;
+      if (!label_allowed(x, data[511:488], start_time))
+        fail($sformatf("port %0d sent %s with label 0x%06h, expected 0x%06h", q, x.describe(), data[511:488], entry_at(x.conn, x.end_time).word0[23:0]));
+      else if (label_stale(x, data[511:488], start_time))
+        fail($sformatf("port %0d sent %s with the old label 0x%06h long after NEW_LABEL changed", q, x.describe(), data[511:488]));
+      if (start_cycle - x.end_cycle < CELL_NIBBLES - 1)
+        fail($sformatf("port %0d sent %s %0d line cycles after it was received whole, less than one cell time", q, x.describe(), start_cycle - x.end_cycle));
+      if (x.deadline[q] >= 0 && start_cycle > x.deadline[q])
+        fail($sformatf("port %0d sent %s %0d line cycles after it was received whole on a port that was not backlogged", q, x.describe(), start_cycle - x.end_cycle));
+      if (x.line_cell < last_key[x.conn][q])
+        fail($sformatf("port %0d sent %s out of order: line cell %0d was already sent for connection %0d", q, x.describe(), last_key[x.conn][q], x.conn));
+      else
+        last_key[x.conn][q] = x.line_cell;
+
+      // earlier cells of the connection that were certainly accepted must have gone first
+      if (x.certain) begin
+        while (pending[x.conn][q].size() > 0 && pending[x.conn][q][0].delivered[q]) void'(pending[x.conn][q].pop_front());
+        foreach (pending[x.conn][q][i]) begin
+          if (pending[x.conn][q][i].line_cell < x.line_cell && !pending[x.conn][q][i].delivered[q]) begin
+            fail($sformatf("port %0d sent %s before %s of the same connection", q, x.describe(), pending[x.conn][q][i].describe()));
+            pending[x.conn][q][i].delivered[q] = 1;
+          end
+        end
+        waiting[q]--;
+        if (check_round_robin) round_robin(q, x, start_cycle);
+      end
+      if (x.complete()) release_cell(x);
+
+      // an earlier cell of the connection that was not sent here was not accepted
+      while (maybe_list[x.conn].size() > 0 && maybe_list[x.conn][0].line_cell < x.line_cell) begin
+        serval_cell y;
+        y = maybe_list[x.conn].pop_front();
+        if (y.delivered == 0 && y.every_copy_set()[q]) release_cell(y);
+      end
+    endfunction
+
+    function void release_cell(serval_cell x);
+      if (x.released) return;
+      x.released = 1;
+      if (maybe_held[x.conn] > 0) maybe_held[x.conn]--;
+      if (maybe_used > 0) maybe_used--;
+    endfunction
+
+    // A connection waiting since before another one's last turn must be served before its next turn
+    function void round_robin(int q, serval_cell x, longint start_cycle);
+      longint previous;
+      previous = last_service[x.conn][q];
+      last_service[x.conn][q] = start_cycle;
+      if (previous < 0) return;
+      for (int c = 0; c < CONNECTIONS; c++) begin
+        if (c == x.conn) continue;
+        foreach (pending[c][q][i]) begin
+          if (pending[c][q][i].delivered[q]) continue;
+          if (pending[c][q][i].end_cycle + 8 * CELL_NIBBLES <= previous)
+            fail($sformatf("port %0d served connection %0d twice while connection %0d waited with %s", q, x.conn, c, pending[c][q][i].describe()));
+          break;
+        end
+      end
+    endfunction
+
+    // Deadline check at each egress cell boundary
+    function void check_deadlines(longint cycle);
+      if (!check_latency) return;
+      foreach (window[i])
+        for (int q = 0; q < PORTS; q++)
+          if (window[i].deadline[q] >= 0 && !window[i].delivered[q] && cycle > window[i].deadline[q]) begin
+            fail($sformatf("port %0d has not sent %s within the latency bound", q, window[i].describe()));
+            window[i].deadline[q] = -1;
+          end
+    endfunction
+
+    // Cells that may still leave the chip
+    function int outstanding();
+      int n;
+      n = 0;
+      foreach (window[i])
+        if (window[i].certain && !window[i].complete()) n++;
+      return n;
+    endfunction
+
+    // Outcomes that fit what left the chip
+    function void observed_options(serval_cell x, ref int result[$]);
+      bit full;
+      bit partial;
+      result.delete();
+      full = x.complete();
+      partial = (x.delivered != 0) && !full;
+      foreach (x.options[i]) begin
+        int o;
+        o = x.options[i] / 4;
+        if (full && o == ACCEPT) result.push_back(x.options[i]);
+        if (partial && o == ACCEPT && x.discardable) result.push_back(x.options[i]);
+        if (x.delivered == 0 && o != ACCEPT) result.push_back(x.options[i]);
+        if (x.delivered == 0 && o == ACCEPT && x.discardable) result.push_back(x.options[i]);
+      end
+      if ((partial || x.delivered == 0) && x.flushable)
+        foreach (x.options[i])
+          if (x.options[i] / 4 == ACCEPT) result.push_back(FLUSH * 4 + x.options[i] % 4);
+    endfunction
+
+    // Counter increments of one outcome for a cell from ingress port p
+    function void increments(int code, int p, ref int vector[COUNTERS]);
+      int o;
+      int k;
+      o = code / 4;
+      k = code % 4;
+      for (int i = 0; i < COUNTERS; i++) vector[i] = 0;
+      case (o)
+        ACCEPT: begin vector[RX_CELLS + p] = 1; vector[CLASS_CELLS + k] = 1; end
+        INVALID: begin vector[RX_CELLS + p] = 1; vector[RX_DROPS + p] = 1; vector[DROP_INVALID] = 1; end
+        LIMIT: begin vector[RX_CELLS + p] = 1; vector[RX_DROPS + p] = 1; vector[DROP_LIMIT] = 1; end
+        NO_BUFFER: begin vector[RX_CELLS + p] = 1; vector[RX_DROPS + p] = 1; vector[DROP_NO_BUFFER] = 1; end
+        RUNT: begin vector[RX_DROPS + p] = 1; vector[DROP_RUNT] = 1; end
+        HELD: begin vector[RX_CELLS + p] = 1; vector[RX_DROPS + p] = 1; vector[DROP_HELD] = 1; end
+        FLUSH: begin vector[RX_CELLS + p] = 1; vector[CLASS_CELLS + k] = 1; vector[FLUSHED] = 1; end
+        default: ;
+      endcase
+    endfunction
+
+    function string global_key(ref int g[10]);
+      string s;
+      s = "";
+      foreach (g[i]) s = {s, $sformatf("%0d,", g[i])};
+      return s;
+    endfunction
+
+    // Check every counter against the cells sent since the last checkpoint
+    function void reconcile(logic [31:0] value[COUNTERS], string where, bit full = 1);
+      int residual[COUNTERS];
+      int vector[COUNTERS];
+      int options[$];
+      state_t next_states[$];
+      state_t global_states[$];
+      bit seen_number[longint];
+      state_t s;
+      state_t target;
+      state_t low;
+      state_t high;
+      bit found;
+
+      serval_cell checked[$];
+
+      // a light checkpoint reads the chip-wide drop counters only
+      checked = window;
+      if (full) foreach (long_window[i]) checked.push_front(long_window[long_window.size() - 1 - i]);
+      for (int k = 0; k < COUNTERS; k++) residual[k] = int'(value[k] - base[k]);
+      if (!full) for (int k = 0; k < 6; k++) residual[k] = int'(value[k] - base_light[k]);
+      for (int i = 0; i < STATE; i++) s.v[i] = 0;
+      global_states.push_back(s);
+
+      // copies read out against copies seen
+      for (int q = 0; q < PORTS && full; q++) begin
+        int n;
+        n = residual[TX_CELLS + q] - tx_window[q];
+        if (n < 0 || n > tx_allowance[q])
+          fail($sformatf("%s: TX_CELLS[%0d] rose by %0d, but %0d copies were sent (%0d more allowed by holds)",
+                         where, q, residual[TX_CELLS + q], tx_window[q], tx_allowance[q]));
+      end
+
+      // The counters are checked in two projections: each port's RX_CELLS and RX_DROPS, then the
+      // chip-wide drop and class counters over every port. Each must be reachable by some outcome
+      // of the open cells; the two need not come from the same outcome.
+      for (int i = 0; i < STATE; i++) begin
+        low.v[i] = 0;
+        high.v[i] = 0;
+      end
+      for (int p = 0; p < PORTS && full; p++) begin
+        int sent;
+        int cells_limit;
+        int drops_limit;
+        bit reach[];
+        bit next_reach[];
+        low.v[0] = 0;
+        low.v[1] = 0;
+        high.v[0] = 0;
+        high.v[1] = 0;
+        sent = 0;
+
+        // reachable (RX_CELLS, RX_DROPS) pairs up to the values read, as a bit map
+        cells_limit = (residual[RX_CELLS + p] < 0) ? 0 : residual[RX_CELLS + p];
+        drops_limit = (residual[RX_DROPS + p] < 0) ? 0 : residual[RX_DROPS + p];
+        reach = new[(cells_limit + 1) * (drops_limit + 1)];
+        reach[0] = 1;
+        foreach (checked[i]) begin
+          serval_cell x;
+          int steps[$];
+          x = checked[i];
+          if (x.port != p) continue;
+          sent++;
+          observed_options(x, options);
+          widen(options, p, low, high);
+          if (options.size() == 0) continue;
+          foreach (options[k]) begin
+            int step;
+            increments(options[k], p, vector);
+            step = vector[RX_CELLS + p] * 4 + vector[RX_DROPS + p];
+            if (!(step inside {steps})) steps.push_back(step);
+          end
+          next_reach = new[reach.size()];
+          for (int c = 0; c <= cells_limit; c++)
+            for (int d = 0; d <= drops_limit; d++)
+              if (reach[c * (drops_limit + 1) + d])
+                foreach (steps[k]) begin
+                  int dc;
+                  int dd;
+                  dc = steps[k] / 4;
+                  dd = steps[k] % 4;
+                  if (c + dc <= cells_limit && d + dd <= drops_limit) next_reach[(c + dc) * (drops_limit + 1) + d + dd] = 1;
+                end
+          reach = next_reach;
+        end
+        found = (residual[RX_CELLS + p] >= 0 && residual[RX_DROPS + p] >= 0 && reach[reach.size() - 1]);
+        if (!found) begin
+          fail($sformatf("%s: RX_CELLS[%0d] rose by %0d and RX_DROPS[%0d] by %0d, the %0d cells sent on port %0d give %0d to %0d and %0d to %0d",
+                         where, p, residual[RX_CELLS + p], p, residual[RX_DROPS + p], sent, p, low.v[0], high.v[0], low.v[1], high.v[1]));
+          if (kind_count.size() < 40) begin
+            int shown;
+            shown = 0;
+            foreach (checked[i])
+              if (checked[i].port == p && shown < 12 && (checked[i].options.size() > 1 || !checked[i].may(ACCEPT))) begin
+                $display("    %s sent on %b, lines %0d to %0d", checked[i].describe(), checked[i].delivered, checked[i].start_cycle, checked[i].end_cycle);
+                shown++;
+              end
+          end
+        end
+      end
+
+      // drop counters over the cells since the last checkpoint of either kind, jointly
+      for (int k = 0; k < 6; k++) residual[k] = int'(value[k] - base_light[k]);
+      begin
+        real span;
+        span = 1.0;
+        for (int k = 0; k < 6; k++) span = span * (residual[k] < 0 ? 1.0 : residual[k] + 1.0);
+        if (span > 9.0e18) begin
+          fail($sformatf("%s: drop counters rose too far to be checked", where));
+          global_states.delete();
+        end
+      end
+      for (int i = 0; i < STATE; i++) begin
+        low.v[i] = 0;
+        high.v[i] = 0;
+      end
+      foreach (window[i]) begin
+        serval_cell x;
+        x = window[i];
+        observed_options(x, options);
+        widen(options, x.port, low, high);
+        if (options.size() == 0) begin
+          if (x.delivered == 0)
+            fail($sformatf("%s: %s was never sent", where, x.describe()));
+          else
+            fail($sformatf("%s: %s was sent on ports %b, not on a whole copy set", where, x.describe(), x.delivered));
+          continue;
+        end
+        if (global_states.size() == 0) continue;
+
+        // one outcome moves every state alike, so no state can merge with another
+        if (options.size() == 1) begin
+          increments(options[0], x.port, vector);
+          next_states.delete();
+          foreach (global_states[j]) begin
+            state_t t;
+            t = global_states[j];
+            for (int m = 0; m < 6; m++) t.v[2 + m] += vector[m];
+            if (!beyond(t, residual, -1, 0)) next_states.push_back(t);
+          end
+          global_states = next_states;
+          continue;
+        end
+
+        next_states.delete();
+        seen_number.delete();
+        foreach (global_states[j]) foreach (options[k]) begin
+          state_t t;
+          longint key;
+          increments(options[k], x.port, vector);
+          t = global_states[j];
+          for (int m = 0; m < 6; m++) t.v[2 + m] += vector[m];
+          if (beyond(t, residual, -1, 0)) continue;
+          key = 0;
+          for (int m = 0; m < 6; m++) key = key * (longint'(residual[m]) + 1) + t.v[2 + m];
+          if (!seen_number.exists(key)) begin
+            seen_number[key] = 1;
+            next_states.push_back(t);
+          end
+        end
+        global_states = next_states;
+        if (global_states.size() > 200000) begin
+          fail($sformatf("%s: too many open outcomes to check the counters", where));
+          global_states.delete();
+        end
+      end
+
+      // class counters over every cell since the last full checkpoint; each cell adds to its
+      // own class or to none, so every value in the range is reachable
+      if (full) begin
+        state_t class_low;
+        state_t class_high;
+        for (int i = 0; i < STATE; i++) begin
+          class_low.v[i] = 0;
+          class_high.v[i] = 0;
+        end
+        foreach (checked[i]) begin
+          observed_options(checked[i], options);
+          widen(options, checked[i].port, class_low, class_high);
+        end
+        for (int k = 0; k < 4; k++)
+          if (residual[CLASS_CELLS + k] < class_low.v[8 + k] || residual[CLASS_CELLS + k] > class_high.v[8 + k])
+            fail($sformatf("%s: CLASS_CELLS[%0d] rose by %0d, the cells sent give %0d to %0d",
+                           where, k, residual[CLASS_CELLS + k], class_low.v[8 + k], class_high.v[8 + k]));
+      end
+
+      for (int i = 0; i < STATE; i++) target.v[i] = 0;
+      for (int m = 0; m < 6; m++) target.v[2 + m] = residual[m];
+      found = 0;
+      foreach (global_states[a]) begin
+        bit same;
+        same = 1;
+        for (int m = 2; m < 8; m++) if (global_states[a].v[m] != target.v[m]) same = 0;
+        if (same) found = 1;
+      end
+      if (!found) begin
+        string text;
+        text = "";
+        for (int k = 0; k < 6; k++) text = {text, $sformatf(" %s +%0d", counter_name(k), residual[k])};
+        text = {text, ", the cells sent give"};
+        for (int k = 0; k < 6; k++) text = {text, $sformatf(" %s %0d to %0d", counter_name(k), low.v[2 + k], high.v[2 + k])};
+        fail($sformatf("%s: drop counters do not match the cells sent:%s", where, text));
+      end
+      // interrupt events since the last checkpoint of either kind
+      for (int k = 0; k < 6; k++) residual[k] = int'(value[k] - base_light[k]);
+      if (residual[DROP_INVALID] + residual[DROP_LIMIT] + residual[DROP_NO_BUFFER] + residual[DROP_RUNT] + residual[DROP_HELD] > 0) any_drop = 1;
+      if (residual[FLUSHED] > 0) flush_seen = 1;
+      if (residual[DROP_RUNT] > 0) any_runt = 1;
+      if (residual[DROP_NO_BUFFER] > 0) no_buffer_seen = 1;
+
+      // start the next window
+      foreach (window[i]) window[i].closed = 1;
+      for (int k = 0; k < 6; k++) base_light[k] = value[k];
+      if (full) begin
+        for (int k = 0; k < COUNTERS; k++) base[k] = value[k];
+        long_window.delete();
+        for (int q = 0; q < PORTS; q++) begin
+          tx_allowance[q] = 0;
+          tx_window[q] = 0;
+        end
+      end else begin
+        foreach (window[i]) long_window.push_back(window[i]);
+      end
+      window.delete();
+      clear_queues();
+    endfunction
+
+    function void clear_queues();
+      for (int c = 0; c < CONNECTIONS; c++) begin
+        maybe_held[c] = 0;
+        maybe_list[c].delete();
+        for (int q = 0; q < PORTS; q++) pending[c][q].delete();
+      end
+      for (int q = 0; q < PORTS; q++) waiting[q] = 0;
+      maybe_used = 0;
+    endfunction
+
+    // Range of each counter's increment over the outcomes of one cell
+    function void widen(ref int options[$], input int p, ref state_t low, ref state_t high);
+      int vector[COUNTERS];
+      state_t least;
+      state_t most;
+      for (int i = 0; i < STATE; i++) begin
+        least.v[i] = 1 << 30;
+        most.v[i] = 0;
+      end
+      foreach (options[k]) begin
+        state_t t;
+        increments(options[k], p, vector);
+        t.v[0] = vector[RX_CELLS + p];
+        t.v[1] = vector[RX_DROPS + p];
+        for (int m = 0; m < 6; m++) t.v[2 + m] = vector[m];
+        for (int m = 0; m < 4; m++) t.v[8 + m] = vector[CLASS_CELLS + m];
+        for (int i = 0; i < STATE; i++) begin
+          if (t.v[i] < least.v[i]) least.v[i] = t.v[i];
+          if (t.v[i] > most.v[i]) most.v[i] = t.v[i];
+        end
+      end
+      if (options.size() == 0) return;
+      for (int i = 0; i < STATE; i++) begin
+        low.v[i] += least.v[i];
+        high.v[i] += most.v[i];
+      end
+    endfunction
+
+    // Increments only grow, so a partial sum above a counter's rise can be dropped
+    function bit beyond(state_t t, ref int residual[COUNTERS], input int p, input bit full);
+      for (int m = 0; m < 6; m++) if (t.v[2 + m] > residual[m]) return 1;
+      if (!full) return 0;
+      for (int m = 0; m < 4; m++) if (t.v[8 + m] > residual[CLASS_CELLS + m]) return 1;
+      if (p >= 0 && (t.v[0] > residual[RX_CELLS + p] || t.v[1] > residual[RX_DROPS + p])) return 1;
+      return 0;
+    endfunction
+
+    function string state_key(state_t t);
+      string key;
+      key = "";
+      for (int i = 0; i < STATE; i++) key = {key, $sformatf("%0d,", t.v[i])};
+      return key;
+    endfunction
+
+    // IRQ_STATUS against the events since it was last cleared
+    function void check_irq_status(logic [31:0] status, string where);
+      if (status[31:3] != 0) fail($sformatf("%s: IRQ_STATUS reserved bits set (%h)", where, status));
+      if (status[0] != any_drop && !(flush_seen && !any_drop)) fail($sformatf("%s: IRQ_STATUS.DROP is %0d, expected %0d", where, status[0], any_drop));
+      if (status[1] != any_runt) fail($sformatf("%s: IRQ_STATUS.RUNT is %0d, expected %0d", where, status[1], any_runt));
+      if (no_buffer_seen && !status[2]) fail($sformatf("%s: IRQ_STATUS.NO_BUFFER is clear after a cell was dropped for want of a buffer", where));
+      if (!buffer_pressure && status[2]) fail($sformatf("%s: IRQ_STATUS.NO_BUFFER is set although buffers never ran short", where));
+    endfunction
+
+    function void irq_cleared();
+      flush_seen = 0;
+      any_drop = 0;
+      any_runt = 0;
+      no_buffer_seen = 0;
+      buffer_pressure = 0;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1415 @@
+// Chip testbench
+`timescale 1ns/1ps
+module serval_tb;
+  import serval_model::*;
+
+  // Run settings
+  string   test_name;
+  int      seed;
+  realtime core_period;
+  realtime line_period;
+  realtime spi_half;
+  realtime watchdog_ns;
+  serval_scoreboard model;
+  bit      started = 0;
+  event    start_run;
+  event    line_progress;
+  event    spi_progress;
+  event    checkpoint_progress;
+
+  // Clocks and counts of their rising edges
+  logic   core_clk = 0;
+  logic   line_clk = 0;
+  longint core_cycles = 0;
+  longint line_cycles = 0;
+
+  // Pins
+  logic        rst_n = 1;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [31:0] rx_data = 0;
+  logic        rx_sync = 0;
+  wire  [31:0] tx_data;
+  wire         tx_sync;
+  logic        spi_sclk = 0;
+  logic        spi_cs_n = 1;
+  logic        spi_mosi = 0;
+  wire         spi_miso;
+  wire         irq;
+
+  // Second SPI device and a weak keeper that shows an undriven spi_miso
+  logic        peer_cs_n = 1;
+  logic [31:0] peer_identity = 32'h0;
+  logic [31:0] peer_received;
+  logic        miso_keeper = 0;
+  assign (weak0, weak1) spi_miso = miso_keeper;
+
+  serval_chip dut (
+    .core_clk  (core_clk),
+    .line_clk  (line_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .rx_data   (rx_data),
+    .rx_sync   (rx_sync),
+    .tx_data   (tx_data),
+    .tx_sync   (tx_sync),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .irq       (irq)
+  );
+
+  serval_spi_peer peer (
+    .sclk     (spi_sclk),
+    .cs_n     (peer_cs_n),
+    .mosi     (spi_mosi),
+    .miso     (spi_miso),
+    .identity (peer_identity),
+    .received (peer_received)
+  );
+
+  // Connections used by the runs
+  localparam int UNICAST = 8'h10;
+  localparam int MULTICAST = 8'h40;
+  localparam int MULTICAST_SETS = 6;
+  localparam logic [7:0] SET_MAP[MULTICAST_SETS] = '{8'hFF, 8'h0F, 8'hF0, 8'h55, 8'hAA, 8'h03};
+
+  function automatic logic [23:0] new_label_of(int c);
+    return {8'hA5, 8'(c), 8'(c * 7 + 3)};
+  endfunction
+
+  // Fail, and end the run once there are too many errors
+  task automatic fail(string message);
+    model.fail(message);
+    if (model.errors >= model.max_errors) finish_run();
+  endtask
+
+  task automatic finish_run();
+    $display("[%0t] %0d cells checked, %0d idle egress cells, %0d errors", $realtime, model.deliveries, model.idle_cells, model.errors);
+    model.summary();
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Egress monitor
+
+  int          tx_phase = -1;
+  longint      release_cycle = 0;
+  realtime     release_time = 0.0;
+  logic [511:0] tx_cell[PORTS];
+  longint      tx_start_cycle;
+  realtime     tx_start_time;
+  longint      tx_boundary_cycle = -1;
+  realtime     tx_boundary_time = 0.0;
+  longint      tx_boundary_core = 0;
+  longint      last_busy_cycle = 0;
+  int          busy_count[PORTS];
+  realtime     busy_starts[PORTS][$];
+  int          idle_count[PORTS];
+  logic [7:0]  expect_busy = 0;
+  int          idle_allowance[PORTS];
+  bit          reset_reported = 0;
+  event        tx_boundary;
+
+  always @(negedge line_clk) begin
+    if (!rst_n) begin
+      if ((tx_data !== 32'h0 || tx_sync !== 1'b0) && !reset_reported) begin
+        fail($sformatf("tx_data %h, tx_sync %b while rst_n is low", tx_data, tx_sync));
+        reset_reported = 1;
+      end
+      tx_phase = -1;
+    end else begin
+      if (tx_phase < 0) begin
+        if (tx_sync === 1'b1) begin
+          if (line_cycles - release_cycle < 2 || line_cycles - release_cycle > 140)
+            fail($sformatf("first tx_sync %0d line cycles after rst_n rose", line_cycles - release_cycle));
+          tx_phase = 0;
+        end
+      end else begin
+        tx_phase = (tx_phase == CELL_NIBBLES - 1) ? 0 : tx_phase + 1;
+        if (tx_sync !== (tx_phase == 0))
+          fail($sformatf("tx_sync is %b in nibble %0d of an egress cell", tx_sync, tx_phase));
+      end
+      if (tx_phase == 0) begin
+        tx_start_cycle = line_cycles;
+        tx_start_time = $realtime;
+        tx_boundary_cycle = line_cycles;
+        tx_boundary_time = $realtime;
+        tx_boundary_core = core_cycles;
+        -> tx_boundary;
+      end
+      if (tx_phase >= 0) begin
+        for (int q = 0; q < PORTS; q++) tx_cell[q] = {tx_cell[q][507:0], tx_data[4*q +: 4]};
+        if (tx_phase == CELL_NIBBLES - 1) begin
+          for (int q = 0; q < PORTS; q++) begin
+            model.transmitted(q, tx_cell[q], tx_start_cycle, tx_start_time);
+            if (tx_cell[q] == 0) begin
+              idle_count[q]++;
+              if (expect_busy[q] && idle_allowance[q] > 0) begin
+                idle_allowance[q]--;
+                $display("[%0t] port %0d sent its one settling idle cell at line cycle %0d", $realtime, q, tx_start_cycle);
+              end else if (expect_busy[q]) begin
+                fail($sformatf("port %0d sent an idle cell at line cycle %0d while it had cells to send", q, tx_start_cycle));
+              end
+            end else begin
+              busy_count[q]++;
+              busy_starts[q].push_back(tx_start_time);
+              last_busy_cycle = line_cycles;
+            end
+          end
+          model.check_deadlines(line_cycles);
+          if (model.errors >= model.max_errors) finish_run();
+        end
+      end
+    end
+  end
+
+  // Ports that must not send idle cells. The latency of a cell can depend on its ingress port,
+  // so a port may send one idle cell the first time a slower source feeds it after traffic
+  // starts or its phase changes; it has a cell queued from then on.
+  task automatic busy_ports(logic [7:0] mask, int allowance = 1);
+    for (int q = 0; q < PORTS; q++) idle_allowance[q] = allowance;
+    expect_busy = mask;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Ingress driver
+
+  logic [23:0] plan_label[PORTS];
+  longint      line_cell_count = 0;
+  int unsigned next_id = 1;
+
+  // Line commands run by one driver process, so that the code exists once
+  typedef struct {
+    int          cycles;
+    bit          with_sync;
+    bit          idle;
+    bit          noise;
+    logic [23:0] label[PORTS];
+  } line_command_t;
+  line_command_t line_queue[$];
+  int line_issued = 0;
+  int line_done = 0;
+
+  task automatic send_line_cell(int nibbles = CELL_NIBBLES, bit with_sync = 1);
+    line_command_t command;
+    int ticket;
+    command.cycles = nibbles;
+    command.with_sync = with_sync;
+    command.idle = 0;
+    command.noise = 0;
+    command.label = plan_label;
+    line_queue.push_back(command);
+    line_issued++;
+    -> line_progress;
+    ticket = line_issued;
+    while (line_done < ticket) @(line_progress);
+  endtask
+
+  task automatic line_idle(int cycles, bit noise = 0);
+    line_command_t command;
+    int ticket;
+    if (cycles <= 0) return;
+    command.cycles = cycles;
+    command.with_sync = 0;
+    command.idle = 1;
+    command.noise = noise;
+    command.label = plan_label;
+    line_queue.push_back(command);
+    line_issued++;
+    -> line_progress;
+    ticket = line_issued;
+    while (line_done < ticket) @(line_progress);
+  endtask
+
+  task automatic drive_cell(line_command_t command);
+    logic [511:0] data[PORTS];
+    serval_cell   fresh[PORTS];
+    longint       start_cycle;
+    realtime      start_time;
+    if (command.with_sync) line_cell_count++;
+    for (int p = 0; p < PORTS; p++) begin
+      fresh[p] = null;
+      if (command.label[p] != 0) begin
+        logic [7:0] low;
+        low = 8'($urandom);
+        fresh[p] = new(next_id, p, line_cell_count, command.label[p], low);
+        fresh[p].unsynced = !command.with_sync;
+        data[p] = cell_data(next_id, command.label[p], low);
+        next_id++;
+      end else begin
+        for (int w = 0; w < 16; w++) data[p][32*w +: 32] = $urandom;
+        data[p][511:488] = 0;
+      end
+    end
+    for (int n = 0; n < command.cycles; n++) begin
+      @(negedge line_clk);
+      rx_sync = command.with_sync && (n == 0);
+      for (int p = 0; p < PORTS; p++) rx_data[4*p +: 4] = data[p][511 - 4*n -: 4];
+      if (n == 0) begin
+        start_cycle = line_cycles + 1;
+        start_time = $realtime + line_period / 2;
+      end
+    end
+    @(posedge line_clk);
+    for (int p = 0; p < PORTS; p++)
+      if (fresh[p] != null) begin
+        fresh[p].nibbles = command.cycles;
+        fresh[p].start_cycle = start_cycle;
+        fresh[p].end_cycle = line_cycles;
+        fresh[p].start_time = start_time;
+        fresh[p].end_time = $realtime;
+        model.received(fresh[p]);
+      end
+    model.line_cell_done();
+  endtask
+
+  task automatic drive_idle(line_command_t command);
+    for (int n = 0; n < command.cycles; n++) begin
+      @(negedge line_clk);
+      rx_sync = 0;
+      rx_data = command.noise ? $urandom : 32'h0;
+    end
+  endtask
+
+  initial begin
+    line_command_t command;
+    forever begin
+      while (line_queue.size() == 0) @(line_progress);
+      command = line_queue.pop_front();
+      if (command.idle) drive_idle(command);
+      else drive_cell(command);
+      line_done++;
+      -> line_progress;
+    end
+  end
+
+  function automatic logic [23:0] label_for(int c);
+    logic [15:0] upper;
+    upper = 16'($urandom);
+    if (upper == 0) upper = 16'h1;
+    return {upper, 8'(c)};
+  endfunction
+
+  // Traffic patterns
+  localparam int IDLE = 0;
+  localparam int PERMUTATION = 1;
+  localparam int MIX = 2;
+  localparam int CUSTOM = 3;
+  localparam int FIXED = 4;
+  int fixed_order[PORTS];
+  int pattern = PERMUTATION;
+  int custom_conn[PORTS];
+
+  function automatic void plan_permutation(logic [7:0] ports);
+    int order[$];
+    for (int q = 0; q < PORTS; q++) if (ports[q]) order.push_back(q);
+    order.shuffle();
+    for (int p = 0; p < PORTS; p++) begin
+      plan_label[p] = 0;
+      if (ports[p]) plan_label[p] = label_for(UNICAST + order.pop_front());
+    end
+  endfunction
+
+  // Cover the egress ports once with copy sets, each cell on its own ingress port
+  function automatic void plan_mix();
+    logic [7:0] left;
+    int sources[$];
+    int choice;
+    for (int p = 0; p < PORTS; p++) begin
+      plan_label[p] = 0;
+      sources.push_back(p);
+    end
+    sources.shuffle();
+    left = 8'hFF;
+    for (int tries = 0; tries < 6 && left != 0; tries++) begin
+      choice = $urandom_range(0, MULTICAST_SETS - 1);
+      if ((SET_MAP[choice] & ~left) == 0 && $urandom_range(0, 2) != 0)
+      begin
+        plan_label[sources.pop_front()] = label_for(MULTICAST + choice);
+        left &= ~SET_MAP[choice];
+      end
+    end
+    for (int q = 0; q < PORTS; q++)
+      if (left[q]) plan_label[sources.pop_front()] = label_for(UNICAST + q);
+  endfunction
+
+  function automatic void plan_next();
+    case (pattern)
+      PERMUTATION: plan_permutation(8'hFF);
+      MIX: if ($urandom_range(0, 3) == 0) plan_permutation(8'hFF); else plan_mix();
+      CUSTOM: for (int p = 0; p < PORTS; p++) plan_label[p] = (custom_conn[p] < 0) ? 24'h0 : label_for(custom_conn[p]);
+      FIXED: for (int p = 0; p < PORTS; p++) plan_label[p] = label_for(UNICAST + fixed_order[p]);
+      default: for (int p = 0; p < PORTS; p++) plan_label[p] = 0;
+    endcase
+  endfunction
+
+  task automatic traffic(int cells);
+    for (int n = 0; n < cells; n++) begin
+      plan_next();
+      send_line_cell();
+    end
+  endtask
+
+  // Background traffic until stopped, with an optional phase against the egress cell boundary
+  bit traffic_on = 0;
+  bit traffic_busy = 0;
+  int align_request = -1;
+  int gap_request = 0;
+
+  task automatic traffic_loop();
+    traffic_busy = 1;
+    while (traffic_on) begin
+      if (align_request >= 0) begin
+        align_rx(align_request);
+        align_request = -1;
+        -> line_progress;
+      end
+      if (gap_request > 0) begin
+        line_idle(gap_request);
+        gap_request = 0;
+        -> line_progress;
+      end
+      plan_next();
+      send_line_cell();
+    end
+    traffic_busy = 0;
+    -> line_progress;
+  endtask
+
+  task automatic start_traffic(int kind);
+    pattern = kind;
+    traffic_on = 1;
+    fork
+      traffic_loop();
+    join_none
+    #1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    while (traffic_busy) @(line_progress);
+    line_idle(2);
+  endtask
+
+  // Wait so that the next cell starts offset line cycles before an egress cell boundary
+  task automatic align_rx(int offset);
+    longint target;
+    while (tx_boundary_cycle < 0) @(tx_boundary);
+    target = tx_boundary_cycle + 2 * CELL_NIBBLES - offset;
+    while (target - 1 < line_cycles + 1) target += CELL_NIBBLES;
+    line_idle(int'(target - 1 - line_cycles));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // SPI master
+
+  bit      spi_busy = 0;
+  realtime cs_rise_time = 0.0;
+  realtime edge_time[57];
+  bit      miso_checks = 1;
+
+  // SPI frames run by one agent process
+  typedef struct {
+    bit          peer;
+    bit          read;
+    logic [14:0] address;
+    logic [31:0] data;
+    int          edges;
+    int          release_before;
+  } spi_command_t;
+  spi_command_t spi_queue[$];
+  logic [31:0]  spi_result;
+  int           spi_issued = 0;
+  int           spi_done = 0;
+
+  task automatic spi_frame(bit read, logic [14:0] address, logic [31:0] data, output logic [31:0] result,
+                           input int edges = 0, input int release_before = 0);
+    spi_command_t command;
+    int ticket;
+    command.peer = 0;
+    command.read = read;
+    command.address = address;
+    command.data = data;
+    command.edges = edges;
+    command.release_before = release_before;
+    spi_queue.push_back(command);
+    spi_issued++;
+    -> spi_progress;
+    ticket = spi_issued;
+    while (spi_done < ticket) @(spi_progress);
+    result = spi_result;
+  endtask
+
+  task automatic chip_frame(spi_command_t command);
+    logic [55:0] bits;
+    int total;
+    int edges;
+    logic [31:0] result;
+    total = command.read ? 56 : 48;
+    edges = (command.edges == 0) ? total : command.edges;
+    bits = command.read ? {1'b1, command.address, command.data[7:0], command.data}
+                        : {1'b0, command.address, command.data, 8'h00};
+    result = 0;
+    if ($realtime - cs_rise_time < 100.0) #(101.0 - ($realtime - cs_rise_time));
+    miso_keeper = 1;
+    spi_cs_n = 0;
+    for (int e = 1; e <= edges; e++) begin
+      spi_mosi = (e <= 56) ? bits[56 - e] : 1'b0;
+      #(spi_half);
+      if (command.release_before == e) begin
+        rst_n = 1;
+        note_release();
+        #(spi_half / 2);
+      end
+      if (command.read && e >= 25 && e <= 56) result[56 - e] = spi_miso;
+      else if (miso_checks && rst_n && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso is %b before rising edge %0d of a frame, not driven low", spi_miso, e));
+      spi_sclk = 1;
+      if (e <= 56) edge_time[e] = $realtime;
+      #(spi_half);
+      spi_sclk = 0;
+    end
+    #(spi_half);
+    if (miso_checks && rst_n && spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b after the last edge of a frame, not driven low", spi_miso));
+    spi_cs_n = 1;
+    cs_rise_time = $realtime;
+    miso_keeper = 1'($urandom);
+    spi_result = result;
+  endtask
+
+  initial begin
+    spi_command_t command;
+    forever begin
+      while (spi_queue.size() == 0) @(spi_progress);
+      command = spi_queue.pop_front();
+      spi_busy = 1;
+      if (command.peer) peer_frame(command);
+      else chip_frame(command);
+      spi_busy = 0;
+      spi_done++;
+      -> spi_progress;
+    end
+  end
+
+  task automatic spi_write(logic [14:0] address, logic [31:0] data, realtime boundary = -1.0);
+    logic [31:0] unused;
+    spi_frame(0, address, data, unused);
+    model.spi_write(address, data, edge_time[48], boundary);
+  endtask
+
+  task automatic spi_read(logic [14:0] address, output logic [31:0] data);
+    spi_frame(1, address, $urandom, data);
+  endtask
+
+  task automatic expect_read(logic [14:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF, string what = "");
+    logic [31:0] value;
+    spi_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("read of 0x%04h %s gave 0x%08h, expected 0x%08h (mask 0x%08h)", address, what, value, expected, mask));
+  endtask
+
+  // Read the other device on the shared bus
+  task automatic peer_read(logic [31:0] identity, logic [31:0] sent);
+    spi_command_t command;
+    int ticket;
+    command.peer = 1;
+    command.read = 1;
+    command.address = 0;
+    command.data = sent;
+    command.edges = 32;
+    command.release_before = 0;
+    peer_identity = identity;
+    spi_queue.push_back(command);
+    spi_issued++;
+    -> spi_progress;
+    ticket = spi_issued;
+    while (spi_done < ticket) @(spi_progress);
+  endtask
+
+  task automatic peer_frame(spi_command_t command);
+    logic [31:0] value;
+    if ($realtime - cs_rise_time < 100.0) #(101.0 - ($realtime - cs_rise_time));
+    peer_cs_n = 0;
+    for (int e = 1; e <= 32; e++) begin
+      spi_mosi = command.data[32 - e];
+      #(spi_half);
+      value[32 - e] = spi_miso;
+      spi_sclk = 1;
+      #(spi_half);
+      spi_sclk = 0;
+    end
+    #(spi_half);
+    peer_cs_n = 1;
+    cs_rise_time = $realtime;
+    if (value !== peer_identity) fail($sformatf("read 0x%08h from the other SPI device, expected 0x%08h", value, peer_identity));
+    if (peer_received !== command.data) fail($sformatf("the other SPI device received 0x%08h, expected 0x%08h", peer_received, command.data));
+  endtask
+
+  // The chip must leave spi_miso alone while it is not selected
+  always @(negedge core_clk)
+    if (spi_cs_n && peer_cs_n && $realtime - cs_rise_time > 2.0 && spi_miso !== miso_keeper)
+      fail($sformatf("spi_miso is %b while no device is selected, so the chip drives it", spi_miso));
+
+  // ---------------------------------------------------------------------------------------------
+  // Chip control
+
+  task automatic note_release();
+    release_cycle = line_cycles;
+    release_time = $realtime;
+    reset_reported = 0;
+    if (cs_rise_time < $realtime) cs_rise_time = $realtime;
+    model.reset($realtime);
+  endtask
+
+  // The first assertion comes after time 0 so that it is an edge for every asynchronous reset
+  task automatic chip_reset(realtime low_ns = 100.0);
+    if ($realtime < 1.0) #1;
+    rst_n = 0;
+    #(low_ns);
+    rst_n = 1;
+    note_release();
+  endtask
+
+  task automatic conn_write(int c, logic [7:0] port_map, int limit = 1023, bit valid = 1, int class_index = -1);
+    logic [31:0] word1;
+    if (class_index < 0) class_index = c % 4;
+    word1 = {valid, 5'h0, 10'(limit), 6'h0, 2'(class_index), port_map};
+    spi_write(ADDR_CONN + 15'(2 * c), {8'h00, new_label_of(c)});
+    spi_write(ADDR_CONN + 15'(2 * c + 1), word1);
+  endtask
+
+  task automatic program_unicast(logic [7:0] ports = 8'hFF);
+    for (int q = 0; q < PORTS; q++) if (ports[q]) conn_write(UNICAST + q, 8'(1 << q));
+  endtask
+
+  task automatic program_multicast();
+    for (int k = 0; k < MULTICAST_SETS; k++) conn_write(MULTICAST + k, SET_MAP[k]);
+  endtask
+
+  // Clear CORE_HOLD and return once the first cell can be accepted
+  task automatic release_core();
+    spi_write(ADDR_CONTROL, 32'h0);
+    #(WRITE_LATENCY - ($realtime - edge_time[48]) + 1.0);
+  endtask
+
+  task automatic bring_up(bit multicast = 1, realtime low_ns = 200.0);
+    chip_reset(low_ns);
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    program_unicast();
+    if (multicast) program_multicast();
+    release_core();
+  endtask
+
+  // Wait until the chip has sent everything it must send
+  task automatic wait_drain(string where, int limit_cells = 64);
+    int n;
+    n = 0;
+    while ((model.outstanding() > 0 || line_cycles - last_busy_cycle < 4 * CELL_NIBBLES) && n < limit_cells) begin
+      repeat (CELL_NIBBLES) @(posedge line_clk);
+      n++;
+    end
+    if (model.outstanding() > 0)
+      fail($sformatf("%s: %0d cells still not sent after %0d cell times", where, model.outstanding(), n));
+  endtask
+
+  // Read every counter, reconcile with the model, check FREE_BUFFERS and the interrupt
+  logic [31:0] irq_mask = 0;
+
+  // Checkpoints run in their own process, so that the code exists once
+  // A light checkpoint reads the chip-wide drop counters, a full one every counter
+  string checkpoint_where;
+  bit    checkpoint_full;
+  bit    checkpoint_all_free;
+  int    checkpoint_issued = 0;
+  int    checkpoint_done = 0;
+
+  task automatic checkpoint(string where, bit full = 0, bit all_free = 1);
+    checkpoint_where = where;
+    checkpoint_full = full;
+    checkpoint_all_free = all_free;
+    checkpoint_issued++;
+    -> checkpoint_progress;
+    while (checkpoint_done != checkpoint_issued) @(checkpoint_progress);
+  endtask
+
+  task automatic run_checkpoint(string where, bit full, bit all_free);
+    logic [31:0] value[COUNTERS];
+    logic [31:0] status;
+    logic [31:0] free;
+    $display("[%0t] %s: checking %s", $realtime, where, full ? "every counter" : "the drop counters");
+    wait_drain(where);
+    for (int k = 0; k < (full ? COUNTERS : 6); k++) spi_read(counter_address(k), value[k]);
+    for (int k = (full ? COUNTERS : 6); k < COUNTERS; k++) value[k] = 0;
+    model.reconcile(value, where, full);
+    spi_read(ADDR_FREE_BUFFERS, free);
+    if (all_free && free != BUFFERS) fail($sformatf("%s: FREE_BUFFERS is %0d with no cell queued, expected 1024", where, free));
+    spi_read(ADDR_IRQ_STATUS, status);
+    model.check_irq_status(status, where);
+    #(100.0);
+    if (irq !== |(status[2:0] & irq_mask[2:0]))
+      fail($sformatf("%s: irq is %b with IRQ_STATUS 0x%0h and IRQ_MASK 0x%0h", where, irq, status, irq_mask));
+    spi_write(ADDR_IRQ_STATUS, 32'h7);
+    model.irq_cleared();
+    #(100.0);
+    if (irq !== 1'b0) fail($sformatf("%s: irq stays high after IRQ_STATUS was cleared", where));
+    $display("[%0t] %s: %0d cells checked so far", $realtime, where, model.deliveries);
+  endtask
+
+  initial forever begin
+    while (checkpoint_issued == checkpoint_done) @(checkpoint_progress);
+    run_checkpoint(checkpoint_where, checkpoint_full, checkpoint_all_free);
+    checkpoint_done++;
+    -> checkpoint_progress;
+  end
+
+  task automatic set_mask(logic [31:0] mask);
+    irq_mask = mask;
+    spi_write(ADDR_IRQ_MASK, mask);
+  endtask
+
+  // Write CONTROL so that its 48th edge comes early in an egress cell, so that a line hold
+  // change takes effect at the next egress cell boundary
+  realtime last_boundary;
+
+  task automatic control_at_boundary(logic [31:0] value, int lead_cycles = 10);
+    realtime start;
+    realtime boundary;
+    logic [31:0] unused;
+    while (tx_boundary_cycle < 0) @(tx_boundary);
+    while (spi_done != spi_issued) @(spi_progress);
+    @(tx_boundary);
+    start = tx_boundary_time + (2 * CELL_NIBBLES + lead_cycles) * line_period - (spi_half + 47 * 2 * spi_half);
+    while (start < $realtime || start < cs_rise_time + 101.0) start += CELL_NIBBLES * line_period;
+    #(start - $realtime);
+    spi_frame(0, ADDR_CONTROL, value, unused);
+    boundary = tx_boundary_time - line_period / 2;
+    while (boundary < edge_time[48]) boundary += CELL_NIBBLES * line_period;
+    model.spi_write(ADDR_CONTROL, value, edge_time[48], boundary);
+    last_boundary = boundary;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+
+  // Every port at line rate with a unicast and multicast mix
+  task automatic run_workload();
+    bring_up();
+    model.check_latency = 1;
+    model.check_round_robin = 1;
+    pattern = MIX;
+    traffic(12);
+    busy_ports(8'hFF);
+    traffic(108);
+    expect_busy = 0;
+    stop_traffic();
+    checkpoint("workload", 1);
+  endtask
+
+  // Line cell of exactly 240 core cycles, at 16 phases against the core cell timer. Each step
+  // of 8 line cycles moves the phase by 15 core cycles. A port may send one idle cell after a
+  // step, because the step can delay its next cell past a decision, so each phase is measured
+  // once it has settled.
+  task automatic run_throughput();
+    int worst;
+    int order[$];
+    line_period = 240.0 * core_period / 128.0;
+    model.line_period = line_period;
+    bring_up(0);
+    worst = 0;
+    for (int q = 0; q < PORTS; q++) order.push_back(q);
+    order.shuffle();
+    foreach (order[p]) fixed_order[p] = order[p];
+    start_traffic(FIXED);
+    for (int offset = 0; offset < 16; offset++) begin
+      longint core_start;
+      int sent[PORTS];
+      int cells_min;
+      int figure;
+      if (offset > 0) begin
+        order.shuffle();
+        foreach (order[p]) fixed_order[p] = order[p];
+        gap_request = 8;
+        while (gap_request != 0) @(line_progress);
+      end
+      repeat (offset == 0 ? 12 : 8) @(tx_boundary);
+      busy_ports(8'hFF, 0);
+      core_start = tx_boundary_core;
+      for (int q = 0; q < PORTS; q++) sent[q] = busy_count[q];
+      repeat (4) @(tx_boundary);
+      expect_busy = 0;
+      cells_min = 1 << 30;
+      for (int q = 0; q < PORTS; q++) if (busy_count[q] - sent[q] < cells_min) cells_min = busy_count[q] - sent[q];
+      figure = (cells_min > 0) ? int'((tx_boundary_core - core_start + cells_min - 1) / cells_min) : 99999;
+      $display("[%0t] throughput: phase step %0d (%0d core cycles): %0d core cycles per eight cells in and out",
+               $realtime, offset, offset * 15, figure);
+      if (figure > worst) worst = figure;
+    end
+    stop_traffic();
+    $display("FIGURE cell_cycles %0d", worst);
+    if (worst > 240) fail($sformatf("throughput: %0d core cycles per eight cells in and eight out, more than 240", worst));
+    checkpoint("throughput");
+  endtask
+
+  // Nominal clocks with one backlogged egress port
+  task automatic run_backlog();
+    int sent_before;
+    bring_up(0);
+    conn_write(8'h30, 8'h01, 32, 1, 3);
+    for (int q = 2; q < PORTS; q++) custom_conn[q] = -1;
+    model.check_round_robin = 1;
+    pattern = CUSTOM;
+    for (int n = 0; n < 104; n++) begin
+      int order[$];
+      for (int q = 2; q < PORTS; q++) order.push_back(q);
+      order.shuffle();
+      custom_conn[0] = 8'h30;
+      custom_conn[1] = 8'h30;
+      for (int p = 2; p < PORTS; p++) custom_conn[p] = UNICAST + order.pop_front();
+      if (n == 12) busy_ports(8'hFD);
+      if (n % 20 == 19) begin
+        fork
+          begin
+            logic [31:0] copies;
+            int sent_early;
+            int sent_late;
+            spi_read(15'h0020, copies);
+            sent_early = 0;
+            sent_late = 0;
+            foreach (busy_starts[0][k]) begin
+              if (busy_starts[0][k] <= edge_time[16]) sent_early++;
+              if (busy_starts[0][k] <= edge_time[16] + WRITE_LATENCY) sent_late++;
+            end
+            if (int'(copies) > sent_late + 1 || int'(copies) < sent_early - 1)
+              fail($sformatf("backlog: TX_CELLS[0] reads %0d while %0d to %0d cells had started on port 0", copies, sent_early, sent_late));
+            else
+              $display("[%0t] backlog: TX_CELLS[0] %0d, %0d cells started on port 0", $realtime, copies, sent_early);
+          end
+          begin
+            logic [31:0] entry;
+            #(6000.0);
+            spi_read(ADDR_QUEUE + 15'h30, entry);
+            if (entry[20:10] > 32) fail($sformatf("backlog: connection 0x30 holds %0d cells, limit 32", entry[20:10]));
+            if (entry[28:21] != 8'h01) fail($sformatf("backlog: copy set of connection 0x30 reads %b", entry[28:21]));
+          end
+        join_none
+      end
+      plan_next();
+      send_line_cell();
+    end
+    expect_busy = 0;
+    stop_traffic();
+    while (spi_done != spi_issued) @(spi_progress);
+    $display("[%0t] backlog: idle cells per port %0d %0d %0d %0d %0d %0d %0d %0d", $realtime,
+             idle_count[0], idle_count[1], idle_count[2], idle_count[3], idle_count[4], idle_count[5], idle_count[6], idle_count[7]);
+    checkpoint("backlog", 1);
+  endtask
+
+  // Multicast to every port at line rate, then every buffer must be free again. One ingress port
+  // sends 100 cells that every port carries at line rate, then every ingress port sends to two
+  // such connections with a limit of 4 for 238 cell times, 2,004 cells in all.
+  task automatic run_multicast();
+    bring_up(0);
+    conn_write(MULTICAST, 8'hFF);
+    model.check_latency = 1;
+    pattern = CUSTOM;
+    for (int p = 0; p < PORTS; p++) custom_conn[p] = -1;
+    custom_conn[0] = MULTICAST;
+    traffic(12);
+    busy_ports(8'hFF);
+    traffic(88);
+    expect_busy = 0;
+    stop_traffic();
+    checkpoint("multicast");
+
+    model.check_latency = 0;
+    conn_write(MULTICAST, 8'hFF, 4);
+    conn_write(MULTICAST + 1, 8'hFF, 4);
+    for (int p = 0; p < PORTS; p++) custom_conn[p] = MULTICAST + p / 4;
+    traffic(12);
+    busy_ports(8'hFF);
+    traffic(226);
+    expect_busy = 0;
+    stop_traffic();
+    checkpoint("multicast overload", 1);
+  endtask
+
+  // Back-to-back cells with line_clk 100 ppm fast, then 100 ppm slow
+  task automatic run_ppm();
+    bring_up();
+    pattern = MIX;
+    line_period = 2.0 * core_period * (1.0 - 100.0e-6);
+    model.line_period = line_period;
+    traffic(12);
+    busy_ports(8'hFF);
+    traffic(60);
+    line_period = 2.0 * core_period * (1.0 + 100.0e-6);
+    model.line_period = line_period;
+    busy_ports(8'hFF);
+    traffic(60);
+    expect_busy = 0;
+    stop_traffic();
+    checkpoint("ppm");
+  endtask
+
+  // Every drop cause, queue limits, buffer exhaustion and the interrupt
+  task automatic run_drops();
+    logic [31:0] value;
+    bring_up(0);
+    set_mask(32'h1);
+    conn_write(8'h60, 8'h01, 0);
+    conn_write(8'h61, 8'h01, 1023, 0);
+    conn_write(8'h62, 8'h00);
+    conn_write(8'h64, 8'h02, 5);
+    conn_write(8'h65, 8'h04, 1023, 1, 1);
+    conn_write(8'h66, 8'h08, 1023, 1, 2);
+
+    // invalid entries and a limit of zero
+    pattern = CUSTOM;
+    custom_conn = '{8'h60, 8'h61, 8'h62, 8'h63, UNICAST + 4, UNICAST + 5, -1, 8'h60};
+    traffic(3);
+    stop_traffic();
+    checkpoint("drops: invalid and limit 0");
+
+    // runts cut by an early rx_sync, with the interrupt on RUNT only
+    set_mask(32'h2);
+    custom_conn = '{UNICAST + 0, UNICAST + 1, UNICAST + 2, UNICAST + 3, UNICAST + 4, UNICAST + 5, UNICAST + 6, UNICAST + 7};
+    plan_next();
+    send_line_cell(40);
+    plan_next();
+    send_line_cell(3);
+    plan_next();
+    send_line_cell(127);
+    plan_next();
+    send_line_cell();
+    stop_traffic();
+    checkpoint("drops: runts");
+
+    // queue limit of 5: six cells in one line cell, then more than the port can send
+    set_mask(32'h1);
+    custom_conn = '{8'h64, 8'h64, 8'h64, 8'h64, 8'h64, 8'h64, -1, -1};
+    traffic(1);
+    line_idle(CELL_NIBBLES * 6);
+    checkpoint("drops: limit of 5");
+    custom_conn = '{8'h64, 8'h64, 8'h64, 8'h64, 8'h64, 8'h64, 8'h64, 8'h64};
+    fork
+      traffic(6);
+      begin
+        logic [31:0] entry;
+        #(3.0 * CELL_NIBBLES * line_period);
+        spi_read(ADDR_QUEUE + 15'h64, entry);
+        if (entry[20:10] > 5) fail($sformatf("drops: connection 0x64 holds %0d cells, limit 5", entry[20:10]));
+      end
+    join
+    stop_traffic();
+    checkpoint("drops: over the limit of 5");
+
+    // buffer exhaustion, then a core hold flushes the buffer
+    set_mask(32'h4);
+    for (int p = 0; p < PORTS; p++) custom_conn[p] = (p % 2 == 0) ? 8'h65 : 8'h66;
+    traffic(190);
+    spi_read(ADDR_FREE_BUFFERS, value);
+    $display("[%0t] drops: FREE_BUFFERS %0d after 190 cell times of overload", $realtime, value);
+    if (value > 64) fail($sformatf("drops: FREE_BUFFERS reads %0d after 1,520 cells into two ports", value));
+    spi_read(ADDR_IRQ_STATUS, value);
+    if (!value[2]) fail("drops: IRQ_STATUS.NO_BUFFER not set while buffers are exhausted");
+    #(100.0);
+    if (irq !== 1'b1) fail("drops: irq low with NO_BUFFER set and masked in");
+    fork
+      traffic(4);
+      spi_write(ADDR_CONTROL, 32'h1);
+    join
+    custom_conn = '{-1, -1, -1, -1, -1, -1, -1, -1};
+    traffic(2);
+    expect_read(ADDR_STATUS, 32'h1, 32'h3, "STATUS after the hold");
+    custom_conn = '{8'h65, 8'h66, 8'h65, 8'h66, -1, -1, -1, -1};
+    traffic(2);
+    release_core();
+    custom_conn = '{8'h65, 8'h66, UNICAST + 4, UNICAST + 5, -1, -1, -1, -1};
+    traffic(3);
+    stop_traffic();
+    checkpoint("drops: buffer exhaustion and flush");
+    set_mask(32'h0);
+    custom_conn = '{8'h60, -1, -1, -1, -1, -1, -1, -1};
+    traffic(1);
+    stop_traffic();
+    checkpoint("drops: masked interrupt", 1);
+  endtask
+
+  // Registers, table windows, soft resets and the shared SPI bus
+  task automatic run_spi();
+    logic [31:0] value;
+    logic [31:0] written[$];
+    int index[$];
+    chip_reset(200.0);
+
+    // reset values
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_read(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL");
+    expect_read(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS");
+    expect_read(ADDR_IRQ_MASK, 32'h0, 32'h7, "IRQ_MASK");
+    expect_read(ADDR_FREE_BUFFERS, 32'd1024, 32'hFFFF_FFFF, "FREE_BUFFERS");
+    peer_read(32'hC0DE_0001, 32'h1234_5678);
+
+    // unlisted addresses read 0 and ignore writes
+    index = '{'h0007, 'h000E, 'h002C, 'h1200, 'h2100, 'h4400, 'h7FFF};
+    foreach (index[i]) begin
+      spi_write(15'(index[i]), 32'hFFFF_FFFF);
+      expect_read(15'(index[i]), 32'h0, 32'hFFFF_FFFF, "unlisted");
+    end
+
+    // read-only registers
+    spi_write(ADDR_ID, 32'h0);
+    spi_write(ADDR_FREE_BUFFERS, 32'h0);
+    spi_write(15'h0010, 32'h1234);
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    expect_read(ADDR_FREE_BUFFERS, 32'd1024, 32'hFFFF_FFFF, "FREE_BUFFERS after a write");
+    expect_read(15'h0010, 32'h0, 32'hFFFF_FFFF, "RX_CELLS[0] after a write");
+    set_mask(32'h5);
+    expect_read(ADDR_IRQ_MASK, 32'h5, 32'h7, "IRQ_MASK");
+
+    // queue manager windows while CORE_HELD
+    index = '{0, 1, 'h55, 'hFF};
+    foreach (index[i]) begin
+      value = $urandom;
+      written.push_back(value);
+      spi_write(ADDR_QUEUE + 15'(index[i]), value);
+    end
+    foreach (index[i]) expect_read(ADDR_QUEUE + 15'(index[i]), written[i], 32'h1FFF_FFFF, "QUEUE while held");
+    written.delete();
+    index = '{0, 3, 'h200, 'h3FF};
+    foreach (index[i]) begin
+      value = $urandom;
+      written.push_back(value);
+      spi_write(ADDR_DESC + 15'(index[i]), value);
+      spi_write(ADDR_LINK + 15'(index[i]), ~value);
+    end
+    foreach (index[i]) begin
+      expect_read(ADDR_DESC + 15'(index[i]), written[i], 32'h000F_FFFF, "DESC while held");
+      expect_read(ADDR_LINK + 15'(index[i]), ~written[i], 32'h0000_3FFF, "LINK while held");
+    end
+    peer_read(32'h5A5A_A5A5, 32'hFFFF_0000);
+
+    // connection table read-back and word 0 staging
+    index = '{0, 1, 2, 'h7F, 'h80, 'hFE, 'hFF};
+    written.delete();
+    foreach (index[i]) begin
+      logic [31:0] word0;
+      logic [31:0] word1;
+      word0 = $urandom;
+      word1 = $urandom;
+      spi_write(ADDR_CONN + 15'(2 * index[i]), word0);
+      spi_write(ADDR_CONN + 15'(2 * index[i] + 1), word1);
+      written.push_back(word0);
+      written.push_back(word1);
+    end
+    foreach (index[i]) begin
+      expect_read(ADDR_CONN + 15'(2 * index[i]), written[2 * i] & 32'h00FF_FFFF, 32'hFFFF_FFFF, "CONN word 0");
+      expect_read(ADDR_CONN + 15'(2 * index[i] + 1), written[2 * i + 1] & 32'h83FF_03FF, 32'hFFFF_FFFF, "CONN word 1");
+    end
+    spi_write(ADDR_CONN + 15'(2 * 5), 32'h00AA_AAAA);
+    spi_write(ADDR_CONN + 15'(2 * 6), 32'h0055_5555);
+    expect_read(ADDR_CONN + 15'(2 * 0), written[0] & 32'h00FF_FFFF, 32'hFFFF_FFFF, "CONN[0] word 0 after a staged write");
+    spi_write(ADDR_CONN + 15'(2 * 5 + 1), 32'h8000_0001);
+    expect_read(ADDR_CONN + 15'(2 * 5), 32'h0055_5555, 32'hFFFF_FFFF, "CONN[5] word 0 from the staging register");
+    expect_read(ADDR_CONN + 15'(2 * 5 + 1), 32'h8000_0001, 32'hFFFF_FFFF, "CONN[5] word 1");
+
+    // both holds, then each hold alone: program, read back, release over SPI, pass traffic
+    for (int step = 0; step < 3; step++) begin
+      logic [31:0] control;
+      logic [31:0] queue_word;
+      control = (step == 0) ? 32'h3 : (step == 1) ? 32'h1 : 32'h2;
+      spi_write(ADDR_CONTROL, control);
+      #(2.0 * CELL_NIBBLES * line_period);
+      expect_read(ADDR_STATUS, control, 32'h3, "STATUS with the holds set");
+      program_unicast();
+      for (int q = 0; q < PORTS; q++)
+        expect_read(ADDR_CONN + 15'(2 * (UNICAST + q) + 1), {1'b1, 5'h0, 10'd1023, 6'h0, 2'((UNICAST + q) % 4), 8'(1 << q)}, 32'hFFFF_FFFF, "CONN word 1 while held");
+      queue_word = $urandom;
+      spi_write(ADDR_QUEUE + 15'h7, queue_word);
+      spi_write(ADDR_LINK + 15'h7, queue_word);
+      spi_read(ADDR_QUEUE + 15'h7, value);
+      if (control[0] && (value & 32'h1FFF_FFFF) != (queue_word & 32'h1FFF_FFFF))
+        fail($sformatf("QUEUE[7] reads 0x%08h after writing 0x%08h while CORE_HELD", value, queue_word));
+      if (!control[0] && (value & 32'h1FFF_FFFF) == (queue_word & 32'h1FFF_FFFF))
+        fail("QUEUE[7] took a write while CORE_HELD was 0");
+      spi_read(ADDR_LINK + 15'h7, value);
+      if (control[0] && value[13:0] != queue_word[13:0])
+        fail($sformatf("LINK[7] reads 0x%08h after writing 0x%08h while CORE_HELD", value, queue_word));
+      spi_write(ADDR_CONTROL, 32'h0);
+      #(2.0 * CELL_NIBBLES * line_period);
+      expect_read(ADDR_STATUS, 32'h0, 32'h3, "STATUS after the holds were cleared");
+      pattern = PERMUTATION;
+      fork
+        traffic(10);
+        peer_read(32'h0F0F_1234 + step, 32'hA5A5_0000 + step);
+      join
+      stop_traffic();
+      checkpoint($sformatf("spi: traffic after hold 0x%0h", control));
+    end
+
+    // IRQ_STATUS is write-one-to-clear
+    custom_conn = '{8'h77, -1, -1, -1, -1, -1, -1, -1};
+    pattern = CUSTOM;
+    traffic(1);
+    stop_traffic();
+    #(2.0 * CELL_NIBBLES * line_period);
+    expect_read(ADDR_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after a drop");
+    #(100.0);
+    if (irq !== 1'b1) fail("irq low with DROP set and masked in");
+    spi_write(ADDR_IRQ_STATUS, 32'h0);
+    expect_read(ADDR_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after writing 0");
+    checkpoint("spi: write one to clear", 1);
+  endtask
+
+  // rst_n released before each SCLK edge of a read frame and of a write frame
+  task automatic run_spi_reset();
+    logic [31:0] value;
+    chip_reset(200.0);
+    for (int kind = 0; kind < 2; kind++) begin
+      int edges;
+      edges = (kind == 0) ? 56 : 48;
+      for (int e = 1; e <= edges; e++) begin
+        rst_n = 0;
+        #(100.0);
+        if (kind == 0) spi_frame(1, ADDR_ID, 32'hFFFF_FFFF, value, 0, e);
+        else spi_frame(0, ADDR_CONTROL, 32'h0000_0000, value, 0, e);
+        spi_read(ADDR_CONTROL, value);
+        if (value[1:0] != 2'b01)
+          fail($sformatf("%s frame with rst_n released before edge %0d: CONTROL reads 0x%08h afterwards, expected 0x1",
+                         kind == 0 ? "read" : "write", e, value));
+      end
+    end
+
+    // a short write does nothing, a read that saw edge 16 is carried out, late edges are ignored
+    spi_frame(0, ADDR_IRQ_MASK, 32'h7, value, 47);
+    expect_read(ADDR_IRQ_MASK, 32'h0, 32'h7, "IRQ_MASK after a write of 47 edges");
+    spi_frame(1, ADDR_ID, 32'h0, value, 16);
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a cut read");
+    spi_frame(0, ADDR_IRQ_MASK, 32'h2, value, 96);
+    expect_read(ADDR_IRQ_MASK, 32'h2, 32'h7, "IRQ_MASK after a write with extra edges");
+    expect_read(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after a write with extra edges");
+    irq_mask = 32'h2;
+    bring_up(0);
+    irq_mask = 0;
+    traffic(6);
+    stop_traffic();
+    checkpoint("spi reset: traffic");
+  endtask
+
+  // Holds at nibble positions of the ingress cell, alone and together, at their minimum length
+  task automatic run_holds();
+    int positions[$];
+    bring_up();
+    positions = (seed % 2) ? '{0, 5, 7, 64, 127} : '{1, 6, 16, 126};
+    while (positions.size() < 8) positions.push_back($urandom_range(2, 125));
+    for (int kind = 0; kind < 3; kind++) begin
+      logic [31:0] control;
+      control = (kind == 0) ? 32'h2 : (kind == 1) ? 32'h1 : 32'h3;
+      start_traffic(MIX);
+      foreach (positions[i]) begin
+        int position;
+        position = positions[i];
+        align_request = position;
+        while (align_request >= 0) @(line_progress);
+        control_at_boundary(control);
+        $display("[%0t] holds: CONTROL 0x%0h with the ingress cell at nibble %0d at the boundary", $realtime, control, position);
+        control_at_boundary(32'h0);
+        if (position == 0) begin
+          logic [31:0] status;
+          spi_read(ADDR_STATUS, status);
+          if (status[0]) fail("holds: CORE_HELD still 1 a frame after CORE_HOLD was cleared");
+        end
+        #((2 + i % 3) * CELL_NIBBLES * line_period);
+      end
+      stop_traffic();
+      checkpoint($sformatf("holds: CONTROL 0x%0h", control));
+    end
+
+    // first cell after a line hold ends, one line cycle after the release boundary
+    pattern = PERMUTATION;
+    control_at_boundary(32'h2);
+    line_idle(CELL_NIBBLES);
+    control_at_boundary(32'h0);
+    if (last_boundary > $realtime) #(last_boundary - $realtime);
+    @(negedge line_clk);
+    plan_next();
+    send_line_cell();
+    expect_read(ADDR_STATUS, 32'h0, 32'h3, "STATUS right after a line hold");
+    stop_traffic();
+    checkpoint("holds: first cell after a line hold");
+
+    // first cell after a core hold ends, once the write has taken effect
+    spi_write(ADDR_CONTROL, 32'h1);
+    release_core();
+    plan_next();
+    send_line_cell();
+    expect_read(ADDR_STATUS, 32'h0, 32'h3, "STATUS right after a core hold");
+    stop_traffic();
+    checkpoint("holds: first cell after a core hold", 1);
+  endtask
+
+  // rst_n in mid traffic at its minimum length and at many phases, then unwritten entries
+  task automatic run_resets();
+    bring_up();
+    for (int i = 0; i < 6; i++) begin
+      realtime phase;
+      logic [31:0] value;
+      start_traffic(MIX);
+      #(($urandom_range(1, 6) * CELL_NIBBLES + $urandom_range(0, 127)) * line_period);
+      phase = i * (line_period + core_period / 6.0) / 6.0;
+      #(phase);
+      $display("[%0t] resets: rst_n low for 100 ns in mid traffic, phase %.3f ns", $realtime, phase);
+      chip_reset(100.0);
+
+      // first frame 100 ns after the release, first cell at the first rx_sync
+      expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID right after rst_n");
+      expect_read(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after rst_n");
+      stop_traffic();
+      expect_read(ADDR_FREE_BUFFERS, 32'd1024, 32'hFFFF_FFFF, "FREE_BUFFERS after rst_n");
+      expect_read(15'h000B, 32'h0, 32'hFFFF_FFFF, "DROP_RUNT after rst_n");
+
+      // unwritten entries drop every label
+      if (i == 0) begin
+        release_core();
+        pattern = CUSTOM;
+        for (int n = 0; n < CONNECTIONS / PORTS; n++) begin
+          for (int p = 0; p < PORTS; p++) custom_conn[p] = n * PORTS + p;
+          plan_next();
+          send_line_cell();
+        end
+        stop_traffic();
+        checkpoint("resets: every label unwritten");
+        spi_write(ADDR_CONTROL, 32'h1);
+      end
+
+      program_unicast(8'(1 << i) | 8'h01);
+      release_core();
+      pattern = CUSTOM;
+      for (int p = 0; p < PORTS; p++) custom_conn[p] = UNICAST + p;
+      traffic(3);
+      stop_traffic();
+      checkpoint($sformatf("resets: after reset %0d", i));
+      program_unicast();
+      program_multicast();
+    end
+
+    // each soft reset at its minimum length in mid traffic, alone and together
+    for (int kind = 0; kind < 3; kind++) begin
+      logic [31:0] control;
+      control = (kind == 0) ? 32'h1 : (kind == 1) ? 32'h2 : 32'h3;
+      start_traffic(MIX);
+      #($urandom_range(100, 1000) * line_period);
+      spi_write(ADDR_CONTROL, control);
+      spi_write(ADDR_CONTROL, 32'h0);
+      #(4 * CELL_NIBBLES * line_period);
+      stop_traffic();
+      checkpoint($sformatf("resets: CONTROL 0x%0h at its minimum length", control));
+    end
+
+    // rst_n together with both soft resets
+    start_traffic(MIX);
+    spi_write(ADDR_CONTROL, 32'h3);
+    chip_reset(100.0);
+    stop_traffic();
+    expect_read(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after rst_n during both holds");
+
+    // a cell at the first line clock edge after rst_n rises, and a frame 100 ns after it
+    chip_reset(100.0);
+    fork
+      begin
+        plan_next();
+        send_line_cell();
+      end
+      expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first frame after rst_n");
+    join
+    program_unicast();
+    program_multicast();
+    release_core();
+    traffic(4);
+    stop_traffic();
+    checkpoint("resets: after rst_n with both holds", 1);
+  endtask
+
+  // Idle cells and cell sync faults
+  task automatic run_sync();
+    bring_up(0);
+    line_idle(300, 1);
+    pattern = CUSTOM;
+    custom_conn = '{UNICAST + 0, -1, UNICAST + 2, -1, UNICAST + 4, -1, UNICAST + 6, -1};
+    traffic(2);
+    line_idle(37, 1);
+    traffic(2);
+
+    // missing rx_sync: the cell is ignored and the next one counts
+    custom_conn = '{UNICAST + 0, UNICAST + 1, UNICAST + 2, UNICAST + 3, UNICAST + 4, UNICAST + 5, UNICAST + 6, UNICAST + 7};
+    plan_next();
+    send_line_cell(CELL_NIBBLES, 0);
+    plan_next();
+    send_line_cell();
+    line_idle(20, 1);
+    plan_next();
+    send_line_cell();
+
+    // early rx_sync in the middle of a cell on every port
+    for (int k = 0; k < 8; k++) begin
+      int cut;
+      cut = (k == 0) ? 1 : (k == 1) ? 5 : (k == 2) ? 6 : (k == 3) ? 7 : (k == 4) ? 16 : (k == 5) ? 64 : (k == 6) ? 100 : 127;
+      plan_next();
+      send_line_cell(cut);
+    end
+    plan_next();
+    send_line_cell();
+    stop_traffic();
+    checkpoint("sync", 1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Run control
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 10.0;
+    void'($urandom(seed));
+    line_period = 2.0 * core_period;
+    spi_half = 50.0;
+    model.line_period = line_period;
+    for (int q = 0; q < PORTS; q++) begin
+      busy_count[q] = 0;
+      idle_count[q] = 0;
+      tx_cell[q] = 0;
+      plan_label[q] = 0;
+      custom_conn[q] = -1;
+    end
+    $display("[%0t] run %s, seed %0d, core_clk %.3f ns", $realtime, test_name, seed, core_period);
+
+    // clocks, the line clock offset so that its edges never meet the core clock's
+    fork
+      forever begin
+        #(core_period / 2);
+        core_clk = 1;
+        core_cycles++;
+        #(core_period / 2);
+        core_clk = 0;
+      end
+      begin
+        #(0.3);
+        forever begin
+          #(line_period / 2);
+          line_clk = 1;
+          line_cycles++;
+          #(line_period / 2);
+          line_clk = 0;
+        end
+      end
+    join_none
+
+    watchdog_ns = (test_name == "multicast") ? 8.0e6 : 4.0e6;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run %s did not finish within %.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    #0.5;
+    started = 1;
+    -> start_run;
+  end
+
+  // Each run in its own process
+  initial begin
+    @(start_run);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "throughput") begin
+      run_throughput();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "backlog") begin
+      run_backlog();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "multicast") begin
+      run_multicast();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "ppm") begin
+      run_ppm();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "drops") begin
+      run_drops();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "spi") begin
+      run_spi();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "spi_reset") begin
+      run_spi_reset();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "holds") begin
+      run_holds();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "sync") begin
+      run_sync();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (!(test_name inside {"workload", "throughput", "backlog", "multicast", "ppm", "drops", "spi", "spi_reset", "holds", "resets", "sync"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+  end
+
+endmodule
