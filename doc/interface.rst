@@ -274,7 +274,8 @@ a core hold and a line hold. Counters are 32 bits, count up, wrap, and are read 
      - ``FREE_BUFFERS``
      - RO
      - 1024
-     - Buffers that hold no accepted cell and no cell being received, 0 to 1024
+     - Buffers that hold no accepted cell, no cell being received and no cell waiting to be
+       judged, 0 to 1024
    * - 0x0008
      - ``DROP_INVALID``
      - RO
@@ -455,7 +456,8 @@ Copies whose read-out has started finish on ``tx_data``, and a copy that was sch
 started is not sent. Once the last started copy has left ``tx_data``, at most three egress cell times after
 the write, the switching logic is reset and ``STATUS.CORE_HELD`` reads 1. The
 accepted cells still in the buffer are discarded then and counted in ``FLUSHED``, and a cell
-being received then is a runt. While the switching logic is held in reset, which is also the state
+being received then is a runt. A cell of which 32 nibbles or fewer had arrived then may instead be
+discarded without being counted. While the switching logic is held in reset, which is also the state
 after ``rst_n``, the ingress ports accept nothing and count nothing, and egress ports send idle
 cells. When ``CORE_HOLD`` is cleared, the queues are empty, all 1,024 buffers are free, and ingress
 ports accept cells from the next ``rx_sync``. ``STATUS.CORE_HELD`` reads 0 within 1 us of the

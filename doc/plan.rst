@@ -398,11 +398,16 @@ by ``rst_n`` alone, so table writes and the clearing of a hold work while the sw
 held.
 
 A core hold first stops admission and decisions and withholds scheduled copies that have not
-started, then waits until every egress read pipeline and FIFO has been empty for 64 consecutive
-core cycles, so that the last started cell has left ``tx_data``. While the switching logic is held,
+started, then waits until every egress read pipeline, FIFO and pending-decrement register has
+been empty for 256 consecutive core cycles. By then the last started cell has left ``tx_data``,
+and every port's pending enqueue and decrement has had its slot, so the count of flushed cells is
+exact. While the switching logic is held,
 the table access path owns the SRAM ports of every table, so the tables can be written and read. Only then is the switching
 logic reset, for at least 16 core cycles. Each side of a FIFO is reset only from its own domain,
-and the other side's reset arrives as a synchronized level that holds it in reset too. The core
+and the other side's reset arrives as a synchronized level that holds it in reset too. An
+egress FIFO's line side is reset with the line ports. An ingress FIFO's line side is reset by
+``rst_n`` alone, so that a line hold does not discard chunks of a cell received whole just before
+it. The ingress port instead writes no chunk 0 at the boundary where a line hold begins. The core
 makes no decision for an egress port whose line side is held and starts no new copy for it. A copy
 whose read-out had started is read to its end without credit, and its chunks are discarded, so the
 port's FIFO holds no part of it when the hold is released. A line hold is applied and released at

@@ -13,7 +13,7 @@ Running the bench
 
 Verilator builds the bench with ``--binary --timing`` together with the RTL and the PDK's SRAM
 (``FUNCTIONAL``), pad and standard-cell models. ``tests/run_bench.sh`` builds once under
-``build/sim/bench`` and runs every entry below from the checkout root, with
+``build/sim/bench`` (or ``BENCH_BUILD``) and runs every entry below from the checkout root, with
 ``+period_ns=<core_clk period>`` appended last, as sign-off does. It prints each run's verdict and
 time and ends with ``N passed, M failed``. Arguments select runs by part of their name
 (``tests/run_bench.sh holds``), and ``RTL_FILES`` replaces the list of design files.
@@ -48,8 +48,15 @@ Further checks run all the time:
 
 - ``tx_sync`` comes every 128 line cycles, first 2 to 140 cycles after ``rst_n`` rises, and
   ``tx_data`` and ``tx_sync`` are low while ``rst_n`` is low.
-- A copy leaves at least one line cell time after its cell was received whole. Where the run
-  enables it, a copy on a port that had no other cell waiting leaves within four more.
+- A copy starts at an egress cell boundary after its cell was received whole. Where the run
+  enables it, a copy on a port that had no other copy waiting starts within four line cell
+  times of that.
+- Once a core hold has reached the core, no copy starts on a later boundary than the first one
+  until the hold is cleared.
+- Each line hold can cost each port at most the one copy that was in read-out where the hold took
+  effect, and ``TX_CELLS`` counts that copy.
+- The cells of a connection in one line cell are accepted in the number that its queue limit
+  leaves, given the cells that the connection may have held when they were judged.
 - Where enabled, a connection that waited since before another connection's last turn on a port
   is served before that connection's next turn (round robin).
 - ``spi_miso`` is driven low while ``spi_cs_n`` is low outside the read data window. A weak
@@ -114,8 +121,8 @@ Runs
      - R6
    * - ``+test=holds +seed=1``, ``+test=holds +seed=2``
      - ``LINE_HOLD``, ``CORE_HOLD`` and both, each asserted with the ingress cell at eight nibble
-       positions per run (seed 1: 0, 5, 7, 64, 127 and three random ones; seed 2: 1, 6, 16, 126 and
-       four random ones), so 16 positions of the 128 are covered. Only whole or idle egress
+       positions per run (seed 1: 0, 5, 7, 64, 127 and three random ones; seed 2: 1, 6, 15, 17, 126
+       and three random ones), so 16 positions of the 128 are covered. Only whole or idle egress
        cells, and every cell delivered or counted. A cell and a frame in the first cycle that the
        specification allows after each hold ends.
      - R7, R8
@@ -133,7 +140,7 @@ Runs
        nibbles 1, 5, 6, 7, 16, 64, 100 and 127.
      -
 
-The runs simulate about 14 ms together. On the RTL they take about 24 s of wall time in all,
+The runs simulate about 14 ms together. On the RTL they take about 25 s of wall time in all,
 within the 40 s that sign-off allows, and the ``holds`` and ``resets`` runs take longest (3 to 6 s)
 because the model searches the open outcomes of many cells near each hold.
 
@@ -142,28 +149,44 @@ Readings of the specification
 
 Where the specification leaves a case open, the model allows each reading below.
 
-- A cell is sent "at least one line cell time after it was received whole" is checked as at
-  least 127 line cycles from the rising edge that samples nibble 127 to the one that launches
-  the first nibble.
+- A copy starts "after its cell was received whole" when the rising edge that launches its first
+  nibble comes after the edge that samples nibble 127. With no other copy waiting for the port
+  at that edge, the copy must start within 512 line cycles of it. A copy that has started on
+  ``tx_data`` is not waiting, and one not yet sent of a cell that may have been accepted is.
 - Cells of one connection received whole in different line cells are sent in the order of their
   line cells, whatever their ingress ports.
 - A cell cut before its label is complete (fewer than 6 nibbles) may be counted as a runt or
   not at all.
-- A cell that starts while a line hold is in effect may be ignored or counted as a runt. A cell
-  that arrives whole while ``CORE_HOLD`` is set after ``rst_n`` is counted as held, or is ignored
-  if its ``rx_sync`` came while the ingress ports were still leaving reset.
-- A change of ``CORE_HOLD`` takes effect at some point within 1 us of the 48th edge, so cells
-  near it may be accepted, held, runts or flushed. A line hold change is written early in an
-  egress cell, so it takes effect at the next egress cell boundary, and only cells within a
-  line cycle of that boundary are open.
-- A flush alone may or may not set ``IRQ_STATUS.DROP``. ``TX_CELLS`` may count one copy per port
-  more than were sent for each line hold, because a copy in read-out is discarded. Any cell
-  received whole before a line hold takes effect may be the one discarded on a port.
-- Every cell received whole while ``CORE_HOLD`` is set, including while ``STATUS.CORE_HELD`` is 1,
-  is counted as held, because the specification says that a cell received whole from the write
-  on is dropped as held and that every non-idle cell ends in exactly one outcome.
-- A cell cut after its sixth nibble, by an early ``rx_sync`` or by a hold, has a complete label and
-  is counted as a runt unless the label is zero.
+- A core hold reaches the core within 1 us of the 48th edge, and the switching logic is reset
+  between the write and three egress cell times after it. A cell received whole up to 240 core
+  cycles before the write may be held as well as accepted, because it may be judged after the
+  hold arrived. A cell received whole before the reset may be held, a cell in reception at the
+  reset is a runt, and a cell that starts after the reset is ignored until the release. The
+  release comes within 1 us of the clear, but not before the latest time of the reset, and a
+  cell that starts in that window may be accepted or ignored. ``release_core`` waits out that
+  window. After ``rst_n`` every cell is ignored until the first release.
+- No copy may start on a boundary later than the first one after the hold reached the core, and
+  a copy that does not start is flushed with its cell.
+- A line hold takes effect at the boundary after the write that ``control_at_boundary`` aims at,
+  or else at one of the two boundaries that follow the write and the 1 us after it. The nibble
+  sampled on the boundary edge may or may not have arrived, so a cell with 16 nibbles before
+  that edge may be a runt or ignored, one with 15 is ignored and one with 17 is a runt. A cell
+  whose ``rx_sync`` comes within half a line cycle of the release boundary may be accepted or
+  ignored, and one that starts while the hold is in effect is ignored.
+- The copy in read-out where a line hold takes effect is one of a cell received whole before the
+  boundary. It is newer than every copy of its connection that the port sent before and older
+  than every one sent after. Each hold can lose one such copy per port, ``TX_CELLS`` counts every
+  lost copy, and a light checkpoint checks the losses without the counter.
+- A cell is judged within 240 core cycles after it was received whole. An earlier cell of the
+  connection counts against the limit until its last copy has been read out, which is taken to
+  happen within one egress cell time either side of that copy's start on ``tx_data``. A port map
+  of 0 makes a cell invalid only if the connection can have been empty then.
+- A port may find no buffer only while the cells that may have been accepted held at least 1,000
+  buffers at some time from 120 core cycles before the cell started. The other 24 are one cell
+  in reception, one waiting to be judged and one spare for each port.
+- A flush alone may or may not set ``IRQ_STATUS.DROP``.
+- A cell cut after its sixth nibble by an early ``rx_sync`` has a complete label and is counted as
+  a runt unless the label is zero.
 - An egress port may send one idle cell after traffic starts or its phase changes, because the
   latency of a cell may depend on its ingress port. A second idle cell while the port has cells
   to send fails.

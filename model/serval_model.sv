@@ -108,6 +108,12 @@ package serval_model;
     bit          released;
     bit          unsynced;
     longint      deadline[PORTS];
+    longint      sent_cycle[PORTS];
+    realtime     sent_time[PORTS];
+    int          limit_low;
+    int          limit_high;
+    bit          map_zero;
+    bit          invalid_other;
 
     function new(int unsigned id, int port, longint line_cell, logic [23:0] label, logic [7:0] low);
       this.id = id;
@@ -117,7 +123,14 @@ package serval_model;
       this.low = low;
       this.conn = label[7:0];
       this.delivered = 0;
-      for (int q = 0; q < PORTS; q++) deadline[q] = -1;
+      for (int q = 0; q < PORTS; q++) begin
+        deadline[q] = -1;
+        sent_cycle[q] = -1;
+        sent_time[q] = -1.0;
+      end
+      limit_low = 1 << 20;
+      limit_high = -1;
+      map_zero = 0;
     endfunction
 
     function bit may(int outcome);
@@ -194,6 +207,10 @@ package serval_model;
     int          errors;
     int          max_errors = 300;
     realtime     line_period = 20.0;
+    realtime     core_period = 10.0;
+    realtime     boundary_reference = -1.0;
+    realtime     used_time[$];
+    int          used_value[$];
 
     // table and registers
     entry_version_t entry_history[CONNECTIONS][$];
@@ -215,7 +232,6 @@ package serval_model;
     logic [7:0]  copy_set_now[CONNECTIONS][$];
     longint      last_key[CONNECTIONS][PORTS];
     longint      last_service[CONNECTIONS][PORTS];
-    int          waiting[PORTS];
 
     // counters
     logic [31:0] base[COUNTERS];
@@ -289,12 +305,13 @@ package serval_model;
       for (int q = 0; q < PORTS; q++) begin
         tx_allowance[q] = 0;
         tx_window[q] = 0;
-        waiting[q] = 0;
       end
       for (int k = 0; k < COUNTERS; k++) base[k] = 0;
       for (int k = 0; k < 6; k++) base_light[k] = 0;
       long_window.delete();
       maybe_used = 0;
+      used_time.delete();
+      used_value.delete();
       core_hold = 1;
       line_hold = 0;
       core_events.delete();
@@ -319,8 +336,9 @@ package serval_model;
       return entry_history[c][entry_history[c].size() - 1];
     endfunction
 
-    // Register write as seen by the chip at its 48th SCLK edge; a line hold change takes
-    // effect at the egress cell boundary given, or anywhere up to a cell time later if none is given
+    // Register write as seen by the chip at its 48th SCLK edge. A line hold change takes effect
+    // at the egress cell boundary given, or else at the first boundary after the write has taken
+    // effect, which is one of two boundaries.
     function void spi_write(logic [14:0] address, logic [31:0] data, realtime when, realtime boundary = -1.0);
       entry_version_t v;
       hold_event_t e;
@@ -332,15 +350,16 @@ package serval_model;
           core_events.push_back(e);
           core_hold = data[0];
           if (data[0]) mark_flushable();
+          else clear_queues();
           end_strict_checks();
         end
         if (data[1] != line_hold) begin
           if (boundary >= 0.0) begin
-            e.lo = boundary - 1.5 * line_period;
-            e.hi = boundary + 0.5 * line_period;
+            e.lo = boundary;
+            e.hi = boundary;
           end else begin
-            e.lo = when;
-            e.hi = when + WRITE_LATENCY + (CELL_NIBBLES + 2) * line_period;
+            e.lo = next_boundary(when);
+            e.hi = next_boundary(when + WRITE_LATENCY);
           end
           e.value = data[1];
           line_events.push_back(e);
@@ -348,6 +367,7 @@ package serval_model;
           if (data[1]) mark_discardable();
           end_strict_checks();
         end
+        reconsider(when);
       end else if (address >= ADDR_CONN && address < ADDR_CONN + 15'h200) begin
         if (!address[0]) begin
           staged_word0 = data;
@@ -359,6 +379,21 @@ package serval_model;
           entry_history[address[8:1]].push_back(v);
         end
       end
+    endfunction
+
+    // Egress cell boundaries, as the rising edge that launches the first nibble
+    function void note_boundary(realtime t);
+      boundary_reference = t;
+    endfunction
+
+    function realtime next_boundary(realtime t);
+      realtime cell_time;
+      real steps;
+      cell_time = CELL_NIBBLES * line_period;
+      if (boundary_reference < 0.0) return t;
+      steps = (t - boundary_reference) / cell_time;
+      if (steps <= 0.0) return boundary_reference;
+      return boundary_reference + $ceil(steps - 1.0e-6) * cell_time;
     endfunction
 
     function void end_strict_checks();
@@ -385,53 +420,181 @@ package serval_model;
           window[i].discardable = 1;
           window[i].certain = 0;
         end
+      foreach (staging[i]) staging[i].discardable = 1;
       for (int c = 0; c < CONNECTIONS; c++)
         for (int q = 0; q < PORTS; q++)
           pending[c][q].delete();
       for (int q = 0; q < PORTS; q++) tx_allowance[q]++;
     endfunction
 
-    // Whether a change can take effect while [s, e] is received, and the value at a time
-    function bit near_change(ref hold_event_t events[$], input realtime s, input realtime e, input realtime lead);
-      foreach (events[i])
-        if (events[i].lo - lead <= e && events[i].hi >= s) return 1;
-      return 0;
+    // Cells received whole just before the model learnt of a hold change may still be affected
+    // by it, so their outcomes are widened
+    function void reconsider(realtime when);
+      serval_cell nearby[$];
+      foreach (window[i]) if (window[i].end_time >= when - 240.0 * core_period - line_period) nearby.push_back(window[i]);
+      foreach (staging[i]) nearby.push_back(staging[i]);
+      foreach (nearby[i]) begin
+        int option_count;
+        option_count = nearby[i].options.size();
+        add_hold_outcomes(nearby[i]);
+        if (nearby[i].options.size() != option_count) nearby[i].certain = 0;
+      end
     endfunction
 
-    function bit cut_by_change(ref hold_event_t events[$], input realtime s, input realtime e);
-      foreach (events[i])
-        if (events[i].lo <= e && events[i].hi >= s)
-          return (events[i].value && events[i].lo > s + 6 * line_period && events[i].hi < e);
-      return 0;
+    // Which of normal, held, runt and ignored the holds leave open for a cell_time. A core hold
+    // reaches the core within 1 us of the write, resets the switching logic at most three egress
+    // cell times after it, and releases it within 1 us of the clear but not before that reset.
+    // A line hold takes effect at a boundary, cuts a cell with more than 16 nibbles as a runt
+    // and ignores a shorter one, and ingress ports accept from the first rx_sync after release.
+    function void hold_outcomes(serval_cell x, output bit normal, output bit held, output bit runt, output bit none);
+      realtime s;
+      realtime e;
+      realtime judge;
+      realtime cell_time;
+      bit core_hit;
+      bit core_normal;
+      bit core_held;
+      bit core_runt;
+      bit core_none;
+      bit line_hit;
+      bit line_normal;
+      bit line_runt;
+      bit line_none;
+      s = x.start_time;
+      e = x.end_time;
+      judge = 240.0 * core_period;
+      cell_time = CELL_NIBBLES * line_period;
+      {core_hit, core_normal, core_held, core_runt, core_none} = 0;
+      {line_hit, line_normal, line_runt, line_none} = 0;
+
+      // core hold periods; the state after rst_n is the first
+      for (int k = 0; 2 * k - 1 < int'(core_events.size()); k++) begin
+        realtime reach_lo;
+        realtime reach_hi;
+        realtime reset_lo;
+        realtime reset_hi;
+        realtime clear_lo;
+        realtime clear_hi;
+        if (k == 0) begin
+          reach_lo = reset_release;
+          reach_hi = reset_release;
+          reset_lo = reset_release;
+          reset_hi = reset_release;
+        end else begin
+          reach_lo = core_events[2 * k - 1].lo;
+          reach_hi = core_events[2 * k - 1].hi;
+          reset_lo = reach_lo;
+          reset_hi = reach_lo + 3.0 * cell_time;
+        end
+        if (2 * k < core_events.size()) begin
+          clear_lo = core_events[2 * k].lo;
+          clear_hi = core_events[2 * k].hi;
+          if (clear_hi < reset_hi) clear_hi = reset_hi;
+        end else begin
+          clear_lo = 1.0e18;
+          clear_hi = 1.0e18;
+        end
+        if (k > 0 && e < reach_lo - judge) continue;
+        if (s >= clear_hi) continue;
+        core_hit = 1;
+        if (s >= clear_lo) core_normal = 1;
+        if (k == 0) begin
+          core_none = 1;
+          continue;
+        end
+        if (e < reach_hi) core_normal = 1;
+        if (e >= reach_lo - judge && e < reset_hi) core_held = 1;
+        if (s < reset_hi && e > reset_lo) core_runt = 1;
+        if (reset_lo <= s + 6 * line_period) core_none = 1;
+        if (core_normal && e < reset_hi) x.flushable = 1;
+      end
+
+      // line hold periods
+      for (int k = 0; 2 * k < int'(line_events.size()); k++) begin
+        realtime release_lo;
+        realtime release_hi;
+        if (2 * k + 1 < line_events.size()) begin
+          release_lo = line_events[2 * k + 1].lo;
+          release_hi = line_events[2 * k + 1].hi;
+        end else begin
+          release_lo = 1.0e18;
+          release_hi = 1.0e18;
+        end
+        if (e < line_events[2 * k].hi - 0.5 * line_period && x.nibbles == CELL_NIBBLES) x.discardable = 1;
+        if (e < line_events[2 * k].lo - 0.5 * line_period) continue;
+        if (s > release_hi + 0.5 * line_period) continue;
+        line_hit = 1;
+        for (realtime b = line_events[2 * k].lo; b <= line_events[2 * k].hi + 1.0; b += cell_time) begin
+          real d;
+          int arrived_low;
+          int arrived_high;
+          d = (b - s) / line_period;
+          arrived_low = (d - 0.25 <= 0.0) ? 0 : int'($ceil(d - 0.25));
+          arrived_high = (d + 0.25 < 0.0) ? 0 : int'($floor(d + 0.25)) + 1;
+          if (arrived_low > x.nibbles) arrived_low = x.nibbles;
+          if (arrived_high > x.nibbles) arrived_high = x.nibbles;
+          for (int n = arrived_low; n <= arrived_high; n++) begin
+            if (n >= x.nibbles) line_normal = 1;
+            else if (n <= 16) line_none = 1;
+            else line_runt = 1;
+          end
+        end
+        if (s >= release_lo - 0.5 * line_period) line_normal = 1;
+      end
+
+      if (!core_hit) core_normal = 1;
+      if (!line_hit) line_normal = 1;
+      normal = core_normal && line_normal;
+      held = core_held && line_normal;
+      runt = (core_runt && (line_normal || line_runt)) || (line_runt && (core_normal || core_held || core_runt));
+      none = core_none || line_none;
     endfunction
 
-    function bit value_at(ref hold_event_t events[$], input bit initial_value, input realtime t);
-      bit v;
-      v = initial_value;
-      foreach (events[i])
-        if (events[i].lo <= t) v = events[i].value;
-      return v;
+    // Add the outcomes that holds allow; a normal cell keeps the ones it has
+    function void add_hold_outcomes(serval_cell x);
+      bit normal;
+      bit held;
+      bit runt;
+      bit none;
+      hold_outcomes(x, normal, held, runt, none);
+      if (held) x.add(x.nibbles == CELL_NIBBLES ? HELD : RUNT);
+      if (runt) x.add(RUNT);
+      if (none) x.add(NONE);
     endfunction
-
-    // Outcomes of a cell received whole, from the table as stored around its end
+    // Outcomes of a cell received whole, from the table as stored around its end. A port map of
+    // 0 makes the cell invalid only while the connection holds no cells, and a port runs out of
+    // buffers only when every buffer is taken by held cells, cells in reception or waiting to be
+    // judged (one of each per port) and the spares of the other ports, as at its last refill.
     function void normal_outcomes(serval_cell x);
       entry_version_t versions[$];
       entry_version_t v;
       realtime lo;
       realtime hi;
+      int used;
       lo = x.end_time - 4 * line_period;
       hi = x.end_time + WRITE_LATENCY + 4 * line_period;
       versions.push_back(entry_at(x.conn, lo));
       foreach (entry_history[x.conn][i])
         if (entry_history[x.conn][i].when > lo - WRITE_LATENCY && entry_history[x.conn][i].when <= hi)
           versions.push_back(entry_history[x.conn][i]);
+      used = used_before(x.start_time - 120.0 * core_period);
       foreach (versions[i]) begin
         int limit;
+        bit usable;
         v = versions[i];
         limit = v.word1[25:16];
-        if (!v.written || !v.word1[31] || v.word1[7:0] == 0) begin
+        usable = v.written && v.word1[31];
+        if (!usable) x.invalid_other = 1;
+        if (usable && v.word1[7:0] == 0) begin
+          x.map_zero = 1;
+          if (maybe_held[x.conn] == 0) usable = 0;
+          else x.add(INVALID);
+        end
+        if (!usable) begin
           x.add(INVALID);
         end else begin
+          if (limit < x.limit_low) x.limit_low = limit;
+          if (limit > x.limit_high) x.limit_high = limit;
           if (limit == 0) begin
             x.add(LIMIT);
           end else begin
@@ -440,10 +603,10 @@ package serval_model;
               x.add_copy_set(v.word1[7:0]);
             end else begin
               foreach (copy_set_now[x.conn][k]) x.add_copy_set(copy_set_now[x.conn][k]);
-              x.add_copy_set(v.word1[7:0]);
+              if (v.word1[7:0] != 0) x.add_copy_set(v.word1[7:0]);
             end
           end
-          if (maybe_used >= BUFFERS - 4 * PORTS) begin
+          if (used >= BUFFERS - 3 * PORTS) begin
             x.add(NO_BUFFER);
             buffer_pressure = 1;
           end
@@ -451,51 +614,41 @@ package serval_model;
       end
     endfunction
 
+    // Most buffers that possibly accepted cells held at any time from t on
+    function int used_before(realtime t);
+      int most;
+      most = maybe_used;
+      foreach (used_time[i])
+        if (used_time[i] >= t || i == used_time.size() - 1 || used_time[i + 1] > t)
+          if (used_value[i] > most) most = used_value[i];
+      return most;
+    endfunction
+
     // Cell that the bench finished sending on an ingress port
     function void received(serval_cell x);
-      bit core_edge;
-      bit line_edge;
-      bit after_reset;
+      bit normal;
       bit held;
-      bit line_held;
+      bit runt;
+      bit none;
       x.options.delete();
       x.copy_sets.delete();
-      core_edge = near_change(core_events, x.start_time, x.end_time, 16 * line_period);
-      line_edge = near_change(line_events, x.start_time, x.end_time, 0.0);
-      after_reset = (x.start_time <= reset_release + 4 * line_period);
-      held = value_at(core_events, 1'b1, x.end_time);
-      line_held = value_at(line_events, 1'b0, x.end_time);
-
       if (x.unsynced) begin
         x.add(NONE);
-      end else if (x.nibbles < CELL_NIBBLES) begin
-        x.add(RUNT);
-        if (x.nibbles < 6 || line_held || line_edge || after_reset) x.add(NONE);
-      end else if (after_reset) begin
-        x.add(HELD);
-        x.add(NONE);
-      end else if (line_edge && cut_by_change(line_events, x.start_time, x.end_time)) begin
-        x.add(RUNT);
-      end else if (line_held && !line_edge) begin
-        x.add(NONE);
-        x.add(RUNT);
-      end else begin
-        if (core_edge || !held) normal_outcomes(x);
-        if (core_edge || held) x.add(HELD);
-        if (core_edge) begin
+        staging.push_back(x);
+        return;
+      end
+      hold_outcomes(x, normal, held, runt, none);
+      if (normal) begin
+        if (x.nibbles == CELL_NIBBLES) begin
+          normal_outcomes(x);
+        end else begin
           x.add(RUNT);
-          x.flushable = 1;
-        end
-        if (line_edge) begin
-          x.add(RUNT);
-          x.add(NONE);
-          x.discardable = 1;
+          if (x.nibbles < 6) x.add(NONE);
         end
       end
-      // a cell received whole after a line hold was written but before it took effect may still
-      // be queued then, so one of its copies may be read out and discarded
-      foreach (line_events[i])
-        if (line_events[i].value && x.end_time <= line_events[i].hi + 4 * line_period) x.discardable = 1;
+      if (held) x.add(x.nibbles == CELL_NIBBLES ? HELD : RUNT);
+      if (runt) x.add(RUNT);
+      if (none) x.add(NONE);
       staging.push_back(x);
     endfunction
 
@@ -549,11 +702,18 @@ package serval_model;
               sharing = 0;
               foreach (staging[j]) if (staging[j].any_copy_set()[q]) sharing++;
               pending[x.conn][q].push_back(x);
-              if (check_latency && waiting[q] == 0 && sharing == 1) x.deadline[q] = x.end_cycle + 5 * CELL_NIBBLES + 2;
-              waiting[q]++;
+              if (check_latency && sharing == 1) x.deadline[q] = x.end_cycle + 4 * CELL_NIBBLES;
             end
         cells[x.id] = x;
         window.push_back(x);
+      end
+      if (staging.size() > 0) begin
+        used_time.push_back(staging[0].end_time);
+        used_value.push_back(maybe_used);
+        while (used_time.size() > 8) begin
+          void'(used_time.pop_front());
+          void'(used_value.pop_front());
+        end
       end
       staging.delete();
     endfunction
@@ -618,14 +778,17 @@ package serval_model;
         return;
       end
       x.delivered[q] = 1;
+      x.sent_cycle[q] = start_cycle;
+      x.sent_time[q] = start_time;
+      check_core_hold_idle(q, x, start_time);
       if (!label_allowed(x, data[511:488], start_time))
         fail($sformatf("port %0d sent %s with label 0x%06h, expected 0x%06h", q, x.describe(), data[511:488], entry_at(x.conn, x.end_time).word0[23:0]));
       else if (label_stale(x, data[511:488], start_time))
         fail($sformatf("port %0d sent %s with the old label 0x%06h long after NEW_LABEL changed", q, x.describe(), data[511:488]));
-      if (start_cycle - x.end_cycle < CELL_NIBBLES - 1)
-        fail($sformatf("port %0d sent %s %0d line cycles after it was received whole, less than one cell time", q, x.describe(), start_cycle - x.end_cycle));
-      if (x.deadline[q] >= 0 && start_cycle > x.deadline[q])
-        fail($sformatf("port %0d sent %s %0d line cycles after it was received whole on a port that was not backlogged", q, x.describe(), start_cycle - x.end_cycle));
+      if (start_cycle <= x.end_cycle)
+        fail($sformatf("port %0d started %s %0d line cycles after it was received whole, not at a boundary after that", q, x.describe(), start_cycle - x.end_cycle));
+      if (x.deadline[q] >= 0 && start_cycle > x.deadline[q] && !other_waiting(q, x))
+        fail($sformatf("port %0d started %s %0d line cycles after it was received whole with no other copy waiting, more than four cell times", q, x.describe(), start_cycle - x.end_cycle));
       if (x.line_cell < last_key[x.conn][q])
         fail($sformatf("port %0d sent %s out of order: line cell %0d was already sent for connection %0d", q, x.describe(), last_key[x.conn][q], x.conn));
       else
@@ -640,7 +803,6 @@ package serval_model;
             pending[x.conn][q][i].delivered[q] = 1;
           end
         end
-        waiting[q]--;
         if (check_round_robin) round_robin(q, x, start_cycle);
       end
       if (x.complete()) release_cell(x);
@@ -683,9 +845,35 @@ package serval_model;
       foreach (window[i])
         for (int q = 0; q < PORTS; q++)
           if (window[i].deadline[q] >= 0 && !window[i].delivered[q] && cycle > window[i].deadline[q]) begin
-            fail($sformatf("port %0d has not sent %s within the latency bound", q, window[i].describe()));
+            if (!other_waiting(q, window[i]))
+              fail($sformatf("port %0d has not started %s within four cell times with no other copy waiting", q, window[i].describe()));
             window[i].deadline[q] = -1;
           end
+    endfunction
+
+    // Whether another copy for port q had been received whole and had not started when x was
+    // received whole. A copy that is being sent is not waiting; one not yet sent may be.
+    function bit other_waiting(int q, serval_cell x);
+      foreach (window[i]) begin
+        serval_cell y;
+        y = window[i];
+        if (y == x || y.end_cycle > x.end_cycle || !y.any_copy_set()[q]) continue;
+        if (y.delivered[q] && y.sent_cycle[q] > x.end_cycle) return 1;
+        if (!y.delivered[q] && (y.may(ACCEPT) || y.flushable)) return 1;
+      end
+      return 0;
+    endfunction
+
+    // After a core hold has reached the core no decision is made, so no copy starts later than
+    // the first egress boundary after that until the hold is cleared
+    function void check_core_hold_idle(int q, serval_cell x, realtime start_time);
+      for (int k = 1; 2 * k - 1 < int'(core_events.size()); k++) begin
+        realtime clear_time;
+        clear_time = (2 * k < core_events.size()) ? core_events[2 * k].lo : 1.0e18;
+        if (start_time > core_events[2 * k - 1].hi + CELL_NIBBLES * line_period && start_time < clear_time)
+          fail($sformatf("port %0d started %s %.0f ns after CORE_HOLD was written, past the first boundary after the hold reached the core",
+                         q, x.describe(), start_time - core_events[2 * k - 1].lo));
+      end
     endfunction
 
     // Cells that may still leave the chip
@@ -743,6 +931,168 @@ package serval_model;
       return s;
     endfunction
 
+    // A copy lost to a line hold: its cell was certainly accepted and sent elsewhere or nowhere
+    function bit lost_on(serval_cell x, int q);
+      bit only_accept;
+      if (!x.discardable || x.flushable || x.delivered[q] || !x.every_copy_set()[q]) return 0;
+      only_accept = (x.options.size() > 0);
+      foreach (x.options[i]) if (x.options[i] / 4 != ACCEPT) only_accept = 0;
+      return (x.delivered != 0 || only_accept);
+    endfunction
+
+    // Each line hold may cost each port the one copy in read-out at the boundary where it took
+    // effect. That copy was received whole before the boundary and was the oldest of its
+    // connection still to be sent there, so the copies sent before it on the port are older and
+    // those sent after it newer.
+    function void check_losses(string where);
+      for (int q = 0; q < PORTS; q++) begin
+        serval_cell lost[$];
+        realtime earliest[$];
+        realtime latest[$];
+        bit taken[$];
+        foreach (window[i]) if (lost_on(window[i], q)) lost.push_back(window[i]);
+        if (lost.size() == 0) continue;
+        for (int k = 0; 2 * k < int'(line_events.size()); k++) taken.push_back(0);
+        foreach (lost[i]) begin
+          realtime low;
+          realtime high;
+          low = lost[i].end_time;
+          high = 1.0e18;
+          foreach (window[j]) begin
+            serval_cell y;
+            y = window[j];
+            if (y.conn != lost[i].conn || !y.delivered[q]) continue;
+            if (y.line_cell < lost[i].line_cell && y.sent_time[q] > low) low = y.sent_time[q];
+            if (y.line_cell > lost[i].line_cell && y.sent_time[q] < high) high = y.sent_time[q];
+          end
+          earliest.push_back(low);
+          latest.push_back(high);
+        end
+
+        // match each lost copy to its own hold, the tightest first
+        for (int n = 0; n < lost.size(); n++) begin
+          int pick;
+          int hold;
+          pick = -1;
+          foreach (lost[i])
+            if (lost[i] != null && (pick < 0 || latest[i] < latest[pick])) pick = i;
+          hold = -1;
+          for (int k = 0; k < taken.size() && hold < 0; k++)
+            if (!taken[k] && line_events[2 * k].hi > earliest[pick] && line_events[2 * k].lo <= latest[pick]) hold = k;
+          if (hold < 0)
+            fail($sformatf("%s: port %0d never sent its copy of %s, and no line hold of its own could have discarded it in read-out",
+                           where, q, lost[pick].describe()));
+          else
+            taken[hold] = 1;
+          lost[pick] = null;
+        end
+      end
+    endfunction
+
+    function void remove_outcome(serval_cell x, int outcome);
+      int kept[$];
+      foreach (x.options[i]) if (x.options[i] / 4 != outcome) kept.push_back(x.options[i]);
+      x.options = kept;
+    endfunction
+
+    // Judge each line cell's cells of a connection against the cells that it held then. A cell
+    // is judged within 240 core cycles after it was received whole, and an earlier cell counts
+    // until its last copy has been read out, which is taken to happen within a cell time either
+    // side of that copy's start on tx_data.
+    function void check_judgement(string where);
+      bit seen[string];
+      realtime judge;
+      realtime cell_time;
+      judge = 240.0 * core_period;
+      cell_time = CELL_NIBBLES * line_period;
+      foreach (window[i]) begin
+        serval_cell x;
+        serval_cell group[$];
+        string key;
+        int held_low;
+        int held_high;
+        int size_low;
+        int limit_low;
+        int limit_high;
+        int expect_low;
+        int expect_high;
+        int accepted_low;
+        int accepted_high;
+        x = window[i];
+        if (!x.may(ACCEPT) && !x.map_zero) continue;
+        key = $sformatf("%0d,%0d", x.conn, x.line_cell);
+        if (seen.exists(key)) continue;
+        seen[key] = 1;
+
+        // cells of the connection from earlier line cells that it may hold
+        held_low = 0;
+        held_high = 0;
+        foreach (window[j]) begin
+          serval_cell y;
+          realtime last_start;
+          bit sure;
+          bit maybe;
+          y = window[j];
+          if (y.conn != x.conn || y.line_cell >= x.line_cell) continue;
+          sure = (y.delivered != 0);
+          maybe = sure || (y.may(ACCEPT) && (y.discardable || y.flushable));
+          if (!maybe) continue;
+          last_start = -1.0e18;
+          for (int q = 0; q < PORTS; q++) if (y.delivered[q] && y.sent_time[q] > last_start) last_start = y.sent_time[q];
+          if (sure && last_start - cell_time > x.end_time + judge) held_low++;
+          if (!y.complete() || last_start + cell_time >= x.end_time) held_high++;
+        end
+
+        // a port map of 0 leaves the cell invalid only while the connection is empty
+        if (x.map_zero && !x.invalid_other) begin
+          foreach (window[j])
+            if (window[j].conn == x.conn && window[j].line_cell == x.line_cell && window[j].map_zero) begin
+              if (held_low > 0) remove_outcome(window[j], INVALID);
+              if (held_high == 0 && window[j].delivered != 0)
+                fail($sformatf("%s: %s was sent although its port map was 0 and its connection held no cells", where, window[j].describe()));
+              else if (held_high == 0)
+                remove_outcome(window[j], ACCEPT);
+            end
+          continue;
+        end
+
+        // the number accepted of the group against the limit
+        size_low = 0;
+        limit_low = 1 << 20;
+        limit_high = -1;
+        accepted_low = 0;
+        accepted_high = 0;
+        foreach (window[j]) begin
+          serval_cell z;
+          bit judged;
+          z = window[j];
+          if (z.conn != x.conn || z.line_cell != x.line_cell || !z.may(ACCEPT)) continue;
+          group.push_back(z);
+          judged = 1;
+          foreach (z.options[k]) if (!(z.options[k] / 4 inside {ACCEPT, LIMIT})) judged = 0;
+          if (judged) size_low++;
+          if (z.limit_low < limit_low) limit_low = z.limit_low;
+          if (z.limit_high > limit_high) limit_high = z.limit_high;
+          if (z.delivered != 0) accepted_low++;
+          if (z.delivered != 0 || z.discardable || z.flushable) accepted_high++;
+        end
+        if (group.size() == 0 || limit_high < 0) continue;
+        expect_low = limit_low - held_high;
+        if (expect_low < 0) expect_low = 0;
+        if (expect_low > size_low) expect_low = size_low;
+        expect_high = limit_high - held_low;
+        if (expect_high < 0) expect_high = 0;
+        if (expect_high > group.size()) expect_high = group.size();
+        if (accepted_low > expect_high)
+          fail($sformatf("%s: connection %0d accepted %0d of its %0d cells of line cell %0d while it held %0d to %0d cells, limit %0d, so at most %0d",
+                         where, x.conn, accepted_low, group.size(), x.line_cell, held_low, held_high, limit_high, expect_high));
+        if (accepted_high < expect_low)
+          fail($sformatf("%s: connection %0d accepted %0d of its %0d cells of line cell %0d while it held %0d to %0d cells, limit %0d, so at least %0d",
+                         where, x.conn, accepted_high, group.size(), x.line_cell, held_low, held_high, limit_low, expect_low));
+        if (group.size() == 1 && accepted_high == 0 && held_high < limit_low) remove_outcome(x, LIMIT);
+      end
+    endfunction
+
     // Check every counter against the cells sent since the last checkpoint
     function void reconcile(logic [31:0] value[COUNTERS], string where, bit full = 1);
       int residual[COUNTERS];
@@ -760,6 +1110,8 @@ package serval_model;
       serval_cell checked[$];
 
       // a light checkpoint reads the chip-wide drop counters only
+      check_judgement(where);
+      check_losses(where);
       checked = window;
       if (full) foreach (long_window[i]) checked.push_front(long_window[long_window.size() - 1 - i]);
       for (int k = 0; k < COUNTERS; k++) residual[k] = int'(value[k] - base[k]);
@@ -770,10 +1122,18 @@ package serval_model;
       // copies read out against copies seen
       for (int q = 0; q < PORTS && full; q++) begin
         int n;
+        int lost;
+        int open;
         n = residual[TX_CELLS + q] - tx_window[q];
-        if (n < 0 || n > tx_allowance[q])
-          fail($sformatf("%s: TX_CELLS[%0d] rose by %0d, but %0d copies were sent (%0d more allowed by holds)",
-                         where, q, residual[TX_CELLS + q], tx_window[q], tx_allowance[q]));
+        lost = 0;
+        open = 0;
+        foreach (checked[i]) begin
+          if (lost_on(checked[i], q)) lost++;
+          else if (checked[i].discardable && !checked[i].delivered[q] && checked[i].any_copy_set()[q] && checked[i].may(ACCEPT)) open++;
+        end
+        if (n < lost || n > tx_allowance[q] || n > lost + open)
+          fail($sformatf("%s: TX_CELLS[%0d] rose by %0d, but %0d copies were sent and %0d to %0d were read out and discarded by %0d line holds",
+                         where, q, residual[TX_CELLS + q], tx_window[q], lost, lost + open, tx_allowance[q]));
       end
 
       // The counters are checked in two projections: each port's RX_CELLS and RX_DROPS, then the
@@ -945,6 +1305,17 @@ package serval_model;
         text = {text, ", the cells sent give"};
         for (int k = 0; k < 6; k++) text = {text, $sformatf(" %s %0d to %0d", counter_name(k), low.v[2 + k], high.v[2 + k])};
         fail($sformatf("%s: drop counters do not match the cells sent:%s", where, text));
+        if (kind_count.size() < 40) begin
+          int shown;
+          shown = 0;
+          foreach (core_events[i]) $display("    CORE_HOLD %0d written at %.0f ns", core_events[i].value, core_events[i].lo);
+          foreach (line_events[i]) $display("    LINE_HOLD %0d takes effect at %.0f to %.0f ns", line_events[i].value, line_events[i].lo, line_events[i].hi);
+          foreach (window[i])
+            if (shown < 40 && (window[i].options.size() > 1 || !window[i].may(ACCEPT) || window[i].flushable) && window[i].options.size() > 0 && window[i].options[0] / 4 != NONE) begin
+              $display("    %s sent on %b, %.0f to %.0f ns%s", window[i].describe(), window[i].delivered, window[i].start_time, window[i].end_time, window[i].flushable ? ", may be flushed" : "");
+              shown++;
+            end
+        end
       end
       // interrupt events since the last checkpoint of either kind
       for (int k = 0; k < 6; k++) residual[k] = int'(value[k] - base_light[k]);
@@ -976,8 +1347,21 @@ package serval_model;
         maybe_list[c].delete();
         for (int q = 0; q < PORTS; q++) pending[c][q].delete();
       end
-      for (int q = 0; q < PORTS; q++) waiting[q] = 0;
       maybe_used = 0;
+      used_time.delete();
+      used_value.delete();
+    endfunction
+
+    // Time from which a cleared core hold has certainly been released
+    function realtime core_release_time();
+      realtime t;
+      int n;
+      n = core_events.size();
+      if (n == 0) return 0.0;
+      if (core_events[n - 1].value) return 1.0e18;
+      t = core_events[n - 1].hi;
+      if (n >= 2 && core_events[n - 2].lo + 3.0 * CELL_NIBBLES * line_period > t) t = core_events[n - 2].lo + 3.0 * CELL_NIBBLES * line_period;
+      return t;
     endfunction
 
     // Range of each counter's increment over the outcomes of one cell

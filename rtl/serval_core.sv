@@ -185,6 +185,7 @@ module serval_core #(
     serval_ingress_port u_port (
       .line_clk(line_clk),
       .port_rst_n(line_port_rst_n),
+      .hold_start(line_hold_start),
       .rx_nibble(rx_data[4*p+3:4*p]),
       .rx_sync(rx_sync_q),
       .fifo_write(rx_fifo_write[p]),
@@ -192,6 +193,9 @@ module serval_core #(
       .fifo_full(rx_fifo_full[p])
     );
 
+    // Reset the FIFO by rst_n and the switching reset only
+    // A line hold leaves it running, because a cell received whole before the hold may still
+    // have chunks in it.
     /* verilator lint_off PINCONNECTEMPTY */
     serval_async_fifo #(
       .WIDTH(67),
@@ -200,7 +204,7 @@ module serval_core #(
       .test_mode(test_mode),
       .scan_en(scan_en),
       .write_clk(line_clk),
-      .write_rst_n(line_port_rst_n),
+      .write_rst_n(line_rst_n),
       .write_en(rx_fifo_write[p]),
       .write_data(rx_fifo_write_data[p]),
       .write_full(rx_fifo_full[p]),

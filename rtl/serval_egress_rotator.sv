@@ -245,11 +245,13 @@ module serval_egress_rotator #(
   end
 
   // Report an idle egress side to the hold sequencer
+  // A pending decrement counts as busy. Its cell would otherwise still be held when the flush is
+  // counted, although every copy of it has been read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       egress_idle_q <= 1'b0;
     end else begin
-      egress_idle_q <= (&port_idle) & ~(|issued_q) & ~(|output_valid_q);
+      egress_idle_q <= (&port_idle) & ~(|issued_q) & ~(|output_valid_q) & ~(|decrement_full);
     end
   end
 

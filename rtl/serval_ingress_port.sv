@@ -3,6 +3,7 @@
 module serval_ingress_port (
   input  logic        line_clk,
   input  logic        port_rst_n,
+  input  logic        hold_start,
   input  logic [3:0]  rx_nibble,
   input  logic        rx_sync,
   output logic        fifo_write,
@@ -26,6 +27,7 @@ module serval_ingress_port (
   logic        cut_in_header;
   logic        close_marker;
   logic        open_q;
+  logic        hold_first;
 
   // Register the nibble at the pin
   // rx_sync arrives already registered at its own pin, so it lines up with nibble_q.
@@ -90,12 +92,15 @@ module serval_ingress_port (
   // runt. Without it a cut cell followed by idle cells would stay open in the queue manager.
   assign close_marker = chunk_done & first_chunk & ~label_seen_q & open_q;
   // Write nothing into a full FIFO; the cell then loses a chunk and ends as a runt
-  assign fifo_write = ((chunk_done & keep) | cut_in_header | close_marker) & ~fifo_full;
+  // A chunk 0 completed at the boundary where a line hold begins is not written either, so a cell
+  // of 16 nibbles or fewer is discarded uncounted. A chunk 7 completed there still goes in.
+  assign hold_first = hold_start & first_chunk;
+  assign fifo_write = ((chunk_done & keep) | cut_in_header | close_marker) & ~fifo_full & ~hold_first;
 
 `ifndef SYNTHESIS
   // Check that no chunk of a kept cell ever finds the FIFO full
   chunk_not_lost : assert property (
-    @(posedge line_clk) disable iff (!port_rst_n) !(chunk_done && keep && fifo_full)
+    @(posedge line_clk) !(chunk_done && keep && fifo_full)
   );
 `endif
 

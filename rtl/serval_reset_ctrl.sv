@@ -30,7 +30,7 @@ module serval_reset_ctrl (
   localparam logic [1:0] HOLD_HELD = 2'd3;
 
   logic [1:0]  hold_state_q;
-  logic [5:0]  hold_count_q;
+  logic [7:0]  hold_count_q;
   logic        switch_q;
   logic        drain_q;
   logic        core_held_q;
@@ -60,10 +60,12 @@ module serval_reset_ctrl (
   // Sequence the core hold
   // The hold starts in the held state because CONTROL.CORE_HOLD is set by rst_n. A drain
   // that has started always runs to the held state, even if CORE_HOLD is cleared meanwhile.
+  // The egress side must stay idle for 256 cycles, more than one cell time, so that every
+  // port's pending enqueue and pending decrement has had its slot before the reset.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       hold_state_q <= HOLD_HELD;
-      hold_count_q <= 6'd0;
+      hold_count_q <= 8'd0;
       switch_q <= 1'b0;
       drain_q <= 1'b1;
       core_held_q <= 1'b1;
@@ -75,15 +77,15 @@ module serval_reset_ctrl (
         HOLD_RUN: begin
           if (core_hold) begin
             drain_q <= 1'b1;
-            hold_count_q <= 6'd0;
+            hold_count_q <= 8'd0;
             hold_state_q <= HOLD_DRAIN;
           end
         end
         HOLD_DRAIN: begin
           if (!egress_idle) begin
-            hold_count_q <= 6'd0;
-          end else if (hold_count_q != 6'd63) begin
-            hold_count_q <= hold_count_q + 6'd1;
+            hold_count_q <= 8'd0;
+          end else if (hold_count_q != 8'd255) begin
+            hold_count_q <= hold_count_q + 8'd1;
           end else begin
             flush_valid_q <= 1'b1;
             flush_cells_q <= held_cells;
@@ -93,12 +95,12 @@ module serval_reset_ctrl (
         HOLD_APPLY: begin
           switch_q <= 1'b0;
           core_held_q <= 1'b1;
-          hold_count_q <= 6'd0;
+          hold_count_q <= 8'd0;
           hold_state_q <= HOLD_HELD;
         end
         default: begin
-          if (hold_count_q != 6'd15) begin
-            hold_count_q <= hold_count_q + 6'd1;
+          if (hold_count_q != 8'd15) begin
+            hold_count_q <= hold_count_q + 8'd1;
           end else if (!core_hold) begin
             switch_q <= 1'b1;
             drain_q <= 1'b0;

@@ -140,6 +140,7 @@ module serval_tb;
         tx_boundary_cycle = line_cycles;
         tx_boundary_time = $realtime;
         tx_boundary_core = core_cycles;
+        model.note_boundary($realtime - line_period / 2);
         -> tx_boundary;
       end
       if (tx_phase >= 0) begin
@@ -592,10 +593,12 @@ module serval_tb;
     for (int k = 0; k < MULTICAST_SETS; k++) conn_write(MULTICAST + k, SET_MAP[k]);
   endtask
 
-  // Clear CORE_HOLD and return once the first cell can be accepted
+  // Clear CORE_HOLD and return once the first cell can be accepted. The switching logic is
+  // released within 1 us of the write, but not before the hold has reset it, which can take
+  // three egress cell times from the write that set it.
   task automatic release_core();
     spi_write(ADDR_CONTROL, 32'h0);
-    #(WRITE_LATENCY - ($realtime - edge_time[48]) + 1.0);
+    #(model.core_release_time() - $realtime + 1.0);
   endtask
 
   task automatic bring_up(bit multicast = 1, realtime low_ns = 200.0);
@@ -1026,7 +1029,7 @@ module serval_tb;
       logic [31:0] queue_word;
       control = (step == 0) ? 32'h3 : (step == 1) ? 32'h1 : 32'h2;
       spi_write(ADDR_CONTROL, control);
-      #(2.0 * CELL_NIBBLES * line_period);
+      #(3.0 * CELL_NIBBLES * line_period);
       expect_read(ADDR_STATUS, control, 32'h3, "STATUS with the holds set");
       program_unicast();
       for (int q = 0; q < PORTS; q++)
@@ -1107,7 +1110,7 @@ module serval_tb;
   task automatic run_holds();
     int positions[$];
     bring_up();
-    positions = (seed % 2) ? '{0, 5, 7, 64, 127} : '{1, 6, 16, 126};
+    positions = (seed % 2) ? '{0, 5, 7, 64, 127} : '{1, 6, 15, 17, 126};
     while (positions.size() < 8) positions.push_back($urandom_range(2, 125));
     for (int kind = 0; kind < 3; kind++) begin
       logic [31:0] control;
@@ -1282,6 +1285,7 @@ module serval_tb;
     line_period = 2.0 * core_period;
     spi_half = 50.0;
     model.line_period = line_period;
+    model.core_period = core_period;
     for (int q = 0; q < PORTS; q++) begin
       busy_count[q] = 0;
       idle_count[q] = 0;
