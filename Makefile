@@ -5,13 +5,14 @@ export TMPDIR := /tmp
 
 .PHONY: all lint bench latency xcheck function early-core early-chip floorplan-check ci
 
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,mutants
 
 all: core-place chip-floorplan
 
 include flow/core.mk
 include flow/chip.mk
 -include formal/model.mk
+include tests/scan/scan.mk
 
 # Lint the RTL of both levels
 lint:
