@@ -68,8 +68,8 @@ the same way (A1 to A9).
      - medium
      - ``rst_n`` sets ``CORE_HOLD``; a 256-bit written-entry vector makes every unwritten entry
        invalid
-     - run ``resets``: a cell on every label after each release, each dropped as invalid; the
-       four-state check (no unknown control output after reset)
+     - run ``resets``: a cell on every label after the release, each dropped as invalid; the
+       four-state check (``make xcheck``: no unknown control output after reset)
    * - R8
      - A core soft reset during chunk 4 of an egress cell cleared the line-side pointers, so 40
        bytes of a live cell were followed by stale data. A line reset let the core dequeue into
@@ -78,8 +78,8 @@ the same way (A1 to A9).
      - Holds take effect at cell boundaries after started egress cells finish; each FIFO side is
        reset from its own domain and held by the other's synchronized reset; no credit to a port
        whose line side is held
-     - run ``resets``: each hold at every nibble of a cell, alone and together, only whole or idle
-       cells on ``tx_data``, every cell delivered or counted
+     - runs ``holds`` and ``resets``: each hold at 16 of the 128 nibble positions, alone and
+       together, only whole or idle cells on ``tx_data``, every cell delivered or counted
    * - R9
      - With pin timing at the slow corner the earliest ``rx_data`` edge reaches its flop at about
        2.2 ns while the clock arrives at up to 3.7 ns, so hold fails by about 1.4 ns on every
@@ -116,22 +116,24 @@ the same way (A1 to A9).
      - high
      - Each egress port keeps its own position in every connection's list; cells are freed by
        reference count
-     - run ``workload`` (multicast mix at full load, no drop); the message model
+     - runs ``workload`` and ``throughput`` (multicast mix at full load, no drop, 240 cycles);
+       the message model
    * - S2
      - A cell cut short by an early ``rx_sync`` never gets chunk 7, so its buffer is never freed.
        One event on the shared sync loses eight buffers
      - high
      - A chunk 0 before chunk 7 aborts the unfinished cell, counts a runt and restarts in the same
        buffer
-     - run ``sync``: early ``rx_sync`` on all ports, then ``FREE_BUFFERS`` = 1024
+     - runs ``sync`` and ``drops``: early ``rx_sync`` on all ports at eight positions, every
+       runt counted; the message model (cut cells followed by idle cells)
    * - S3
      - A 45-bit connection entry takes two 32-bit SPI writes, and a cell between them sees half an
        entry marked written
      - medium
      - Word 0 is staged; the write of word 1 stores the whole entry in one SRAM access and marks
        it written
-     - run ``spi``: cells on a connection between the two writes are dropped as invalid or use the
-       whole old entry
+     - run ``spi`` (the staging register). Cells arriving between the two writes are not yet
+       tested
    * - S4
      - ``spi_miso`` on a push-pull pad drives the shared line while another device is selected
      - medium
@@ -144,7 +146,8 @@ the same way (A1 to A9).
      - high
      - A held port's started copy is read to its end without credit and discarded, and its pending
        decrement is loaded as usual; the next copy waits for the release
-     - run ``resets`` (line hold at every nibble, only whole or idle cells afterwards)
+     - runs ``holds`` (line hold at 16 nibble positions, at most one lost copy per port, order
+       kept)
    * - A2
      - A cell accepted on an emptied connection was linked behind the last cell, which is already on
        the free list, so the free list was cut and a buffer handed out twice
@@ -163,7 +166,7 @@ the same way (A1 to A9).
      - medium
      - Scheduled copies that have not started are withheld; the wait needs every egress read
        pipeline and FIFO empty for 64 consecutive cycles
-     - run ``resets`` (core hold at every nibble, only whole or idle cells)
+     - runs ``holds`` (core hold at 16 nibble positions, only whole or idle cells)
    * - A5
      - The plan did not say that the table ports work while the switching logic is held, so after
        ``rst_n`` no table access might complete
@@ -193,4 +196,4 @@ the same way (A1 to A9).
        had no defined outcome
      - low
      - The cut cell is counted as a runt; a cell received whole during the drain is dropped as held
-     - run ``resets`` (``DROP_RUNT``, ``DROP_HELD``, ``FLUSHED``)
+     - runs ``holds`` and ``resets`` (``DROP_RUNT``, ``DROP_HELD``, ``FLUSHED``)
