@@ -64,9 +64,32 @@ module serval_egress_rotator #(
   logic [7:0]             port_idle;
   logic                   egress_idle_q;
 
-  assign slot = frame_cycle[3:1];
-  assign decide = ~frame_cycle[0];
-  assign late_slot = frame_cycle[3:1] - 3'd2;
+  // Register the slot one cycle ahead of the frame counter
+  // The counter's bits would otherwise fan out from the cell timer to every select of the
+  // rotator, through a buffer chain longer than a cycle. The registers leave reset with the
+  // values of frame cycle 0, as the counter does.
+  logic [3:0]             next_frame;
+  logic [2:0]             slot_q;
+  logic                   decide_q;
+  logic [2:0]             late_slot_q;
+
+  assign next_frame = frame_cycle + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_q <= 3'd0;
+      decide_q <= 1'b1;
+      late_slot_q <= 3'd6;
+    end else begin
+      slot_q <= next_frame[3:1];
+      decide_q <= ~next_frame[0];
+      late_slot_q <= next_frame[3:1] - 3'd2;
+    end
+  end
+
+  assign slot = slot_q;
+  assign decide = decide_q;
+  assign late_slot = late_slot_q;
 
   for (genvar q = 0; q < 8; q++) begin : g_port
     logic [2:0]  bank;
@@ -207,7 +230,18 @@ module serval_egress_rotator #(
     logic        waiting;
 
     // Stage 5: rotator output register with the label rewrite of chunk 0
-    assign source = 3'(q) + late_slot;
+    // Each output keeps its own copy of the select, so that no select net spans the rotator.
+    logic [2:0]  source_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        source_q <= 3'(q) + 3'd6;
+      end else begin
+        source_q <= 3'(q) + next_frame[3:1] - 3'd2;
+      end
+    end
+
+    assign source = source_q;
     assign rotated = input_data[source];
     assign deliver = issued_q[4][q] & ~discard_q[4][q];
 

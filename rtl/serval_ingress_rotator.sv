@@ -34,8 +34,27 @@ module serval_ingress_rotator (
   logic [7:0][63:0]  output_data;
   logic [7:0][2:0]   source;
 
-  assign slot = frame_cycle[3:1];
-  assign write_slot = ~frame_cycle[0];
+  // Register the slot one cycle ahead of the frame counter
+  // The counter's bits would otherwise fan out from the cell timer to every select of the
+  // rotator. The registers leave reset with the values of frame cycle 0, as the counter does.
+  logic [3:0]        next_frame;
+  logic [2:0]        slot_q;
+  logic              write_slot_q;
+
+  assign next_frame = frame_cycle + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_q <= 3'd0;
+      write_slot_q <= 1'b1;
+    end else begin
+      slot_q <= next_frame[3:1];
+      write_slot_q <= ~next_frame[0];
+    end
+  end
+
+  assign slot = slot_q;
+  assign write_slot = write_slot_q;
 
   for (genvar p = 0; p < 8; p++) begin : g_port
     // Stage 0: pop the head chunk when its index names the bank facing this port
@@ -67,7 +86,18 @@ module serval_ingress_rotator (
     logic [9:0]  address_q;
     logic [63:0] data_q;
 
-    assign source[k] = 3'(k) - slot;
+    // Each bank keeps its own copy of the select, so that no select net spans the rotator
+    logic [2:0]  source_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        source_q <= 3'(k);
+      end else begin
+        source_q <= 3'(k) - next_frame[3:1];
+      end
+    end
+
+    assign source[k] = source_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
