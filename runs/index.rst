@@ -48,7 +48,7 @@ tree. Area is that of standard cells and SRAMs together.
      -
      - 3.73
    * - `place-3`_
-     - 8c0848c
+     - between 8c0848c and 44e36d4
      - placement
      - +0.165
      - 0
@@ -56,6 +56,24 @@ tree. Area is that of standard cells and SRAMs together.
      - 0
      -
      - 3.75
+   * - `place-4`_
+     - 5306ca1
+     - placement
+     - -0.523
+     - -0.53
+     -
+     - 0
+     -
+     - 3.76
+   * - `place-5`_
+     - e3c8018
+     - placement
+     - +0.047
+     - 0
+     - -0.71
+     - 0
+     -
+     - 3.76
 
 synth-depth
 -----------
@@ -126,5 +144,44 @@ at placement::
     Design area 3753195 um^2 49% utilization.
 
 Setup repair resized three instances. Hold is not repaired before the clock tree, and the
-congestion estimate again showed no overflow. The layout picture in the README comes from this
-run.
+congestion estimate again showed no overflow. Its RTL was taken while a fix of the line hold was
+being made, so the run is not repeated exactly by a commit.
+
+place-4
+-------
+
+The same flow on the RTL of commit 5306ca1, from a clean clone, missed ``core_clk`` by 0.52 ns on
+two endpoints. Setup repair had reached +0.05 ns before legalization, which then moved cells. The
+worst path ran from the cell timer's frame counter through a chain of ten ``sg13g2_buf_1`` that
+``repair_design`` had built for the counter's fanout to every rotator select::
+
+    0.49  ^ u_timer.frame_cycle_q[1]/Q (sg13g2_sdfrbpq_1)
+    1.39  ^ place23877/X (sg13g2_buf_1)
+    ...
+    5.24  ^ place23868/X (sg13g2_buf_1)
+    9.88  ^ u_egress_rotator.g_output[5].output_q[50]/D (sg13g2_sdfrbpq_1)
+   -0.52  slack (VIOLATED)
+
+The fix is in the RTL. Each rotator registers its slot one cycle ahead of the frame counter, and
+each rotator output and bank input keeps its own registered select, so the counter drives a few
+flip-flops only. Bank latencies stay at 6 and 4 cycles.
+
+place-5
+-------
+
+The flow on the RTL of commit e3c8018, from a clean clone, met timing at placement in both modes
+at the slow corner. Synthesis gave 48,321 cells, of which 37,616 are logic cells without buffers
+and ties, and 13,394 flip-flops::
+
+    core_clk             WNS 0.047156  TNS 0.000  failing endpoints 0
+    line_clk             WNS 4.108825  TNS 0.000  failing endpoints 0
+    spi_sclk             WNS 1.624653  TNS 0.000  failing endpoints 0
+    path delay           WNS 2.006995  TNS 0.000  failing endpoints 0
+    Design area 3755198 um^2 49% utilization.
+
+Shift mode has no negative slack. Hold, still with ideal clocks, is -0.71 ns at the SRAM inputs.
+The worst ``core_clk`` path now runs from the cell timer's slot counter through the
+eligibility array's round robin into its pointer (+0.05 ns). The congestion estimate shows no
+overflow, with Metal2 at 41%, Metal3 at 36%, Metal4 at 24% and Metal5 at 20%. The layout picture
+in the README comes from this run.
+

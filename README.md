@@ -12,7 +12,7 @@ logic and the 12 SRAMs.
 
 *The placed core partition (2.75 x 2.76 mm): eight banks in two columns about the central street,
 the spine of rotators and table SRAMs across the middle. Made by `flow/picture.tcl` from run
-place-3 of runs/index.rst.*
+place-5 of runs/index.rst, RTL of commit e3c8018.*
 
 ## Targets and results
 
@@ -25,13 +25,13 @@ at either level, and the core is placed but not yet routed in the committed flow
 | Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | bench run `throughput`, `FIGURE cell_cycles` |
 | Bank read latency | at most 6 core cycles, equal for every bank | 6 on every bank | `make latency` (tests/latency) |
 | Bank write latency | at most 4 core cycles | 4 on every bank | `make latency` |
-| Core clock at placement | 100 MHz at 1.08 V, 125 C, within 5% | WNS +0.165 ns, line +4.56, SPI +1.62 | run place-3 |
-| Shift mode at placement | 20 MHz | WNS 0.00 ns | run place-3 |
-| Size | about 31,000 cells | 37,563 logic cells (48,272 with buffers and ties), 13,368 flip-flops | synthesis of run place-3 |
+| Core clock at placement | 100 MHz at 1.08 V, 125 C, within 5% | WNS +0.047 ns, line +4.11, SPI +1.62 | run place-5 |
+| Shift mode at placement | 20 MHz | no negative slack | run place-5 |
+| Size | about 31,000 cells | 37,616 logic cells (48,321 with buffers and ties), 13,394 flip-flops | synthesis of run place-5 |
 | SRAMs and pads | 12 SRAMs, 92 pads | 12, 92 | netlists |
-| Core | near-square, 52% utilization | 2,754.72 x 2,755.62 um, 49% placed | run place-3 |
+| Core | near-square, 52% utilization | 2,754.72 x 2,755.62 um, 49% placed | run place-5 |
 | Die | larger of core and pad ring | 3,527 x 3,531 um (core-limited) | doc/chip.rst |
-| Scan | full scan, at most 32 chains | 32 chains, 13,368 flops, shift check 32 passed | `make scan-sim` |
+| Scan | full scan, at most 32 chains | 32 chains; shift check 32 passed on the placed netlist of the RTL before commit 44e36d4 | `make scan-sim` |
 | Line-clock insertion | at most 3.5 ns to every port flop | not measured on the committed flow | open |
 | Static IR drop | 1% chip, 2% partition | estimates only (chip ring 0.96%, partition 0.05%) | doc/chip.rst, doc/floorplan.rst |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both levels; early passes at both | CI |
