@@ -137,8 +137,11 @@ the first nibble of a new cell.
 A connection holds a cell from its acceptance until the cell has been read out for every port of
 its copy set. The queue limit compares that number with ``QUEUE_LIMIT`` before the new cell is
 added, so a limit of 0 drops every cell of the connection and a limit of 5 lets the connection hold
-at most 5. A cell is judged within 240 ``core_clk`` cycles after it was received whole, so a copy
-read out in that window may or may not count against the limit. A port finds no free buffer when
+at most 5. A cell is judged within 240 ``core_clk`` cycles after it was received whole. A held
+cell stops counting at some time between the start of its last copy on ``tx_data`` and 480
+``core_clk`` cycles after that copy has left ``tx_data``, because the last read and its count
+each wait for a slot, so a cell whose last copy ends in that window may or may not count against
+the limit. A port finds no free buffer when
 its last refill, tried every 120 ``core_clk`` cycles, found every buffer taken.
 
 ``FREE_BUFFERS`` counts the buffers that hold neither an accepted cell nor a cell being received
