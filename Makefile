@@ -42,7 +42,7 @@ function:
 	signoff run signoff/serval_chip.toml --only lock,design,bench
 
 # Continuous integration: function checks, the core through global placement, early sign-off
-CI_STEPS := ci-core-function ci-chip-function ci-core-gpl ci-core-early ci-chip-early ci-floorplan
+CI_STEPS := ci-core-function ci-chip-function ci-core-gpl ci-core-early ci-chip-early ci-floorplan ci-chip-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -69,3 +69,5 @@ ci-chip-early: chip-synth
 	signoff run signoff/serval_chip.toml --early $(CHIP_NETLIST) -j 4 --out build/signoff/ci_chip_early
 
 ci-floorplan: core-check
+
+ci-chip-floorplan: core-floorplan chip-floorplan

@@ -102,7 +102,8 @@ the same way (A1 to A9).
      - low
      - The die adds the ring's widths, spacing and offset on each side, with the ring width
        derived from the 1% chip drop
-     - the floorplan check in CI; the chip's grid and drop checks
+     - the chip floorplan stage in CI, which builds the die from these terms and stops on a pad
+       or ring fault; the chip's grid and drop checks (not yet run)
    * - R12
      - Sign-off holds port registers within 600 ps of the mean arrival of all ``line_clk``
        registers, not of the port registers alone

@@ -671,13 +671,16 @@ Sizing
    * - Port units, FIFOs, rotators, banks
      - 17,500
      - about 14,500 (generic)
+   * - Hold delay cells at SRAM pins and line inputs
+     - 700
+     - 1,031 after the first clock tree (run cts-3)
    * - Total, logic cells without buffers and ties
      - 31,000
-     - 37,531
+     - 37,616
    * - Total with buffers and ties
      -
-     - 48,259
+     - 48,321
 
-The first synthesis was made at ``FIFO_DEPTH`` = 2 and at 3. Depth 3 adds about 2,700 logic cells,
+The totals are those of run place-5. The first synthesis was made at ``FIFO_DEPTH`` = 2 and at 3. Depth 3 adds about 2,700 logic cells,
 so depth 2, nearer the planned size, is built. The queue manager exceeds its estimate because every
 eligibility bit needs its own set and clear logic and two 256-way read trees select among them.
