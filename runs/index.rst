@@ -65,6 +65,42 @@ tree. Area is that of standard cells and SRAMs together.
      - 0
      -
      - 3.76
+   * - `cts-3`_
+     - before 8b2af31 (placement of place-2)
+     - clock tree
+     - +0.198
+     - 0
+     - +0.053 (fast +0.049)
+     -
+     -
+     - 3.93
+   * - `cts-4`_
+     - between 8c0848c and 44e36d4 (placement of place-3)
+     - clock tree
+     - +0.050
+     - 0
+     - +0.050 (fast +0.049)
+     -
+     -
+     -
+   * - `grt-2`_
+     - as cts-4
+     - global route
+     -
+     -
+     -
+     - 6,223
+     -
+     -
+   * - `grt-3`_
+     - as cts-4
+     - global route
+     -
+     -
+     -
+     - 1,400
+     -
+     -
    * - `place-5`_
      - e3c8018
      - placement
@@ -184,4 +220,62 @@ The worst ``core_clk`` path now runs from the cell timer's slot counter through 
 eligibility array's round robin into its pointer (+0.05 ns). The congestion estimate shows no
 overflow, with Metal2 at 41%, Metal3 at 36%, Metal4 at 24% and Metal5 at 20%. The layout picture
 in the README comes from this run.
+
+cts-3
+-----
+
+The clock tree of ``flow/cts.tcl`` on the placement of place-2. The tree builder could not take
+the 12 SRAM clock pins as one net (CTS-0065), so the SRAM tree is built by the script: a trunk of
+``sg13g2_buf_16`` up the central street from the ``core_clk`` pin and a chain along each SRAM's pin
+edge, trimmed per SRAM with ``insert_buffer``. A first try with buffers every 200 um gave about 21
+stages, and 500 um was kept::
+
+    cts: core_clk   registers 10964  insertion mean 2.309  least 1.240  greatest 2.926
+    cts: line_clk   registers  2301  insertion mean 1.773  least 1.505  greatest 2.601
+    cts: slow max WNS 0.198 TNS 0.000 failing 0
+    cts: slow min WNS 0.053 TNS 0.000 failing 0
+    cts: fast min WNS 0.049 TNS 0.000 failing 0
+    [INFO RSZ-0032] Inserted 1031 hold buffers.
+
+Two clock targets were missed. Banks 0 to 3 and three table SRAMs led their pin registers by only
+0.25 to 0.78 ns, against about 1 ns, because the trunk reaches the north banks no sooner than the
+register tree. ``line_clk`` port registers lay from -0.215 to +0.829 ns about the mean of all
+``line_clk`` registers, against 0.6 ns, because repair put buffers into 19 long leaf nets
+(RSZ-0047). The global route of this tree was stopped after 34 minutes in hold repair, which
+rerouted after every buffer.
+
+cts-4
+-----
+
+The tree's root now takes about 0.8 ns of delay in front of the register trees, so that every SRAM
+can be trimmed to lead by 1.0 ns, leaf clusters may span 300 um, so that the port registers of a
+port share one leaf, and a buffer stands at every branch point, so that no clock net has a fanout
+above 8. Instances and nets of the SRAM tree now have distinct names, which the scan shift check
+had found broken in cts-3's netlist::
+
+    cts: core_clk register trees delayed by 0.826 ns at the root (3 cells), mean arrival 3.711
+    cts: slow max WNS 0.050 TNS 0.000 failing 0
+    cts: fast min WNS 0.049 TNS 0.000 failing 0
+    cts: line_clk   registers  2309  insertion mean 2.436  least 2.285  greatest 2.726
+    cts: line_clk port registers 71: 2.285 to 2.726 ns against a mean of 2.436 over all line_clk registers, so -0.152 to 0.290 from the mean
+    [INFO RSZ-0032] Inserted 1307 hold buffers.
+
+Every SRAM leads by 0.958 to 1.036 ns, the port registers lie within 0.29 ns of the mean, and the
+largest ``line_clk`` insertion is 2.73 ns, within 3.5 ns but above the 2 ns aimed at. These
+figures rest on placement-estimated wires.
+
+grt-2 and grt-3
+---------------
+
+Global routing of cts-4 ended with congestion::
+
+    Total          3767281       1075110           28.54%            23 / 11 / 6223
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+5,798 of the 6,223 overflowing gcells lay across SRAMs, where there is no capacity below Metal5,
+on 171 nets crossing bank 5 and the link and descriptor memories, and 189 of the nets in the
+report were gated clock trees of the east ports. The placement's own estimate of the same netlist
+before the tree had routed with no overflow. Layer adjustments of 0.5, 0.3, 0.1 and 0.1 in grt-3
+brought the overflow to 1,400, 1,221 of it still across SRAMs, so the cause is nets that the
+placement leaves on the far side of an SRAM, not total capacity. Detailed routing was not started.
 
