@@ -20,18 +20,25 @@ time and ends with ``N passed, M failed``. Arguments select runs by part of thei
 
 A run ends with ``BENCH PASS`` when no check failed, and otherwise with ``BENCH FAIL`` after a
 summary of the errors by kind. The first three errors of each kind are printed in full. Every run
-has a watchdog (4 ms of simulated time, 8 ms for the multicast run), and a run stops early after
-300 errors. ``+seed=N`` seeds the traffic, the start states and the sampled positions.
+has a watchdog (4 ms of simulated time, 6 ms for the resets run and 8 ms for the multicast run),
+and a run stops early after 300 errors. ``+seed=N`` seeds the traffic, the start states and the sampled positions.
 
 How the checks work
 -------------------
 
 The bench sends cells whose 60 bytes of payload are derived from a unique cell number, so that
 every egress cell identifies its ingress cell and any corrupted, cut or merged cell is found.
-Connection entries get a new label that differs from every other entry's. The model records each
-ingress cell with the set of outcomes that the specification allows for it. Most cells have one
-(accepted, invalid, runt and so on). Cells near a hold, a table write, a queue limit or buffer
-exhaustion can have several, because the specification leaves the exact cycle open.
+Connection entries get a new label that differs from every other entry's in all three bytes. Most
+runs use a few fixed connections (unicast 0x10 to 0x17, multicast 0x40 to 0x45). The workload
+run adds 32 connections spread over every group of 16 indices and every low nibble, two in each
+group, of which 24 are unicast (three to each port) and 8 multicast. The filler connections, one
+per group and never written, carry cells that keep an otherwise idle ingress port busy and are
+dropped as invalid.
+
+The model records each ingress cell with the set of outcomes that the specification allows for
+it. Most cells have one (accepted, invalid, runt and so on). Cells near a hold, a table write, a
+queue limit or buffer exhaustion can have several, because the specification leaves the exact
+cycle open.
 
 Each egress cell is checked when its 128th nibble arrives. It must be a whole idle cell or a whole
 copy of a cell that may have been accepted, on a port of its copy set, once per port, with the
@@ -40,9 +47,16 @@ connection on one port must follow the order of the line cells in which the cell
 whole. Cells of one connection received in the same line cell on different ports may leave in
 either order. At checkpoints, with the line idle and the chip drained, the bench reads the
 counters over SPI and the model searches for an assignment of the open outcomes that gives
-exactly the counter increments seen. A light checkpoint reads the six chip-wide drop counters, a
-full one every counter. Both read ``FREE_BUFFERS`` (which must be 1024 once drained) and
-``IRQ_STATUS``, check the ``irq`` pin against ``IRQ_MASK`` 100 ns later, and clear the status.
+exactly the counter increments seen. Every outcome adds one to a single drop counter or to none,
+so the drop counters are decided as a matching of cells to counter increments, by Hall's
+condition on each set of the six counters. A light checkpoint reads the six chip-wide drop
+counters, a full one every counter. Both read ``FREE_BUFFERS`` (which must be 1024 once drained)
+and ``IRQ_STATUS``, check the ``irq`` pin against ``IRQ_MASK`` 100 ns later, and clear the
+status. Both also read ``QUEUE[c]`` of every connection that has sent a copy since its entry was
+last read, and its held-cell count (bits 20 to 10) must be 0. Only copies that start after the
+last core hold was cleared count, because the count is valid only once the connection has
+accepted a cell since that hold. A core hold or ``rst_n`` therefore clears the set of
+connections to read.
 
 Further checks run all the time:
 
@@ -58,7 +72,8 @@ Further checks run all the time:
 - The cells of a connection in one line cell are accepted in the number that its queue limit
   leaves, given the cells that the connection may have held when they were judged.
 - Where enabled, a connection that waited since before another connection's last turn on a port
-  is served before that connection's next turn (round robin).
+  is served before that connection's next turn (round robin). A connection that was served on the
+  port in between has had its turn, whichever of its cells was sent.
 - ``spi_miso`` is driven low while ``spi_cs_n`` is low outside the read data window. A weak
   keeper on the bench side changes level after every frame, so a chip that drives ``spi_miso``
   while deselected is seen.
@@ -75,9 +90,14 @@ Runs
      - Review finding
    * - ``+test=workload``
      - Every ingress port at line rate for 120 line cells, each line cell covering every egress
-       port once with a random mix of unicast and multicast copy sets (other ingress ports send
-       idle cells). Every copy, its label and order, no idle egress cell once settled, latency,
-       round robin and every counter. This run gives the activity for power.
+       port once with a random mix of unicast and multicast copy sets drawn from the 32 spread
+       connections, so that many labels interleave on every egress port (other ingress ports
+       send idle cells). Every copy, its label and order, no idle egress cell once settled,
+       latency, round robin and every counter. Then 48 line cells in which every idle ingress
+       port sends a filler cell or a second cell of a connection that another port carries in
+       the same line cell, with gaps of 1 to 60 line cycles after every sixth. Then a limit of 3
+       to 6 on one connection per egress port and eight cells of it in one line cell, of which
+       exactly the limit must be accepted. This run gives the activity for power.
      - R4
    * - ``+test=throughput``
      - Line cell of exactly 240 core cycles (``line_clk`` period 240/128 of ``core_clk``), every
@@ -89,7 +109,8 @@ Runs
      - Nominal clocks. Ingress ports 0 and 1 feed one connection to port 0 (limit 32) for 104
        line cells while ports 2 to 7 carry a permutation. ``TX_CELLS[0]`` stays within one of the
        cells sent on port 0, the queue table shows at most 32 cells held, port 0 and ports 2 to 7
-       send no idle cell, and only the backlogged connection drops.
+       send no idle cell, and only the backlogged connection drops. Then the head-of-line case
+       (see below).
      - R2, R3
    * - ``+test=multicast``
      - 100 cells from one port multicast to all eight ports at line rate, then every ingress port
@@ -97,15 +118,18 @@ Runs
        all). Then idle, and ``FREE_BUFFERS`` must read 1024.
      - R1
    * - ``+test=ppm``
-     - The workload mix with back-to-back cells and ``line_clk`` 100 ppm fast for 72 line cells,
-       then 100 ppm slow for 60. No corrupted or lost cell and no idle cell once settled.
+     - The workload mix on the fixed connections with back-to-back cells on every ingress port
+       (filler cells on the ports that the mix leaves idle) and ``line_clk`` 100 ppm fast for 72
+       line cells, then 100 ppm slow for 60. No corrupted or lost cell and no idle cell once
+       settled.
      - R4
    * - ``+test=drops``
      - Invalid cells (unwritten entry, ``VALID`` 0, ``PORT_MAP`` 0), a limit of 0, runts cut by
        an early ``rx_sync`` at nibbles 40, 3 and 127, six cells in one line cell on a connection
        with a limit of 5, eight cells per line cell on it, buffer exhaustion from 190 line cells
        of 8 cells into two ports, the flush of the full buffer by a core hold and held cells.
-       ``irq`` follows ``IRQ_STATUS`` with ``IRQ_MASK`` set to each bit and to 0.
+       ``irq`` follows ``IRQ_STATUS`` with ``IRQ_MASK`` set to each bit and to 0. The
+       staged-entry case (see below) follows the first checkpoint.
      - R1
    * - ``+test=spi``
      - Reset values, unlisted addresses, read-only registers, ``IRQ_STATUS`` write one to clear,
@@ -128,11 +152,15 @@ Runs
      - R7, R8
    * - ``+test=resets +seed=3``
      - ``rst_n`` low for exactly 100 ns in mid traffic at six phases against ``core_clk`` and
-       ``line_clk`` after a random stretch of traffic. A frame 100 ns after the release, a cell at
-       the first ``rx_sync``, reset values, then a cell on every one of the 256 labels once
-       ``CORE_HOLD`` is cleared with no entry written (all invalid). Each soft reset at its
-       minimum length (two back-to-back frames) in mid traffic, alone and together, and
-       ``rst_n`` during both holds.
+       ``line_clk`` after a random stretch of traffic, with a cell on every ingress port in every
+       line cell. A frame 100 ns after the release, a cell at the first ``rx_sync``, reset
+       values, then a cell on every one of the 256 labels once ``CORE_HOLD`` is cleared with no
+       entry written (all invalid). Each soft reset at its minimum length (two back-to-back
+       frames) in mid traffic, alone and together, and ``rst_n`` during both holds. Then eight
+       resets that fall and rise 0.1 ns before or after a rising edge of ``line_clk`` or
+       ``core_clk``, with a permutation on every port running through the reset, the release
+       of ``CORE_HOLD`` and four line cells after it. Every cell accepted after each release must
+       leave before the next reset.
      - R7, R8
    * - ``+test=sync``
      - Idle cells and noise on ``rx_data`` while waiting for ``rx_sync``, gaps between cells, a
@@ -140,9 +168,37 @@ Runs
        nibbles 1, 5, 6, 7, 16, 64, 100 and 127.
      -
 
-The runs simulate about 14 ms together. On the RTL they take about 25 s of wall time in all,
-within the 40 s that sign-off allows, and the ``holds`` and ``resets`` runs take longest (3 to 6 s)
-because the model searches the open outcomes of many cells near each hold.
+The runs simulate about 18.3 ms together. On the RTL they take about 26 s of wall time in all,
+within the 40 s that sign-off allows. The ``resets`` run takes longest (about 5 s) because it
+simulates 4 ms, most of it SPI frames that program the table again after each ``rst_n``.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+Two directed cases run inside other runs.
+
+The head-of-line case ends the ``backlog`` run. Multicast connection 0x48 (limit 16) feeds
+egress ports 0 and 1, and unicast connections 0x49, 0x4B and 0x4D feed port 0 and 0x44, 0x4A
+and 0x4C port 1. The case starts with six cells of 0x48 in one line cell, then sends seven
+windows of eight line cells. In each window the three cells for port 0 arrive in the first line
+cell, the three for port 1 in the third, and five cells of 0x48 in the last five, so each port
+is loaded with exactly eight cells per window. The unicast cells put the two ports at
+different positions in 0x48, and neither port may wait for the other to catch up. From the second
+window on, ports 0 and 1 must send no idle cell (48 line cells), and every cell of the case must
+leave on every port of its map, so no cell may be dropped.
+
+The staged-entry case follows the first checkpoint of the ``drops`` run. Ingress port 0 sends a
+cell on entry 5, which has never been written, and port 1 a cell on entry 6 (port 4) in every
+line cell. Word 0 of entry 5 is written, and word 1 (valid, port 5, limit 8) 1.5 line cells after
+that frame ends. Every cell of entry 5 received whole before the 48th edge of the word 1 write
+must be dropped as invalid, and every one received more than 1 us after it must leave on port 5
+with the new label. A cell received in the microsecond between may be dropped, or leave on port 5
+with the new label. Word 0 of entry 6 is then written with a new label and, a line cell later,
+word 1 with port 6. No copy of entry 6 may start with the new label before the 48th edge of the
+word 1 write, and every copy on port 6 must carry it. After six idle line cells, so that entry 6
+has emptied, its cells must leave on port 6 alone with the new label. The case fails if no cell
+of entry 5 arrived between its two writes, no old copy of entry 6 started between its two
+writes, or a step sent nothing.
 
 Readings of the specification
 -----------------------------
@@ -178,9 +234,16 @@ Where the specification leaves a case open, the model allows each reading below.
   than every one sent after. Each hold can lose one such copy per port, ``TX_CELLS`` counts every
   lost copy, and a light checkpoint checks the losses without the counter.
 - A cell is judged within 240 core cycles after it was received whole. An earlier cell of the
-  connection counts against the limit until its last copy has been read out, which is taken to
-  happen within one egress cell time either side of that copy's start on ``tx_data``. A port map
-  of 0 makes a cell invalid only if the connection can have been empty then.
+  connection stops counting against the limit between the rising edge that launches the first
+  nibble of its last copy and 480 core cycles after that copy has left ``tx_data``, one egress
+  cell time after that edge. It certainly counts if that edge comes after the latest time at
+  which the new cell can be judged, and it may count if its latest stop comes after the new cell
+  was received whole. A cell that lost a copy in read-out to a line hold is never taken to count
+  for certain, because the lost copy may have been its last. A port map of 0 makes a cell
+  invalid only if the connection can have been empty then.
+- A write to a connection entry is carried out after its 48th ``spi_sclk`` edge and has taken
+  effect 1 us later. A cell received whole up to 1 us after the edge can still find the old
+  entry, and a copy scheduled in that time can carry the old label.
 - A port may find no buffer only while the cells that may have been accepted held at least 1,000
   buffers at some time from 120 core cycles before the cell started. The other 24 are one cell
   in reception, one waiting to be judged and one spare for each port.

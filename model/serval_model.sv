@@ -227,11 +227,13 @@ package serval_model;
     serval_cell  staging[$];
     serval_cell  pending[CONNECTIONS][PORTS][$];
     int          maybe_held[CONNECTIONS];
+    realtime     stop_latest[CONNECTIONS][$];
     serval_cell  maybe_list[CONNECTIONS][$];
     int          maybe_used;
     logic [7:0]  copy_set_now[CONNECTIONS][$];
     longint      last_key[CONNECTIONS][PORTS];
     longint      last_service[CONNECTIONS][PORTS];
+    bit          queue_to_read[CONNECTIONS];
 
     // counters
     logic [31:0] base[COUNTERS];
@@ -294,8 +296,10 @@ package serval_model;
         entry_history[c].delete();
         entry_history[c].push_back(v);
         maybe_held[c] = 0;
+        stop_latest[c].delete();
         maybe_list[c].delete();
         copy_set_now[c].delete();
+        queue_to_read[c] = 0;
         for (int q = 0; q < PORTS; q++) begin
           pending[c][q].delete();
           last_key[c][q] = -1;
@@ -349,8 +353,12 @@ package serval_model;
           e.value = data[0];
           core_events.push_back(e);
           core_hold = data[0];
-          if (data[0]) mark_flushable();
-          else clear_queues();
+          if (data[0]) begin
+            mark_flushable();
+            for (int c = 0; c < CONNECTIONS; c++) queue_to_read[c] = 0;
+          end else begin
+            clear_queues();
+          end
           end_strict_checks();
         end
         if (data[1] != line_hold) begin
@@ -573,11 +581,12 @@ package serval_model;
       int used;
       lo = x.end_time - 4 * line_period;
       hi = x.end_time + WRITE_LATENCY + 4 * line_period;
-      versions.push_back(entry_at(x.conn, lo));
+      versions.push_back(entry_at(x.conn, lo - WRITE_LATENCY));
       foreach (entry_history[x.conn][i])
         if (entry_history[x.conn][i].when > lo - WRITE_LATENCY && entry_history[x.conn][i].when <= hi)
           versions.push_back(entry_history[x.conn][i]);
       used = used_before(x.start_time - 120.0 * core_period);
+      void'(held_at(x.conn, x.end_time));
       foreach (versions[i]) begin
         int limit;
         bit usable;
@@ -666,10 +675,12 @@ package serval_model;
           if (staging[j].conn == x.conn && staging[j].may(ACCEPT)) group++;
         foreach (x.options[k])
           if (x.options[k] / 4 == ACCEPT) begin
+            int held;
+            held = held_at(x.conn, x.end_time);
             v = entry_at(x.conn, x.end_time + WRITE_LATENCY);
-            if (maybe_held[x.conn] + group - 1 >= int'(v.word1[25:16])) x.add(LIMIT);
+            if (held + group - 1 >= int'(v.word1[25:16])) x.add(LIMIT);
             v = entry_at(x.conn, x.end_time - 4 * line_period);
-            if (maybe_held[x.conn] + group - 1 >= int'(v.word1[25:16])) x.add(LIMIT);
+            if (held + group - 1 >= int'(v.word1[25:16])) x.add(LIMIT);
             break;
           end
       end
@@ -718,13 +729,14 @@ package serval_model;
       staging.delete();
     endfunction
 
-    // Labels that a copy sent at time t may carry
+    // Labels that a copy sent at time t may carry. The copy is scheduled after its cell was
+    // received whole, and a write before that may still be taking effect.
     function bit label_allowed(serval_cell x, logic [23:0] label, realtime t);
       entry_version_t v;
-      v = entry_at(x.conn, x.end_time);
+      v = entry_at(x.conn, x.end_time - WRITE_LATENCY);
       if (v.word0[23:0] == label) return 1;
       foreach (entry_history[x.conn][i])
-        if (entry_history[x.conn][i].when > x.end_time && entry_history[x.conn][i].when < t
+        if (entry_history[x.conn][i].when > x.end_time - WRITE_LATENCY && entry_history[x.conn][i].when < t
             && entry_history[x.conn][i].word0[23:0] == label) return 1;
       return 0;
     endfunction
@@ -780,6 +792,11 @@ package serval_model;
       x.delivered[q] = 1;
       x.sent_cycle[q] = start_cycle;
       x.sent_time[q] = start_time;
+
+      // a copy that starts after the last core hold was cleared shows that its connection has
+      // accepted since, so the cell count in QUEUE is valid
+      if (!core_hold && core_events.size() > 0 && start_time > core_events[core_events.size() - 1].lo)
+        queue_to_read[x.conn] = 1;
       check_core_hold_idle(q, x, start_time);
       if (!label_allowed(x, data[511:488], start_time))
         fail($sformatf("port %0d sent %s with label 0x%06h, expected 0x%06h", q, x.describe(), data[511:488], entry_at(x.conn, x.end_time).word0[23:0]));
@@ -805,7 +822,7 @@ package serval_model;
         end
         if (check_round_robin) round_robin(q, x, start_cycle);
       end
-      if (x.complete()) release_cell(x);
+      if (x.complete()) release_cell(x, start_time - line_period / 2 + CELL_NIBBLES * line_period + 480.0 * core_period);
 
       // an earlier cell of the connection that was not sent here was not accepted
       while (maybe_list[x.conn].size() > 0 && maybe_list[x.conn][0].line_cell < x.line_cell) begin
@@ -815,21 +832,36 @@ package serval_model;
       end
     endfunction
 
-    function void release_cell(serval_cell x);
+    // A cell sent whole may count against its limit until the latest stop time given, 480 core
+    // cycles after its last copy has left tx_data. A cell never accepted stops at once.
+    function void release_cell(serval_cell x, realtime stop = -1.0);
       if (x.released) return;
       x.released = 1;
-      if (maybe_held[x.conn] > 0) maybe_held[x.conn]--;
+      if (stop >= 0.0) stop_latest[x.conn].push_back(stop);
+      else if (maybe_held[x.conn] > 0) maybe_held[x.conn]--;
       if (maybe_used > 0) maybe_used--;
     endfunction
 
-    // A connection waiting since before another one's last turn must be served before its next turn
+    // Cells that the connection may hold when a cell received whole at t is judged
+    function int held_at(int c, realtime t);
+      realtime kept[$];
+      foreach (stop_latest[c][i]) begin
+        if (stop_latest[c][i] >= t) kept.push_back(stop_latest[c][i]);
+        else if (maybe_held[c] > 0) maybe_held[c]--;
+      end
+      stop_latest[c] = kept;
+      return maybe_held[c];
+    endfunction
+
+    // A connection waiting since before another one's last turn must be served before its next
+    // turn. A connection served since that turn has had its own, whichever of its cells went.
     function void round_robin(int q, serval_cell x, longint start_cycle);
       longint previous;
       previous = last_service[x.conn][q];
       last_service[x.conn][q] = start_cycle;
       if (previous < 0) return;
       for (int c = 0; c < CONNECTIONS; c++) begin
-        if (c == x.conn) continue;
+        if (c == x.conn || last_service[c][q] > previous) continue;
         foreach (pending[c][q][i]) begin
           if (pending[c][q][i].delivered[q]) continue;
           if (pending[c][q][i].end_cycle + 8 * CELL_NIBBLES <= previous)
@@ -924,13 +956,6 @@ package serval_model;
       endcase
     endfunction
 
-    function string global_key(ref int g[10]);
-      string s;
-      s = "";
-      foreach (g[i]) s = {s, $sformatf("%0d,", g[i])};
-      return s;
-    endfunction
-
     // A copy lost to a line hold: its cell was certainly accepted and sent elsewhere or nowhere
     function bit lost_on(serval_cell x, int q);
       bit only_accept;
@@ -996,9 +1021,9 @@ package serval_model;
     endfunction
 
     // Judge each line cell's cells of a connection against the cells that it held then. A cell
-    // is judged within 240 core cycles after it was received whole, and an earlier cell counts
-    // until its last copy has been read out, which is taken to happen within a cell time either
-    // side of that copy's start on tx_data.
+    // is judged within 240 core cycles after it was received whole. An earlier cell stops
+    // counting between the start of its last copy on tx_data and 480 core cycles after that copy
+    // has left, that is a cell time after its start.
     function void check_judgement(string where);
       bit seen[string];
       realtime judge;
@@ -1038,9 +1063,11 @@ package serval_model;
           maybe = sure || (y.may(ACCEPT) && (y.discardable || y.flushable));
           if (!maybe) continue;
           last_start = -1.0e18;
-          for (int q = 0; q < PORTS; q++) if (y.delivered[q] && y.sent_time[q] > last_start) last_start = y.sent_time[q];
-          if (sure && last_start - cell_time > x.end_time + judge) held_low++;
-          if (!y.complete() || last_start + cell_time >= x.end_time) held_high++;
+          for (int q = 0; q < PORTS; q++) if (y.delivered[q] && y.sent_time[q] - 0.5 * line_period > last_start) last_start = y.sent_time[q] - 0.5 * line_period;
+
+          // a copy lost in read-out may have been the last, so only a cell sent whole is sure
+          if (y.complete() && last_start > x.end_time + judge) held_low++;
+          if (!y.complete() || last_start + cell_time + 480.0 * core_period >= x.end_time) held_high++;
         end
 
         // a port map of 0 leaves the cell invalid only while the connection is empty
@@ -1098,16 +1125,13 @@ package serval_model;
       int residual[COUNTERS];
       int vector[COUNTERS];
       int options[$];
-      state_t next_states[$];
-      state_t global_states[$];
-      bit seen_number[longint];
-      state_t s;
-      state_t target;
       state_t low;
       state_t high;
       bit found;
 
       serval_cell checked[$];
+      logic [5:0] masks[$];
+      bit frees[$];
 
       // a light checkpoint reads the chip-wide drop counters only
       check_judgement(where);
@@ -1116,8 +1140,6 @@ package serval_model;
       if (full) foreach (long_window[i]) checked.push_front(long_window[long_window.size() - 1 - i]);
       for (int k = 0; k < COUNTERS; k++) residual[k] = int'(value[k] - base[k]);
       if (!full) for (int k = 0; k < 6; k++) residual[k] = int'(value[k] - base_light[k]);
-      for (int i = 0; i < STATE; i++) s.v[i] = 0;
-      global_states.push_back(s);
 
       // copies read out against copies seen
       for (int q = 0; q < PORTS && full; q++) begin
@@ -1206,15 +1228,6 @@ package serval_model;
 
       // drop counters over the cells since the last checkpoint of either kind, jointly
       for (int k = 0; k < 6; k++) residual[k] = int'(value[k] - base_light[k]);
-      begin
-        real span;
-        span = 1.0;
-        for (int k = 0; k < 6; k++) span = span * (residual[k] < 0 ? 1.0 : residual[k] + 1.0);
-        if (span > 9.0e18) begin
-          fail($sformatf("%s: drop counters rose too far to be checked", where));
-          global_states.delete();
-        end
-      end
       for (int i = 0; i < STATE; i++) begin
         low.v[i] = 0;
         high.v[i] = 0;
@@ -1231,42 +1244,22 @@ package serval_model;
             fail($sformatf("%s: %s was sent on ports %b, not on a whole copy set", where, x.describe(), x.delivered));
           continue;
         end
-        if (global_states.size() == 0) continue;
 
-        // one outcome moves every state alike, so no state can merge with another
-        if (options.size() == 1) begin
-          increments(options[0], x.port, vector);
-          next_states.delete();
-          foreach (global_states[j]) begin
-            state_t t;
-            t = global_states[j];
-            for (int m = 0; m < 6; m++) t.v[2 + m] += vector[m];
-            if (!beyond(t, residual, -1, 0)) next_states.push_back(t);
+        // note which drop counters the outcomes can add to, and whether one adds to none
+        begin
+          logic [5:0] mask;
+          bit free;
+          mask = 0;
+          free = 0;
+          foreach (options[k]) begin
+            logic [5:0] step;
+            increments(options[k], x.port, vector);
+            for (int m = 0; m < 6; m++) step[m] = (vector[m] != 0);
+            mask |= step;
+            if (step == 0) free = 1;
           end
-          global_states = next_states;
-          continue;
-        end
-
-        next_states.delete();
-        seen_number.delete();
-        foreach (global_states[j]) foreach (options[k]) begin
-          state_t t;
-          longint key;
-          increments(options[k], x.port, vector);
-          t = global_states[j];
-          for (int m = 0; m < 6; m++) t.v[2 + m] += vector[m];
-          if (beyond(t, residual, -1, 0)) continue;
-          key = 0;
-          for (int m = 0; m < 6; m++) key = key * (longint'(residual[m]) + 1) + t.v[2 + m];
-          if (!seen_number.exists(key)) begin
-            seen_number[key] = 1;
-            next_states.push_back(t);
-          end
-        end
-        global_states = next_states;
-        if (global_states.size() > 200000) begin
-          fail($sformatf("%s: too many open outcomes to check the counters", where));
-          global_states.delete();
+          masks.push_back(mask);
+          frees.push_back(free);
         end
       end
 
@@ -1289,16 +1282,7 @@ package serval_model;
                            where, k, residual[CLASS_CELLS + k], class_low.v[8 + k], class_high.v[8 + k]));
       end
 
-      for (int i = 0; i < STATE; i++) target.v[i] = 0;
-      for (int m = 0; m < 6; m++) target.v[2 + m] = residual[m];
-      found = 0;
-      foreach (global_states[a]) begin
-        bit same;
-        same = 1;
-        for (int m = 2; m < 8; m++) if (global_states[a].v[m] != target.v[m]) same = 0;
-        if (same) found = 1;
-      end
-      if (!found) begin
+      if (!drop_counts_reachable(masks, frees, residual)) begin
         string text;
         text = "";
         for (int k = 0; k < 6; k++) text = {text, $sformatf(" %s +%0d", counter_name(k), residual[k])};
@@ -1317,6 +1301,7 @@ package serval_model;
             end
         end
       end
+
       // interrupt events since the last checkpoint of either kind
       for (int k = 0; k < 6; k++) residual[k] = int'(value[k] - base_light[k]);
       if (residual[DROP_INVALID] + residual[DROP_LIMIT] + residual[DROP_NO_BUFFER] + residual[DROP_RUNT] + residual[DROP_HELD] > 0) any_drop = 1;
@@ -1344,6 +1329,7 @@ package serval_model;
     function void clear_queues();
       for (int c = 0; c < CONNECTIONS; c++) begin
         maybe_held[c] = 0;
+        stop_latest[c].delete();
         maybe_list[c].delete();
         for (int q = 0; q < PORTS; q++) pending[c][q].delete();
       end
@@ -1362,6 +1348,29 @@ package serval_model;
       t = core_events[n - 1].hi;
       if (n >= 2 && core_events[n - 2].lo + 3.0 * CELL_NIBBLES * line_period > t) t = core_events[n - 2].lo + 3.0 * CELL_NIBBLES * line_period;
       return t;
+    endfunction
+
+    // Every outcome adds one to a single drop counter or to none, so the counters are reachable
+    // exactly when the cells can be matched to the increments, every increment used and every
+    // cell that must count matched. Hall's condition on both sides decides this for each set of
+    // counters, and the two matchings combine into one (Mendelsohn and Dulmage).
+    function bit drop_counts_reachable(ref logic [5:0] masks[$], ref bit frees[$], ref int target[COUNTERS]);
+      for (int k = 0; k < 6; k++) if (target[k] < 0) return 0;
+      for (int set = 1; set < 64; set++) begin
+        int slots;
+        int reach;
+        int bound;
+        slots = 0;
+        reach = 0;
+        bound = 0;
+        for (int k = 0; k < 6; k++) if (set[k]) slots += target[k];
+        foreach (masks[i]) begin
+          if ((masks[i] & 6'(set)) != 0) reach++;
+          if (!frees[i] && (masks[i] & ~6'(set)) == 0) bound++;
+        end
+        if (slots > reach || bound > slots) return 0;
+      end
+      return 1;
     endfunction
 
     // Range of each counter's increment over the outcomes of one cell
@@ -1390,22 +1399,6 @@ package serval_model;
         low.v[i] += least.v[i];
         high.v[i] += most.v[i];
       end
-    endfunction
-
-    // Increments only grow, so a partial sum above a counter's rise can be dropped
-    function bit beyond(state_t t, ref int residual[COUNTERS], input int p, input bit full);
-      for (int m = 0; m < 6; m++) if (t.v[2 + m] > residual[m]) return 1;
-      if (!full) return 0;
-      for (int m = 0; m < 4; m++) if (t.v[8 + m] > residual[CLASS_CELLS + m]) return 1;
-      if (p >= 0 && (t.v[0] > residual[RX_CELLS + p] || t.v[1] > residual[RX_DROPS + p])) return 1;
-      return 0;
-    endfunction
-
-    function string state_key(state_t t);
-      string key;
-      key = "";
-      for (int i = 0; i < STATE; i++) key = {key, $sformatf("%0d,", t.v[i])};
-      return key;
     endfunction
 
     // IRQ_STATUS against the events since it was last cleared

@@ -16,6 +16,7 @@ module serval_tb;
   event    line_progress;
   event    spi_progress;
   event    checkpoint_progress;
+  int      queue_reads = 0;
 
   // Clocks and counts of their rising edges
   logic   core_clk = 0;
@@ -77,7 +78,25 @@ module serval_tb;
   localparam logic [7:0] SET_MAP[MULTICAST_SETS] = '{8'hFF, 8'h0F, 8'hF0, 8'h55, 8'hAA, 8'h03};
 
   function automatic logic [23:0] new_label_of(int c);
-    return {8'hA5, 8'(c), 8'(c * 7 + 3)};
+    return {8'hA5 ^ 8'(c * 29), 8'(c), 8'(c * 7 + 3)};
+  endfunction
+
+  // Connections spread over every group of 16 indices and every low nibble, two per group. One
+  // in four is multicast to a set of SET_MAP, the others are unicast, three to each port. The
+  // filler connections are never written, so their cells keep an ingress port busy and drop.
+  localparam int SPREAD = 32;
+
+  function automatic int spread_conn(int k);
+    return 16 * (k % 16) + (9 * (k % 16) + 2 + 4 * (k / 16)) % 16;
+  endfunction
+
+  function automatic logic [7:0] spread_map(int k);
+    if (k % 4 == 3) return SET_MAP[(k / 4) % MULTICAST_SETS];
+    return 8'(1 << ((k - k / 4) % PORTS));
+  endfunction
+
+  function automatic int filler_conn(int group);
+    return 16 * group + (9 * group + 3) % 16;
   endfunction
 
   // Fail, and end the run once there are too many errors
@@ -87,7 +106,7 @@ module serval_tb;
   endtask
 
   task automatic finish_run();
-    $display("[%0t] %0d cells checked, %0d idle egress cells, %0d errors", $realtime, model.deliveries, model.idle_cells, model.errors);
+    $display("[%0t] %0d cells checked, %0d idle egress cells, %0d queue counts read, %0d errors", $realtime, model.deliveries, model.idle_cells, queue_reads, model.errors);
     model.summary();
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -114,6 +133,25 @@ module serval_tb;
   int          idle_allowance[PORTS];
   bit          reset_reported = 0;
   event        tx_boundary;
+
+  // Copies seen while a directed case keeps a log
+  typedef struct {
+    int unsigned id;
+    int          port;
+    realtime     start;
+    logic [23:0] label;
+  } copy_record_t;
+  copy_record_t copy_log[$];
+  bit          copy_log_on = 0;
+
+  // Ports on which the log shows each cell
+  function automatic void logged_ports(ref logic [7:0] ports[int unsigned]);
+    ports.delete();
+    foreach (copy_log[i]) begin
+      if (!ports.exists(copy_log[i].id)) ports[copy_log[i].id] = 0;
+      ports[copy_log[i].id][copy_log[i].port] = 1;
+    end
+  endfunction
 
   always @(negedge line_clk) begin
     if (!rst_n) begin
@@ -147,6 +185,7 @@ module serval_tb;
         for (int q = 0; q < PORTS; q++) tx_cell[q] = {tx_cell[q][507:0], tx_data[4*q +: 4]};
         if (tx_phase == CELL_NIBBLES - 1) begin
           for (int q = 0; q < PORTS; q++) begin
+            if (copy_log_on && tx_cell[q] != 0) copy_log.push_back('{tx_cell[q][479:448], q, tx_start_time, tx_cell[q][511:488]});
             model.transmitted(q, tx_cell[q], tx_start_cycle, tx_start_time);
             if (tx_cell[q] == 0) begin
               idle_count[q]++;
@@ -306,13 +345,31 @@ module serval_tb;
   int pattern = PERMUTATION;
   int custom_conn[PORTS];
 
+  // Choose the connection of a copy set, among the spread ones while they are in use
+  bit spread_on = 0;
+
+  function automatic int spread_for(logic [7:0] map, int pick);
+    int choices[$];
+    for (int k = 0; k < SPREAD; k++) if (spread_map(k) == map) choices.push_back(spread_conn(k));
+    return choices[pick % choices.size()];
+  endfunction
+
+  function automatic int mix_conn(logic [7:0] map, int fixed);
+    if (!spread_on) return fixed;
+    return spread_for(map, $urandom_range(0, 2));
+  endfunction
+
   function automatic void plan_permutation(logic [7:0] ports);
     int order[$];
-    for (int q = 0; q < PORTS; q++) if (ports[q]) order.push_back(q);
+    int q;
+    for (int k = 0; k < PORTS; k++) if (ports[k]) order.push_back(k);
     order.shuffle();
     for (int p = 0; p < PORTS; p++) begin
       plan_label[p] = 0;
-      if (ports[p]) plan_label[p] = label_for(UNICAST + order.pop_front());
+      if (ports[p]) begin
+        q = order.pop_front();
+        plan_label[p] = label_for(mix_conn(8'(1 << q), UNICAST + q));
+      end
     end
   endfunction
 
@@ -331,18 +388,42 @@ module serval_tb;
       choice = $urandom_range(0, MULTICAST_SETS - 1);
       if ((SET_MAP[choice] & ~left) == 0 && $urandom_range(0, 2) != 0)
       begin
-        plan_label[sources.pop_front()] = label_for(MULTICAST + choice);
+        plan_label[sources.pop_front()] = label_for(mix_conn(SET_MAP[choice], MULTICAST + choice));
         left &= ~SET_MAP[choice];
       end
     end
     for (int q = 0; q < PORTS; q++)
-      if (left[q]) plan_label[sources.pop_front()] = label_for(UNICAST + q);
+      if (left[q]) plan_label[sources.pop_front()] = label_for(mix_conn(8'(1 << q), UNICAST + q));
+  endfunction
+
+  // Keep every ingress port busy: a port left idle sends a filler cell, or with fill_pairs a
+  // second cell of a connection that another port carries in the same line cell
+  bit fill_idle = 0;
+  bit fill_pairs = 0;
+
+  function automatic void fill_idle_ports();
+    int busy[$];
+    int source;
+    for (int p = 0; p < PORTS; p++) if (plan_label[p] != 0) busy.push_back(p);
+    for (int p = 0; p < PORTS; p++) begin
+      if (plan_label[p] != 0) continue;
+      if (fill_pairs && busy.size() > 0 && $urandom_range(0, 1) == 1) begin
+        source = busy[$urandom_range(0, busy.size() - 1)];
+        plan_label[p] = label_for(plan_label[source][7:0]);
+      end else begin
+        plan_label[p] = label_for(filler_conn($urandom_range(0, 15)));
+      end
+    end
   endfunction
 
   function automatic void plan_next();
     case (pattern)
       PERMUTATION: plan_permutation(8'hFF);
-      MIX: if ($urandom_range(0, 3) == 0) plan_permutation(8'hFF); else plan_mix();
+      MIX: begin
+        if ($urandom_range(0, 3) == 0) plan_permutation(8'hFF);
+        else plan_mix();
+        if (fill_idle) fill_idle_ports();
+      end
       CUSTOM: for (int p = 0; p < PORTS; p++) plan_label[p] = (custom_conn[p] < 0) ? 24'h0 : label_for(custom_conn[p]);
       FIXED: for (int p = 0; p < PORTS; p++) plan_label[p] = label_for(UNICAST + fixed_order[p]);
       default: for (int p = 0; p < PORTS; p++) plan_label[p] = 0;
@@ -593,6 +674,10 @@ module serval_tb;
     for (int k = 0; k < MULTICAST_SETS; k++) conn_write(MULTICAST + k, SET_MAP[k]);
   endtask
 
+  task automatic program_spread();
+    for (int k = 0; k < SPREAD; k++) conn_write(spread_conn(k), spread_map(k));
+  endtask
+
   // Clear CORE_HOLD and return once the first cell can be accepted. The switching logic is
   // released within 1 us of the write, but not before the hold has reset it, which can take
   // three egress cell times from the write that set it.
@@ -652,6 +737,17 @@ module serval_tb;
     model.reconcile(value, where, full);
     spi_read(ADDR_FREE_BUFFERS, free);
     if (all_free && free != BUFFERS) fail($sformatf("%s: FREE_BUFFERS is %0d with no cell queued, expected 1024", where, free));
+
+    // read the cell count of every connection that has sent since it was last read
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      logic [31:0] entry;
+      if (!model.queue_to_read[c]) continue;
+      spi_read(ADDR_QUEUE + 15'(c), entry);
+      if (all_free && entry[20:10] != 0)
+        fail($sformatf("%s: QUEUE[%0d] shows %0d cells held with no cell queued, expected 0", where, c, entry[20:10]));
+      model.queue_to_read[c] = 0;
+      queue_reads++;
+    end
     spi_read(ADDR_IRQ_STATUS, status);
     model.check_irq_status(status, where);
     #(100.0);
@@ -700,11 +796,13 @@ module serval_tb;
   // ---------------------------------------------------------------------------------------------
   // Runs
 
-  // Every port at line rate with a unicast and multicast mix
+  // Every port at line rate with a unicast and multicast mix over connections in every group
   task automatic run_workload();
     bring_up();
+    program_spread();
     model.check_latency = 1;
     model.check_round_robin = 1;
+    spread_on = 1;
     pattern = MIX;
     traffic(12);
     busy_ports(8'hFF);
@@ -712,6 +810,30 @@ module serval_tb;
     expect_busy = 0;
     stop_traffic();
     checkpoint("workload", 1);
+
+    // second cells of connections on other ingress ports, filler cells and gaps of any length
+    fill_idle = 1;
+    fill_pairs = 1;
+    for (int n = 0; n < 48; n++) begin
+      plan_next();
+      send_line_cell();
+      if (n % 6 == 5) line_idle($urandom_range(1, 60));
+    end
+    fill_idle = 0;
+    fill_pairs = 0;
+    stop_traffic();
+    checkpoint("workload: pairs");
+
+    // the limits still admit exactly QUEUE_LIMIT cells of a line cell after the traffic
+    pattern = CUSTOM;
+    for (int q = 0; q < PORTS; q++) conn_write(spread_for(8'(1 << q), q), 8'(1 << q), 3 + q % 4);
+    for (int q = 0; q < PORTS; q++) begin
+      for (int p = 0; p < PORTS; p++) custom_conn[p] = spread_for(8'(1 << q), q);
+      plan_next();
+      send_line_cell();
+    end
+    stop_traffic();
+    checkpoint("workload: limits after traffic", 1);
   endtask
 
   // Line cell of exactly 240 core cycles, at 16 phases against the core cell timer. Each step
@@ -811,6 +933,76 @@ module serval_tb;
     $display("[%0t] backlog: idle cells per port %0d %0d %0d %0d %0d %0d %0d %0d", $realtime,
              idle_count[0], idle_count[1], idle_count[2], idle_count[3], idle_count[4], idle_count[5], idle_count[6], idle_count[7]);
     checkpoint("backlog", 1);
+    head_of_line();
+  endtask
+
+  // Ports 0 and 1 share a backlogged multicast connection and each carries three unicast
+  // connections that arrive ahead of the shared cells in every eight line cells, so each port
+  // is loaded exactly. The ports reach different positions in the shared connection, and
+  // neither may wait for the other.
+  task automatic head_of_line();
+    int shared;
+    int first[3];
+    int second[3];
+    int unsigned first_id;
+    int sent;
+    int idle_before;
+    logic [7:0] ports[int unsigned];
+    shared = 8'h48;
+    first = '{8'h49, 8'h4B, 8'h4D};
+    second = '{8'h44, 8'h4A, 8'h4C};
+    conn_write(shared, 8'h03, 16, 1, 0);
+    foreach (first[k]) conn_write(first[k], 8'h01);
+    foreach (second[k]) conn_write(second[k], 8'h02);
+    pattern = CUSTOM;
+    first_id = next_id;
+    copy_log.delete();
+    copy_log_on = 1;
+
+    // start with six shared cells queued, then seven windows of eight line cells
+    for (int p = 0; p < PORTS; p++) custom_conn[p] = (p < 6) ? shared : -1;
+    plan_next();
+    send_line_cell();
+    for (int w = 0; w < 7; w++) begin
+      if (w == 1) begin
+        busy_ports(8'h03, 0);
+        idle_before = idle_count[0] + idle_count[1];
+      end
+      for (int n = 0; n < 8; n++) begin
+        for (int p = 0; p < PORTS; p++) custom_conn[p] = -1;
+        if (n == 0) foreach (first[k]) custom_conn[1 + k] = first[k];
+        if (n == 2) foreach (second[k]) custom_conn[4 + k] = second[k];
+        if (n >= 3) custom_conn[0] = shared;
+        plan_next();
+        send_line_cell();
+      end
+    end
+    expect_busy = 0;
+    idle_before = idle_count[0] + idle_count[1] - idle_before;
+    stop_traffic();
+    checkpoint("backlog: head-of-line case", 1);
+
+    // every cell of the case must have left on each port of its map
+    sent = 0;
+    logged_ports(ports);
+    copy_log_on = 0;
+    for (int unsigned id = first_id; id < next_id; id++) begin
+      serval_cell x;
+      logic [7:0] map;
+      if (!model.cells.exists(id)) continue;
+      x = model.cells[id];
+      map = (x.conn == shared) ? 8'h03 : 8'h02;
+      foreach (first[k]) if (x.conn == first[k]) map = 8'h01;
+      if (!ports.exists(id)) ports[id] = 0;
+      if (ports[id] != map)
+        fail($sformatf("backlog: head-of-line case: %s left on ports %b, expected %b with no drop", x.describe(), ports[id], map));
+      else
+        sent++;
+    end
+    copy_log.delete();
+    $display("[%0t] backlog: head-of-line case: %0d cells sent on every port of their maps, %0d idle cells on ports 0 and 1 in the last 48 line cells",
+             $realtime, sent, idle_before);
+    if (next_id - first_id != 6 + 7 * 11) fail($sformatf("backlog: head-of-line case recorded %0d cells, expected 83", next_id - first_id));
   endtask
 
   // Multicast to every port at line rate, then every buffer must be free again. One ingress port
@@ -846,6 +1038,7 @@ module serval_tb;
   task automatic run_ppm();
     bring_up();
     pattern = MIX;
+    fill_idle = 1;
     line_period = 2.0 * core_period * (1.0 - 100.0e-6);
     model.line_period = line_period;
     traffic(12);
@@ -878,6 +1071,7 @@ module serval_tb;
     traffic(3);
     stop_traffic();
     checkpoint("drops: invalid and limit 0");
+    staged_entry();
 
     // runts cut by an early rx_sync, with the interrupt on RUNT only
     set_mask(32'h2);
@@ -942,6 +1136,119 @@ module serval_tb;
     traffic(1);
     stop_traffic();
     checkpoint("drops: masked interrupt", 1);
+  endtask
+
+  // Word 0 of an entry is staged until word 1 is written. Entry 5 has never been written, so its
+  // cells are invalid until word 1 is stored. Entry 6 is live, and its new label must not reach
+  // a copy ahead of the word 1 write that brings the new port map.
+  task automatic staged_entry();
+    logic [23:0] fresh_label;
+    logic [23:0] old_label;
+    logic [23:0] new_label;
+    realtime     cell_time;
+    realtime     fresh_word0;
+    realtime     fresh_word1;
+    realtime     live_word0;
+    realtime     live_word1;
+    realtime     resume;
+    int unsigned first_id;
+    int          fresh_between;
+    int          fresh_after;
+    int          live_between;
+    int          live_after;
+    logic [7:0]  ports[int unsigned];
+    cell_time = CELL_NIBBLES * line_period;
+    fresh_label = new_label_of(5);
+    old_label = new_label_of(6);
+    new_label = new_label_of(6) ^ 24'h5A5A5A;
+    conn_write(6, 8'h10);
+    for (int p = 0; p < PORTS; p++) custom_conn[p] = -1;
+    custom_conn[0] = 5;
+    custom_conn[1] = 6;
+    first_id = next_id;
+    copy_log.delete();
+    copy_log_on = 1;
+    start_traffic(CUSTOM);
+
+    // word 0 of entry 5, then word 1 more than a line cell later
+    #(2.0 * cell_time);
+    spi_write(ADDR_CONN + 15'(2 * 5), {8'h00, fresh_label});
+    fresh_word0 = edge_time[48];
+    #(1.5 * cell_time);
+    spi_write(ADDR_CONN + 15'(2 * 5 + 1), {1'b1, 5'h0, 10'd8, 6'h0, 2'd1, 8'h20});
+    fresh_word1 = edge_time[48];
+    #(4.0 * cell_time);
+
+    // a new label for entry 6, then a new port map a line cell later
+    spi_write(ADDR_CONN + 15'(2 * 6), {8'h00, new_label});
+    live_word0 = edge_time[48];
+    #(cell_time);
+    spi_write(ADDR_CONN + 15'(2 * 6 + 1), {1'b1, 5'h0, 10'd1023, 6'h0, 2'd2, 8'h40});
+    live_word1 = edge_time[48];
+    #(3.0 * cell_time);
+
+    // let entry 6 empty so that its next cells take the new port map
+    stop_traffic();
+    line_idle(6 * CELL_NIBBLES);
+    resume = $realtime;
+    traffic(4);
+    stop_traffic();
+    checkpoint("drops: staged entry case", 1);
+    $display("[%0t] drops: staged entry case: entry 5 word 0 at %.0f ns, word 1 at %.0f ns, entry 6 word 0 at %.0f ns, word 1 at %.0f ns",
+             $realtime, fresh_word0, fresh_word1, live_word0, live_word1);
+
+    // no copy of entry 5 ahead of its word 1, and copies of entry 6 carry one whole entry
+    fresh_between = 0;
+    fresh_after = 0;
+    live_between = 0;
+    live_after = 0;
+    foreach (copy_log[i]) begin
+      serval_cell x;
+      realtime launch;
+      copy_record_t r;
+      r = copy_log[i];
+      if (!model.cells.exists(r.id)) continue;
+      x = model.cells[r.id];
+      launch = r.start - 0.5 * line_period;
+      if (x.conn == 5 && x.end_time < fresh_word1)
+        fail($sformatf("drops: staged entry case: port %0d sent %s, received whole %.0f ns before word 1 of entry 5 was written, expected dropped as invalid",
+                       r.port, x.describe(), fresh_word1 - x.end_time));
+      else if (x.conn == 5 && (r.port != 5 || r.label != fresh_label))
+        fail($sformatf("drops: staged entry case: port %0d sent %s with label 0x%06h, expected port 5 with 0x%06h", r.port, x.describe(), r.label, fresh_label));
+      if (x.conn != 6) continue;
+      if (r.label == new_label && launch < live_word1)
+        fail($sformatf("drops: staged entry case: port %0d started %s with the new label 0x%06h %.0f ns before word 1 of entry 6 was written",
+                       r.port, x.describe(), new_label, live_word1 - launch));
+      if (r.port == 6 && r.label != new_label)
+        fail($sformatf("drops: staged entry case: port 6 sent %s of the new port map with label 0x%06h, expected 0x%06h", x.describe(), r.label, new_label));
+      if (r.label == old_label && launch > live_word0 + WRITE_LATENCY && launch < live_word1) live_between++;
+    end
+    logged_ports(ports);
+    copy_log.delete();
+    copy_log_on = 0;
+
+    // cells received whole after a word 1 write must leave on the new port map
+    for (int unsigned id = first_id; id < next_id; id++) begin
+      serval_cell x;
+      if (!model.cells.exists(id)) continue;
+      x = model.cells[id];
+      if (!ports.exists(id)) ports[id] = 0;
+      if (x.conn == 5 && x.end_time > fresh_word0 + WRITE_LATENCY && x.end_time < fresh_word1) fresh_between++;
+      if (x.conn == 5 && x.end_time > fresh_word1 + WRITE_LATENCY) begin
+        fresh_after++;
+        if (ports[id] != 8'h20)
+          fail($sformatf("drops: staged entry case: %s received whole after word 1 of entry 5 left on ports %b, expected port 5", x.describe(), ports[id]));
+      end
+      if (x.conn == 6 && x.start_time > resume) begin
+        live_after++;
+        if (ports[id] != 8'h40)
+          fail($sformatf("drops: staged entry case: %s sent after entry 6 emptied left on ports %b, expected port 6", x.describe(), ports[id]));
+      end
+    end
+    $display("[%0t] drops: staged entry case: %0d cells of entry 5 between its writes, %0d after, %0d old copies of entry 6 between its writes, %0d cells after",
+             $realtime, fresh_between, fresh_after, live_between, live_after);
+    if (fresh_between == 0 || fresh_after == 0 || live_between == 0 || live_after == 0)
+      fail("drops: staged entry case: the traffic missed a step of the case");
   endtask
 
   // Registers, table windows, soft resets and the shared SPI bus
@@ -1161,6 +1468,7 @@ module serval_tb;
   // rst_n in mid traffic at its minimum length and at many phases, then unwritten entries
   task automatic run_resets();
     bring_up();
+    fill_idle = 1;
     for (int i = 0; i < 6; i++) begin
       realtime phase;
       logic [31:0] value;
@@ -1222,6 +1530,28 @@ module serval_tb;
     chip_reset(100.0);
     stop_traffic();
     expect_read(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after rst_n during both holds");
+
+    // rst_n just before and just after an edge of each clock, with every ingress port busy
+    // through the reset and the release
+    for (int i = 0; i < 8; i++) begin
+      start_traffic(PERMUTATION);
+      #(($urandom_range(1, 3) * CELL_NIBBLES + $urandom_range(0, 127)) * line_period);
+      if (i % 4 < 2) @(posedge line_clk);
+      else @(posedge core_clk);
+      if (i % 4 == 0) #(0.1);
+      else if (i % 4 == 1) #(line_period - 0.1);
+      else if (i % 4 == 2) #(core_period - 0.1);
+      else #(0.1);
+      $display("[%0t] resets: rst_n low for 100 ns, just %s a rising edge of %s", $realtime, (i % 4 == 1 || i % 4 == 2) ? "before" : "after",
+               (i % 4 < 2) ? "line_clk" : "core_clk");
+      chip_reset(100.0);
+      program_unicast();
+      release_core();
+      #(4 * CELL_NIBBLES * line_period);
+      stop_traffic();
+      wait_drain($sformatf("resets: rst_n at a clock edge, %0d", i));
+    end
+    checkpoint("resets: rst_n at clock edges");
 
     // a cell at the first line clock edge after rst_n rises, and a frame 100 ns after it
     chip_reset(100.0);
@@ -1316,7 +1646,7 @@ module serval_tb;
       end
     join_none
 
-    watchdog_ns = (test_name == "multicast") ? 8.0e6 : 4.0e6;
+    watchdog_ns = (test_name == "multicast") ? 8.0e6 : (test_name == "resets") ? 6.0e6 : 4.0e6;
     fork
       begin
         #(watchdog_ns);
