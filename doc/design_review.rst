@@ -117,8 +117,8 @@ the same way (A1 to A9).
      - high
      - Each egress port keeps its own position in every connection's list; cells are freed by
        reference count
-     - runs ``workload`` and ``throughput`` (multicast mix at full load, no drop, 240 cycles);
-       the message model
+     - run ``backlog`` (the head-of-line case: 83 cells of the multicast connection delivered on
+       both ports, no idle cell); runs ``workload`` and ``throughput``; the message model
    * - S2
      - A cell cut short by an early ``rx_sync`` never gets chunk 7, so its buffer is never freed.
        One event on the shared sync loses eight buffers
@@ -133,8 +133,8 @@ the same way (A1 to A9).
      - medium
      - Word 0 is staged; the write of word 1 stores the whole entry in one SRAM access and marks
        it written
-     - run ``spi`` (the staging register). Cells arriving between the two writes are not yet
-       tested
+     - run ``drops`` (the staged-entry case: cells between the two writes of a new entry dropped
+       as invalid, a live entry's copies carry the whole old or the whole new entry)
    * - S4
      - ``spi_miso`` on a push-pull pad drives the shared line while another device is selected
      - medium
