@@ -11,6 +11,7 @@ all: core-place chip-floorplan
 
 include flow/core.mk
 include flow/chip.mk
+include flow/route.mk
 -include formal/model.mk
 include tests/scan/scan.mk
 

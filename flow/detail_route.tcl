@@ -1,0 +1,38 @@
+# Core detailed routing
+
+set_thread_count 8
+
+# Write every line at once, so that the log shows a long stage's progress
+fconfigure stdout -buffering line
+
+# Read the design
+source [file join [file dirname [info script]] platform.tcl]
+read_db $::env(IN_ODB)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Route on Metal2 to Metal5 along the global routes
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set start [clock seconds]
+detailed_route -output_drc $reports/detail_route_drc.rpt -save_guide_updates -verbose 1
+puts "detail_route: routing took [expr {[clock seconds] - $start}] s"
+
+# Repair antennas on the routed wires and route the touched nets again
+check_antennas -report_file $reports/detail_route_antennas_before.rpt
+puts "detail_route: [ant::antenna_violation_count] antenna violations after routing"
+if {[ant::antenna_violation_count] > 0} {
+  set start [clock seconds]
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $reports/detail_route_drc.rpt -save_guide_updates -verbose 1
+  puts "detail_route: antenna repair and second routing took [expr {[clock seconds] - $start}] s"
+}
+
+# Count what the router left
+set violations [drt::detailed_route_num_drvs]
+puts "detail_route: $violations violations left"
+check_antennas -report_file $reports/detail_route_antennas.rpt
+puts "detail_route: [ant::antenna_violation_count] antenna violations"
+check_placement -verbose -report_file_name $reports/detail_route_check_placement.rpt
+
+write_db $::env(OUT_ODB)

@@ -1,0 +1,147 @@
+# Core global routing
+
+set_thread_count 8
+
+# Write every line at once, so that the log shows a long stage's progress
+fconfigure stdout -buffering line
+
+# Read the design and both corners
+source [file join [file dirname [info script]] platform.tcl]
+read_db $::env(IN_ODB)
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner $stdcell_lib($corner)
+  foreach lib $sram_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Free scan_en, so that repair also covers the scan shift paths
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Set wire parasitics from the kit's layer fit
+set kit_config [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/config.tcl]
+foreach line [split [read $kit_config] \n] {
+  if {[regexp {^dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $line -> layer kind value]} {
+    set layer_rc($layer,$kind) $value
+  }
+}
+close $kit_config
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_layer_rc -layer $layer -resistance $layer_rc($layer,res) -capacitance $layer_rc($layer,cap)
+}
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Route signals on Metal2 to Metal5 and clocks on Metal4 and Metal5
+# The tree was built and timed with Metal4 and Metal5 wires, which have a quarter to a half of
+# the resistance of Metal2 and Metal3. With clocks on every layer, gated leaves of the east reached
+# 1.03 ns of slew at their flip-flops and the fast corner missed hold by 0.85 ns on 761 endpoints.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# Keep Metal2 clear for pin access
+# Crowded Metal2 slows detailed routing most, so it gives up half of its tracks. The horizontal
+# layers keep nearly all of theirs, because bank 5's pin channel, under the link and descriptor
+# memories, carries about 170 wires at its mouths, and with 0.5 or even 0.3 on Metal3 the router
+# spilled them across the SRAMs.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+
+# Repair hold on placement parasitics before routing
+# Incremental sessions rerouted for 12 minutes after a handful of hold buffers, and setup read
+# 1.8 ns worse after it, so hold is repaired first and the design is routed once after it.
+set start [clock seconds]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+global_connect
+detailed_placement
+puts "global_route: hold repair took [expr {[clock seconds] - $start}] s"
+
+# Route
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+puts "global_route: routing took [expr {[clock seconds] - $start}] s"
+
+# Return the worst slack and total negative slack in ns at a corner
+proc slack_summary {corner kind} {
+  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach path $paths {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  set wns 1e9
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1] {
+    set wns [expr {min($wns, [get_property $path slack])}]
+  }
+  return [format "%s %s WNS %.3f TNS %.3f failing %d" $corner $kind $wns $total [llength $paths]]
+}
+
+# Report slack on the routed estimate
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  foreach kind {max min} {
+    puts "global_route: before repair [slack_summary $corner $kind]"
+  }
+}
+
+# Repair setup on the routed estimate
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+puts "global_route: setup repair took [expr {[clock seconds] - $start}] s"
+
+# Count antenna violations
+# Diodes are placed after detailed routing, because repair_antennas reroutes through the
+# incremental router here, which had not finished 1,381 nets after 10 minutes.
+check_antennas -report_file $reports/global_route_antennas.rpt
+puts "global_route: [ant::antenna_violation_count] antenna violations on the global routes"
+
+# Check the placement and the supplies of the added cells
+check_placement -verbose -report_file_name $reports/global_route_check_placement.rpt
+set problems 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+      puts "global_route: unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr problems
+    }
+  }
+}
+if {$problems > 0} {
+  error "global_route: $problems unconnected supply pins"
+}
+
+write_db $::env(OUT_ODB)
+
+# Report slack and wire length
+estimate_parasitics -global_routing
+set handle [open $reports/global_route_timing.rpt w]
+foreach corner {slow fast} {
+  foreach kind {max min} {
+    set line [slack_summary $corner $kind]
+    puts "global_route: $line"
+    puts $handle $line
+  }
+}
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/global_route_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/global_route_hold_paths.rpt
+report_clock_skew > $reports/global_route_skew.rpt
+report_design_area
