@@ -18,7 +18,7 @@ place-5 of runs/index.rst, RTL of commit e3c8018.*
 
 Figures come from the runs named in the last column, recorded in `runs/index.rst`, on the RTL of
 the commit given there. The design is **not signed off**: the full `signoff run` has not been run
-at either level, and the core is placed but not yet routed in the committed flow.
+at either level, and the core has not been routed to the end.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ at either level, and the core is placed but not yet routed in the committed flow
 | Core | near-square, 52% utilization | 2,754.72 x 2,755.62 um, 49% placed | run place-5 |
 | Die | larger of core and pad ring | 3,527 x 3,531 um (core-limited) | doc/chip.rst |
 | Scan | full scan, at most 32 chains | 32 chains; shift check 32 passed on the placed netlist of the RTL before commit 44e36d4 | `make scan-sim` |
-| Line-clock insertion | at most 3.5 ns to every port flop | not measured on the committed flow | open |
+| Line-clock insertion | at most 3.5 ns to every port flop | 2.73 ns at most, port registers within 0.29 ns of the mean (placement-estimated wires) | run cts-4 |
 | Static IR drop | 1% chip, 2% partition | estimates only (chip ring 0.96%, partition 0.05%) | doc/chip.rst, doc/floorplan.rst |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both levels; early passes at both | CI |
 
@@ -48,8 +48,13 @@ the own checks for bank latency, four-state outputs after reset, scan shift and 
 Open:
 
 - The mutant bar: 23 of 30 mutants caught, short of 26 (`signoff/pending`).
-- Clock tree, routing, GDS, extraction and the full `signoff run` at both levels, the chip's
-  routing, seal ring and fill, the pad list and bond diagram, coverage, and flat timing.
+- The core's clock tree meets setup and hold on placement-estimated wires (run cts-4), but on
+  globally routed wires hold misses at about 300 endpoints, because the clock routes cannot cross
+  the SRAMs on Metal4. Detailed routing, the final views, GDS, extraction and the full
+  `signoff run` at both levels have not been completed.
+- The chip's routing, seal ring and fill, the pad list and bond diagram, coverage, flat timing,
+  the line-clock insertion and port-skew checks on the final layout, and the IR-drop and
+  electromigration checks.
 - The queue manager is about 2.3 times its planned size, so the design is about 21% over the
   planned 31,000 logic cells.
 
