@@ -101,6 +101,24 @@ tree. Area is that of standard cells and SRAMs together.
      - 1,400
      -
      -
+   * - `grt-6`_
+     - as cts-4
+     - global route
+     - -0.292
+     - -3.17
+     - -0.730 (fast -0.555)
+     - 0
+     -
+     - 3.98
+   * - `drt-1`_
+     - as cts-4
+     - detailed route
+     -
+     -
+     -
+     -
+     - 82 (not finished)
+     -
    * - `place-5`_
      - e3c8018
      - placement
@@ -278,4 +296,34 @@ report were gated clock trees of the east ports. The placement's own estimate of
 before the tree had routed with no overflow. Layer adjustments of 0.5, 0.3, 0.1 and 0.1 in grt-3
 brought the overflow to 1,400, 1,221 of it still across SRAMs, so the cause is nets that the
 placement leaves on the far side of an SRAM, not total capacity. Detailed routing was not started.
+
+grt-6
+-----
+
+Clocks were routed on Metal4 and Metal5 only, since the tree had been built and timed with those
+layers and routes on Metal2 and Metal3 had broken the clock slew and skew. Hold was repaired on
+placement-estimated wires before one global route, and setup after it. The route had no overflow,
+and setup was -0.29 ns after rerouting and legalization::
+
+    global_route: slow max WNS -0.292 TNS -3.170 failing 21
+    global_route: slow min WNS -0.730 TNS -7.994 failing 35
+    global_route: fast min WNS -0.555 TNS -33.884 failing 300
+
+Hold on the routed estimate misses at 300 endpoints at the fast corner, and its cause is the
+clock tree: neighbouring flip-flops of one shift register hang on H-tree branches whose routed
+nets are far longer than the Steiner estimate, because a clock route on Metal4, the only vertical
+clock layer, cannot cross an SRAM. The tree must be built around the SRAMs.
+
+drt-1
+-----
+
+Detailed routing of grt-6 was started to see its convergence, and was ended by the session's stop
+before it finished. After 15 iterations it still had 82 violations, 71 of them shorts on Metal2,
+Metal4 and Metal5::
+
+    [INFO DRT-0199]   Number of violations = 28503.      (0th iteration)
+    [INFO DRT-0199]   Number of violations = 556.        (7th)
+    [INFO DRT-0199]   Number of violations = 82.         (11th to 15th)
+
+No final database, GDS or extraction came of it.
 
