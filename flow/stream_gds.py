@@ -43,6 +43,10 @@ generate_klayout_tech.generate_klayout_tech(
 gds_files = [os.path.join(library, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")] + [
     os.path.join(library, "sg13g2_sram", "gds", master + ".gds") for master in masters
 ]
+# Allow the SRAMs' empty cells
+# These bit-cell wrappers hold no shapes in the kit's own SRAM layouts, so the merge would
+# report them as missing.
+empty_cells = r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$"
 print(f"stream_gds: streaming {def_file} to {gds_file}")  # noqa: F821
 errors = def2stream.merge_gds(
     pya_mod=pya,
@@ -53,17 +57,19 @@ errors = def2stream.merge_gds(
     in_files=" ".join(gds_files),
     seal_file="",
     out_file=gds_file,  # noqa: F821
+    allow_empty=empty_cells,
 )
 print(f"stream_gds: {errors} errors")
 
-# Count the routed vias in the top cell
-# KLayout reads each via of the DEF as a cell of its own, so a top cell without via instances
-# means that the LEF views were not found and the signal wires are open.
+# Count the signal vias in the top cell
+# KLayout reads each via of the DEF as a cell of its own. The signal wires use the technology
+# LEF's vias (VIA_Via1_YY and so on), while the grid's vias are defined in the DEF itself, so a
+# top cell without LEF vias means that the LEF views were not found and the signal wires are open.
 layout = pya.Layout()
 layout.read(gds_file)  # noqa: F821
-vias = sum(1 for inst in layout.cell(design).each_inst() if inst.cell.name.startswith("VIA"))  # noqa: F821
-print(f"stream_gds: {vias} via instances in {design}")  # noqa: F821
+vias = sum(1 for inst in layout.cell(design).each_inst() if inst.cell.name.startswith("VIA_Via"))  # noqa: F821
+print(f"stream_gds: {vias} signal via instances in {design}")  # noqa: F821
 if vias == 0:
-    print("stream_gds: no via in the top cell")
+    print("stream_gds: no signal via in the top cell")
     errors += 1
 sys.exit(1 if errors else 0)

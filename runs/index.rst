@@ -112,13 +112,13 @@ tree. Area is that of standard cells and SRAMs together.
      - 3.98
    * - `drt-1`_
      - as cts-4
-     - detailed route
-     -
-     -
-     -
-     -
-     - 82 (not finished)
-     -
+     - detailed route, extracted
+     - -0.248
+     - -0.36
+     - -0.674 (fast -0.385)
+     - 0
+     - 0 (49 antenna nets)
+     - 3.99
    * - `place-5`_
      - e3c8018
      - placement
@@ -317,13 +317,19 @@ clock layer, cannot cross an SRAM. The tree must be built around the SRAMs.
 drt-1
 -----
 
-Detailed routing of grt-6 was started to see its convergence, and was ended by the session's stop
-before it finished. After 15 iterations it still had 82 violations, 71 of them shorts on Metal2,
-Metal4 and Metal5::
+Detailed routing of grt-6 converged in its second pass, after 68 minutes, with no DRC violation
+left by the router's own check::
 
     [INFO DRT-0199]   Number of violations = 28503.      (0th iteration)
     [INFO DRT-0199]   Number of violations = 556.        (7th)
     [INFO DRT-0199]   Number of violations = 82.         (11th to 15th)
 
-No final database, GDS or extraction came of it.
+The second pass, started after antenna repair, ended with none, and 49 nets still break the
+antenna rules. ``flow/finish.tcl`` then wrote ``build/core/final.odb``, ``final.def``, ``final.v``
+and the GDS. Timed on its own extraction, the layout misses setup on 2 endpoints (-0.248 ns, the
+cell timer to a bank's read valid) and hold at 45 endpoints at the slow corner (-0.674 ns) and
+461 at the fast one (-0.385 ns), from skew between clock branches that detour around the SRAMs.
+One ``line_clk`` port register (``g_rx[5].u_port.nibble_q[0]``) sees 3.42 ns of insertion on
+extracted wires, so the port window must be measured again there. The layout was made from the
+placement of place-3, not from the RTL of the last commit, and sign-off has not been run on it.
 

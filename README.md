@@ -48,10 +48,11 @@ the own checks for bank latency, four-state outputs after reset, scan shift and 
 Open:
 
 - The mutant bar: 23 of 30 mutants caught, short of 26 (`signoff/pending`).
-- The core's clock tree meets setup and hold on placement-estimated wires (run cts-4), but on
-  globally routed wires hold misses at about 300 endpoints, because the clock routes cannot cross
-  the SRAMs on Metal4. Detailed routing, the final views, GDS, extraction and the full
-  `signoff run` at both levels have not been completed.
+- The core's clock tree meets setup and hold on placement-estimated wires (run cts-4). A first
+  layout was routed to the end (run drt-1, from the placement of place-3): no router violation,
+  but 49 antenna nets, setup -0.25 ns on 2 endpoints and hold misses at 45 (slow) and 461 (fast)
+  endpoints on its extraction, because the clock routes cannot cross the SRAMs on Metal4. The
+  full `signoff run` at both levels has not been run.
 - The chip's routing, seal ring and fill, the pad list and bond diagram, coverage, flat timing,
   the line-clock insertion and port-skew checks on the final layout, and the IR-drop and
   electromigration checks.
