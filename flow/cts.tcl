@@ -2,42 +2,79 @@
 
 set_thread_count 8
 
-# Read the design and both corners
+# Read the design at the slow corner
+# The tree builder stops in its buffer characterization when several timing scenes are defined,
+# so the tree is built at the slow corner alone and repaired in a session of its own.
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 read_db $::env(IN_ODB)
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner $stdcell_lib($corner)
-  foreach lib $sram_libs($corner) {
-    read_liberty -corner $corner $lib
-  }
+read_liberty $stdcell_lib(slow)
+foreach lib $sram_libs(slow) {
+  read_liberty $lib
 }
-read_sdc $::env(SDC)
-
-# Free scan_en, so that hold repair also covers the scan shift paths
-unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
 set reports [file join [file dirname $::env(OUT_ODB)] reports]
 file mkdir $reports
 
 # Set wire parasitics from the kit's layer fit
-set kit_config [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/config.tcl]
-foreach line [split [read $kit_config] \n] {
-  if {[regexp {^dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $line -> layer kind value]} {
-    set layer_rc($layer,$kind) $value
-  }
-}
-close $kit_config
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_layer_rc -layer $layer -resistance $layer_rc($layer,res) -capacitance $layer_rc($layer,cap)
-}
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_kit_wire_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Keep repair away from the clock gates and the bus holder
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Buffer every port that switches
+# Sign-off wants a buffer between each switching port and its logic, and after placement 63 ports
+# still met logic directly. Clock inputs and the test pins, which are under case analysis in both
+# modes, are left as they are.
+read_sdc $::env(SDC)
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+detailed_placement
+
+# Move every port register next to its pin
+# The plan puts the line-port registers right behind their pins, but placement pulled some towards
+# their logic (g_rx[5].u_port.nibble_q[0] stood far enough away that its clock leaf took 0.74 ns,
+# 0.62 ns after the mean of line_clk). A register more than 100 um from its pin is moved to 20 um
+# inside the pin, and the line clock's tree is then built over the ports. The scan chains' heads
+# and tails on the same pins are clocked by other clocks and stay where they are.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach port [get_ports {rx_* tx_*}] {
+  set registers {}
+  if {[get_property $port direction] eq "input"} {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      lappend registers [get_cells -of_objects $pin]
+    }
+  } else {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      lappend registers [get_cells -of_objects $pin]
+    }
+  }
+  set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($pin_x, [$core xMin] + 20 * $dbu), [$core xMax] - 20 * $dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin] + 20 * $dbu), [$core yMax] - 20 * $dbu)}]
+  foreach register [lsort -unique $registers] {
+    if {![string match sg13g2_sdf* [get_property $register ref_name]]} {
+      continue
+    }
+    set clocks [get_property [get_pins -of_objects $register -filter "name == CLK"] clocks]
+    if {[lsearch -exact [lmap clock $clocks {get_name $clock}] line_clk] < 0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $register]
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $pin_x) + abs($inst_y - $pin_y) > 100 * $dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+detailed_placement
+puts "cts: $moved port registers moved next to their pins"
 
 # Take the SRAM clock pins off the register tree
 # The SRAMs get a tree of their own after the register tree is built, so that their clock pins
@@ -59,13 +96,14 @@ puts "cts: [llength $srams] SRAM clock pins taken off core_clk"
 # The kit's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks and every
 # branch point gets a buffer (without one, a root drove 16 branches). Buffers stand 500 um apart
 # on the trunks, since the buffers rather than the wire set the insertion here. Clusters may
-# span 300 um, because the port registers stand one behind each pin, about 90 um apart, and left
-# unclustered at the default 50 um they were hung on distant branches with long wires.
+# span 150 um, so that the port registers, which stand one behind each pin about 90 um apart,
+# pair up instead of hanging alone on distant branches (as at the default 50 um). At 300 um the
+# routed leaves of gated trees reached 384 ps of slew at the typical corner, against 150 allowed.
 # The tree's nets keep the default rule, because repair after the tree can stop with ODB-0445
 # on a non-default rule. Dummy loads are left out because the tree builder finds no layout for
 # its dummy cell in this kit (CTS-0118).
 set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 300
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150
   -distance_between_buffers 500 -branching_point_buffers_distance 50 -apply_ndr none
   -dont_use_dummy_load}
 set start [clock seconds]
@@ -150,18 +188,10 @@ detailed_placement
 # Propagate the clocks through the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # Delay cells from the slowest, for the steps that set a clock's arrival
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-
-# Return the latest arrival of the rising clock edge at a pin in ns
-proc arrival {pin} {
-  sta::find_timing_cmd 0
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {[$path arrival] * 1e9}]
-}
 
 # Return the mean arrival in ns over the clock pins of a clock's flip-flops and latches
 proc register_mean {clock} {
@@ -237,59 +267,90 @@ proc sram_registers {sram} {
   return [lsort -unique $clock_pins]
 }
 
-# Return the mean, least and greatest arrival over pins
-proc arrival_spread {pins} {
-  set total 0.0
-  set least 1e9
-  set greatest -1e9
-  foreach pin $pins {
-    set value [arrival $pin]
-    set total [expr {$total + $value}]
-    set least [expr {min($least, $value)}]
-    set greatest [expr {max($greatest, $value)}]
-  }
-  return [list [expr {$total / [llength $pins]}] $least $greatest]
-}
-
 # Make every SRAM clock pin lead its pin registers by about 1 ns
 # A register at the pins gives less than the 1.05 ns of hold that the SRAM inputs need, so the
-# SRAM's own clock is delayed only as far as that lead allows. A buffer drives the clock pin, and
-# each further step puts the slowest delay cell that keeps the lead at or above the target in
-# front of the last cell added.
+# SRAM's own clock is delayed only as far as that lead allows. A buffer drives each clock pin, and
+# each pass puts in front of the last cell the slowest delay cell that keeps the lead at or above
+# the target. Every SRAM takes one cell a pass, and one timing update serves all twelve, since a
+# full update for each trial cell made this step take most of an hour.
 set lead_target 1.0
-set lead_report [open $reports/cts_sram_lead.rpt w]
-puts $lead_report [format "%-40s %8s %8s %8s %8s %8s %6s" SRAM clock mean least greatest lead cells]
+array set cell_delay {sg13g2_dlygate4sd3_1 0.40 sg13g2_dlygate4sd2_1 0.25 sg13g2_dlygate4sd1_1 0.15 sg13g2_buf_2 0.08}
+set trim {}
 foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   set name [get_full_name $sram]
   set clock_pin [get_pins -of_objects $sram -filter "name == A_CLK"]
   lassign [arrival_spread [sram_registers $sram]] mean least greatest
-  set tag [string map {[ _ ] _ . _} $name]
-  set load $clock_pin
-  set added 0
-  while {$mean - [arrival $clock_pin] > $lead_target + 0.05 && $added < 12} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $load]] \
-      -load_pins [list [get_full_name $load]] -buffer_name sram_clock_trim_buffer_$tag -net_name sram_clock_trim_net_$tag
-    set net [$block findNet [get_full_name [get_nets -of_objects $load]]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-      }
+  dict set trim $name [dict create pin $clock_pin load $clock_pin mean $mean least $least greatest $greatest \
+    added 0 last {} lead [expr {$mean - [arrival $clock_pin]}]]
+}
+
+# Return the instance that drives the net on a pin
+proc pin_driver {pin} {
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    if {$added > 0} {
-      foreach cell $delay_cells {
-        $inst swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
-        if {$mean - [arrival $clock_pin] >= $lead_target - 0.05} {
+  }
+  error "cts: no driver on [get_full_name $pin]"
+}
+
+for {set pass 0} {$pass < 12} {incr pass} {
+  set changed 0
+  dict for {name entry} $trim {
+    set excess [expr {[dict get $entry lead] - $lead_target}]
+    if {$excess < 0.05} {
+      continue
+    }
+    set cell sg13g2_buf_8
+    if {[dict get $entry added] > 0} {
+      set cell {}
+      foreach candidate {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+        if {$cell_delay($candidate) <= $excess + 0.05} {
+          set cell $candidate
           break
         }
       }
+      if {$cell eq {}} {
+        continue
+      }
     }
-    estimate_parasitics -placement
-    set load [get_pins [$inst getName]/A]
-    incr added
+    set tag [string map {[ _ ] _ . _} $name]
+    set load [dict get $entry load]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $load]] \
+      -load_pins [list [get_full_name $load]] -buffer_name sram_clock_trim_buffer_$tag -net_name sram_clock_trim_net_$tag
+    set inst [pin_driver $load]
+    if {$cell ne "sg13g2_buf_8"} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    dict set trim $name load [get_pins [$inst getName]/A]
+    dict set trim $name added [expr {[dict get $entry added] + 1}]
+    dict set trim $name last $cell
+    incr changed
   }
-  set line [format "%-40s %8.3f %8.3f %8.3f %8.3f %8.3f %6d" $name [arrival $clock_pin] $mean $least $greatest \
-    [expr {$mean - [arrival $clock_pin]}] $added]
+  if {$changed == 0} {
+    break
+  }
+
+  # Time all SRAMs once and learn each delay cell's delay from the change in lead
+  estimate_parasitics -placement
+  dict for {name entry} $trim {
+    set lead [expr {[dict get $entry mean] - [arrival [dict get $entry pin]]}]
+    set cell [dict get $entry last]
+    if {$cell ne {} && $cell ne "sg13g2_buf_8"} {
+      set cell_delay($cell) [expr {max(0.02, [dict get $entry lead] - $lead)}]
+    }
+    dict set trim $name lead $lead
+    dict set trim $name last {}
+  }
+  puts "cts: SRAM trim pass $pass added $changed cells"
+}
+
+set lead_report [open $reports/cts_sram_lead.rpt w]
+puts $lead_report [format "%-40s %8s %8s %8s %8s %8s %6s" SRAM clock mean least greatest lead cells]
+dict for {name entry} $trim {
+  set line [format "%-40s %8.3f %8.3f %8.3f %8.3f %8.3f %6d" $name [arrival [dict get $entry pin]] \
+    [dict get $entry mean] [dict get $entry least] [dict get $entry greatest] [dict get $entry lead] [dict get $entry added]]
   puts "cts: $line"
   puts $lead_report $line
 }
@@ -298,123 +359,4 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Return the worst slack and total negative slack in ns at a corner
-proc slack_summary {corner kind} {
-  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]
-  set total 0.0
-  foreach path $paths {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  set wns 1e9
-  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1] {
-    set wns [expr {min($wns, [get_property $path slack])}]
-  }
-  return [format "%s %s WNS %.3f TNS %.3f failing %d" $corner $kind $wns $total [llength $paths]]
-}
-
-# Report the trees before repair
-foreach corner {slow fast} {
-  foreach kind {max min} {
-    puts "cts: before repair [slack_summary $corner $kind]"
-  }
-}
-
-# Repair setup, then hold at both corners
-# Setup is repaired with a margin because it reads worse at global route than after the tree.
-set start [clock seconds]
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
-puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
-set start [clock seconds]
-repair_timing -hold -hold_margin 0.05
-puts "cts: hold repair took [expr {[clock seconds] - $start}] s"
-
-# Legalize
-global_connect
-detailed_placement
-check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
-
-# Check the supplies of the added cells
-set problems 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {($type eq "POWER" || $type eq "GROUND") && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
-      puts "cts: unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-      incr problems
-    }
-  }
-}
-if {$problems > 0} {
-  error "cts: $problems unconnected supply pins"
-}
-
-# Check that no instance shares its name with a net
-set net_names [dict create]
-foreach net [$block getNets] {
-  dict set net_names [$net getName] 1
-}
-set clashes [lmap inst [$block getInsts] {expr {[dict exists $net_names [$inst getName]] ? [$inst getName] : [continue]}}]
-if {[llength $clashes] > 0} {
-  error "cts: [llength $clashes] instances share their names with nets, such as [lrange $clashes 0 4]"
-}
-
 write_db $::env(OUT_ODB)
-
-# Report slack at both corners
-estimate_parasitics -placement
-set handle [open $reports/cts_timing.rpt w]
-foreach corner {slow fast} {
-  foreach kind {max min} {
-    set line [slack_summary $corner $kind]
-    puts "cts: $line"
-    puts $handle $line
-  }
-}
-close $handle
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} \
-  -format full_clock_expanded > $reports/cts_setup_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} \
-  -format full_clock_expanded > $reports/cts_hold_paths.rpt
-
-# Report skew and insertion per clock
-report_clock_skew > $reports/cts_skew.rpt
-report_clock_latency > $reports/cts_latency.rpt
-set handle [open $reports/cts_insertion.rpt w]
-foreach clock {core_clk line_clk spi_sclk} {
-  set pins [get_pins [all_registers -clock $clock -clock_pins]]
-  lassign [arrival_spread $pins] mean least greatest
-  set line [format "%-10s registers %5d  insertion mean %.3f  least %.3f  greatest %.3f" $clock [llength $pins] $mean $least $greatest]
-  puts "cts: $line"
-  puts $handle $line
-}
-
-# Report the line-clock port registers against the mean of all line_clk registers
-set line_pins [get_pins [all_registers -clock line_clk -clock_pins]]
-lassign [arrival_spread $line_pins] line_mean
-set port_pins {}
-foreach pin [get_fanout -from [get_ports rx_*] -endpoints_only -flat] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
-    lappend port_pins [get_pins -of_objects $cell -filter "name == CLK"]
-  }
-}
-foreach pin [get_fanin -to [get_ports tx_*] -startpoints_only -flat] {
-  if {[get_property $pin lib_pin_name] eq "CLK"} {
-    lappend port_pins $pin
-  }
-}
-set port_pins [lsort -unique [lmap pin $port_pins {expr {[lsearch -exact $line_pins $pin] >= 0 ? $pin : [continue]}}]]
-lassign [arrival_spread $port_pins] port_mean port_least port_greatest
-set line [format "line_clk port registers %d: %.3f to %.3f ns against a mean of %.3f over all line_clk registers, so %.3f to %.3f from the mean" \
-  [llength $port_pins] $port_least $port_greatest $line_mean [expr {$port_least - $line_mean}] [expr {$port_greatest - $line_mean}]]
-puts "cts: $line"
-puts $handle $line
-
-# List the latest line_clk registers
-set late [lsort -real -decreasing -index 0 [lmap pin $line_pins {list [arrival $pin] [get_full_name $pin]}]]
-foreach entry [lrange $late 0 19] {
-  puts $handle [format "%.3f %s" {*}$entry]
-}
-close $handle
-report_design_area

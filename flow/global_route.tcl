@@ -5,39 +5,20 @@ set_thread_count 8
 # Write every line at once, so that the log shows a long stage's progress
 fconfigure stdout -buffering line
 
-# Read the design and both corners
+# Read the design, both corners and both modes
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] slack.tcl]
 read_db $::env(IN_ODB)
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner $stdcell_lib($corner)
-  foreach lib $sram_libs($corner) {
-    read_liberty -corner $corner $lib
-  }
-}
+read_views
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-
-# Free scan_en, so that repair also covers the scan shift paths
-unset_case_analysis [get_ports scan_en]
+read_modes $::env(SDC) $::env(SHIFT_SDC)
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# Set wire parasitics from the kit's layer fit
-set kit_config [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/config.tcl]
-foreach line [split [read $kit_config] \n] {
-  if {[regexp {^dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $line -> layer kind value]} {
-    set layer_rc($layer,$kind) $value
-  }
-}
-close $kit_config
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_layer_rc -layer $layer -resistance $layer_rc($layer,res) -capacitance $layer_rc($layer,cap)
-}
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_kit_wire_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Route signals on Metal2 to Metal5 and clocks on Metal4 and Metal5
@@ -71,26 +52,11 @@ set start [clock seconds]
 global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt -verbose
 puts "global_route: routing took [expr {[clock seconds] - $start}] s"
 
-# Return the worst slack and total negative slack in ns at a corner
-proc slack_summary {corner kind} {
-  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]
-  set total 0.0
-  foreach path $paths {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  set wns 1e9
-  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1] {
-    set wns [expr {min($wns, [get_property $path slack])}]
-  }
-  return [format "%s %s WNS %.3f TNS %.3f failing %d" $corner $kind $wns $total [llength $paths]]
-}
-
 # Report slack on the routed estimate
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
+foreach scene $scenes {
   foreach kind {max min} {
-    puts "global_route: before repair [slack_summary $corner $kind]"
+    puts "global_route: before repair [slack_summary $scene $kind]"
   }
 }
 
@@ -131,17 +97,17 @@ write_db $::env(OUT_ODB)
 # Report slack and wire length
 estimate_parasitics -global_routing
 set handle [open $reports/global_route_timing.rpt w]
-foreach corner {slow fast} {
+foreach scene $scenes {
   foreach kind {max min} {
-    set line [slack_summary $corner $kind]
+    set line [slack_summary $scene $kind]
     puts "global_route: $line"
     puts $handle $line
   }
 }
 close $handle
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} \
+report_checks -path_delay max -corner func_slow -group_path_count 3 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/global_route_setup_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} \
+report_checks -path_delay min -corner func_fast -group_path_count 3 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/global_route_hold_paths.rpt
 report_clock_skew > $reports/global_route_skew.rpt
 report_design_area

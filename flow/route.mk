@@ -3,6 +3,8 @@
 CORE_ROUTE := $(CORE_BUILD)/route
 CORE_ROUTE_INPUT ?= $(CORE_BUILD)/detail_place.odb
 CORE_ROUTE_LOGS := $(CORE_ROUTE)/logs
+CORE_SHIFT_SDC ?= constraints/serval_core.shift.sdc
+CORE_ROUTE_TCL := flow/scenes.tcl flow/slack.tcl flow/extract.tcl flow/clocks.tcl $(CORE_PLATFORM) $(CORE_SDC_FILES) $(CORE_SHIFT_SDC)
 KLAYOUT ?= klayout
 
 # Run an OpenROAD script with its environment and a log of its own, and drop the target if the run fails
@@ -12,25 +14,31 @@ route_openroad = @mkdir -p $(CORE_ROUTE_LOGS) $(CORE_ROUTE)/reports && echo "cor
   set -o pipefail && $(2) REPORTS=$(CORE_ROUTE)/reports $(OPENROAD) -no_init -exit $(1) 2>&1 | \
   tee $(CORE_ROUTE_LOGS)/$(3).log > /dev/null || { rm -f $@; exit 1; }
 
-.PHONY: core-cts core-grt core-drt core-final
+.PHONY: core-cts core-grt core-drt core-eco core-final
 
-# Clock trees and timing repair at both corners
+# Clock trees, then timing repair in both modes at both corners
 core-cts: $(CORE_ROUTE)/cts.odb
 
-$(CORE_ROUTE)/cts.md5: $(CORE_ROUTE_INPUT) core-stamp-force
-	$(call core_stamp,flow/cts.tcl $(CORE_PLATFORM) $(CORE_SDC_FILES) $(CORE_ROUTE_INPUT))
+$(CORE_ROUTE)/cts_tree.md5: $(CORE_ROUTE_INPUT) core-stamp-force
+	$(call core_stamp,flow/cts.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE_INPUT))
+
+$(CORE_ROUTE)/cts_tree.odb: $(CORE_ROUTE)/cts_tree.md5
+	$(call route_openroad,flow/cts.tcl,IN_ODB=$(CORE_ROUTE_INPUT) OUT_ODB=$@ SDC=$(CORE_FUNC_SDC),cts)
+
+$(CORE_ROUTE)/cts.md5: $(CORE_ROUTE)/cts_tree.odb core-stamp-force
+	$(call core_stamp,flow/cts_repair.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE)/cts_tree.odb)
 
 $(CORE_ROUTE)/cts.odb: $(CORE_ROUTE)/cts.md5
-	$(call route_openroad,flow/cts.tcl,IN_ODB=$(CORE_ROUTE_INPUT) OUT_ODB=$@ SDC=$(CORE_FUNC_SDC),cts)
+	$(call route_openroad,flow/cts_repair.tcl,IN_ODB=$(CORE_ROUTE)/cts_tree.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC),cts_repair)
 
 # Global routing, repair and antennas
 core-grt: $(CORE_ROUTE)/global_route.odb
 
 $(CORE_ROUTE)/global_route.md5: $(CORE_ROUTE)/cts.odb core-stamp-force
-	$(call core_stamp,flow/global_route.tcl $(CORE_PLATFORM) $(CORE_SDC_FILES) $(CORE_ROUTE)/cts.odb)
+	$(call core_stamp,flow/global_route.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE)/cts.odb)
 
 $(CORE_ROUTE)/global_route.odb: $(CORE_ROUTE)/global_route.md5
-	$(call route_openroad,flow/global_route.tcl,IN_ODB=$(CORE_ROUTE)/cts.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC),global_route)
+	$(call route_openroad,flow/global_route.tcl,IN_ODB=$(CORE_ROUTE)/cts.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC),global_route)
 
 # Detailed routing
 core-drt: $(CORE_ROUTE)/detail_route.odb
@@ -41,15 +49,29 @@ $(CORE_ROUTE)/detail_route.md5: $(CORE_ROUTE)/global_route.odb core-stamp-force
 $(CORE_ROUTE)/detail_route.odb: $(CORE_ROUTE)/detail_route.md5
 	$(call route_openroad,flow/detail_route.tcl,IN_ODB=$(CORE_ROUTE)/global_route.odb OUT_ODB=$@,detail_route)
 
+# Timing ECO on the extracted wires
+CORE_SETUP_MARGIN ?= 0.3
+CORE_HOLD_MARGIN ?= 0.05
+
+core-eco: $(CORE_ROUTE)/eco.odb
+
+$(CORE_ROUTE)/eco.md5: $(CORE_ROUTE)/detail_route.odb core-stamp-force
+	@mkdir -p $(dir $@) && { md5sum flow/eco.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE)/detail_route.odb; \
+	  echo "margins $(CORE_SETUP_MARGIN) $(CORE_HOLD_MARGIN)"; } > $@.new && \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CORE_ROUTE)/eco.odb: $(CORE_ROUTE)/eco.md5
+	$(call route_openroad,flow/eco.tcl,IN_ODB=$(CORE_ROUTE)/detail_route.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC) STAGE=eco SETUP_MARGIN=$(CORE_SETUP_MARGIN) HOLD_MARGIN=$(CORE_HOLD_MARGIN),eco)
+
 # Fill, hand-off views and the GDS
 # The views go to the core's build folder, where sign-off reads them.
 core-final: $(CORE_BUILD)/final.gds
 
-$(CORE_ROUTE)/final.md5: $(CORE_ROUTE)/detail_route.odb core-stamp-force
-	$(call core_stamp,flow/finish.tcl flow/stream_gds.py $(CORE_PLATFORM) $(CORE_SDC_FILES) $(CORE_ROUTE)/detail_route.odb)
+$(CORE_ROUTE)/final.md5: $(CORE_ROUTE)/eco.odb core-stamp-force
+	$(call core_stamp,flow/finish.tcl flow/stream_gds.py $(CORE_ROUTE_TCL) $(CORE_ROUTE)/eco.odb)
 
 $(CORE_BUILD)/final.odb: $(CORE_ROUTE)/final.md5
-	$(call route_openroad,flow/finish.tcl,IN_ODB=$(CORE_ROUTE)/detail_route.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC),finish)
+	$(call route_openroad,flow/finish.tcl,IN_ODB=$(CORE_ROUTE)/eco.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC),finish)
 
 $(CORE_BUILD)/final.gds: $(CORE_BUILD)/final.odb
 	@echo "core: flow/stream_gds.py -> $(CORE_ROUTE_LOGS)/stream_gds.log"

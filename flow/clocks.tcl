@@ -1,0 +1,113 @@
+# Clock arrival and slew
+
+# Return the latest arrival of the rising clock edge at a pin in ns
+proc arrival {pin} {
+  sta::find_timing_cmd 0
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e9}]
+}
+
+# Return the mean, least and greatest arrival over pins
+proc arrival_spread {pins} {
+  set total 0.0
+  set least 1e9
+  set greatest -1e9
+  foreach pin $pins {
+    set value [arrival $pin]
+    set total [expr {$total + $value}]
+    set least [expr {min($least, $value)}]
+    set greatest [expr {max($greatest, $value)}]
+  }
+  return [list [expr {$total / [llength $pins]}] $least $greatest]
+}
+
+# Buffer the clock leaves whose registers see more slew than the limit in ns
+# The tree builder hangs small gated groups on buffers in the central street, up to 900 um from
+# their registers, and its drivers are already the largest buffer, so repair_design (which leaves
+# clock nets alone) cannot help. The registers of each such leaf are grouped within the radius in
+# um, and each group gets a buffer at its centre. Returns the number of buffers added.
+proc buffer_clock_leaves {limit radius tag} {
+  set nets [dict create]
+  set over 0
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      incr over
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set added 0
+  foreach name [dict keys $nets] {
+    set sinks {}
+    foreach load [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      lappend sinks [list [get_full_name $load] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    set sinks [lsort -real -index 1 $sinks]
+    while {[llength $sinks] > 0} {
+      lassign [lindex $sinks 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink pin x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins [lmap sink $group {lindex $sink 0}] \
+        -location $centre -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+      incr added
+    }
+  }
+  puts "$tag: $over clock pins over [format %.3f $limit] ns of slew on [dict size $nets] nets, $added leaf buffers added"
+  return $added
+}
+
+# Upsize the clock buffers that drive register clock pins with more slew than the limit in ns
+# repair_design leaves clock nets alone, so the drivers of slow leaves are swapped one size up.
+# Returns the number of drivers swapped, and names the drivers that cannot be upsized.
+proc upsize_clock_drivers {limit tag} {
+  array set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set drivers [dict create]
+  set over 0
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} {
+      continue
+    }
+    incr over
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set swapped 0
+  set fixed {}
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {[info exists larger($master)]} {
+      $inst swapMaster [[ord::get_db] findMaster $larger($master)]
+      incr swapped
+    } else {
+      lappend fixed "$name ($master)"
+    }
+  }
+  puts "$tag: $over clock pins over [format %.3f $limit] ns of slew, $swapped drivers upsized"
+  if {[llength $fixed] > 0} {
+    puts "$tag: [llength $fixed] drivers cannot be upsized: [lrange $fixed 0 9]"
+  }
+  return $swapped
+}

@@ -1,0 +1,144 @@
+# Core timing ECO on the routed database
+
+set_thread_count 8
+
+# Write every line at once, so that the log shows a long stage's progress
+fconfigure stdout -buffering line
+
+# Read the design, both corners and both modes
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] slack.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+read_db $::env(IN_ODB)
+read_views
+set ::clock_tree_built 1
+read_modes $::env(SDC) $::env(SHIFT_SDC)
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+set stage $::env(STAGE)
+file mkdir $reports
+set_kit_wire_rc
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+
+# Extract the routed wires
+extract_scenes $reports/${stage}_before
+foreach scene $scenes {
+  foreach kind {max min} {
+    puts "$stage: before repair [slack_summary $scene $kind]"
+  }
+}
+
+# Note each cell's master and location, to find what repair adds, resizes or moves
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair clock slew, slew and capacitance, setup, then hold, on the extracted wires
+# Sign-off allows 150 ps of clock-pin slew at the typical corner, about 190 ps at the slow one.
+# Setup keeps a margin for the wires of new and resized cells, which are timed without parasitics
+# until they are routed.
+set start [clock seconds]
+global_route -start_incremental
+set_mode func
+upsize_clock_drivers 0.17 $stage
+buffer_clock_leaves 0.17 100 $stage
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+puts "$stage: repair took [expr {[clock seconds] - $start}] s"
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+if {[catch {detailed_placement} message]} {
+  puts "$stage: legalizing the new cells alone failed ($message), so every cell may move"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Count the nets on new, resized or moved cells
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr touched
+  }
+}
+set new_cells [llength [lmap inst [$block getInsts] {expr {[info exists before([$inst getName])] ? [continue] : 1}}]]
+puts "$stage: $new_cells new cells, $touched new, resized or moved"
+
+# Drop every signal wire, so that the router starts from the updated global routes
+# With only the touched nets' wires dropped, the router stopped at once on wires of the first
+# detailed route that it reads as non-orthogonal (DRT-1010, such as tx_data[23] at its pin).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+
+# Route every net again along the updated global routes
+set start [clock seconds]
+detailed_route -output_drc $reports/${stage}_drc.rpt -save_guide_updates -verbose 1
+puts "$stage: routing took [expr {[clock seconds] - $start}] s"
+
+# Repair antennas on the new wires, moving only the diodes
+check_antennas -report_file $reports/${stage}_antennas_before.rpt
+if {[ant::antenna_violation_count] > 0} {
+  set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $reports/${stage}_drc.rpt -save_guide_updates -verbose 1
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Count what the router left
+puts "$stage: [drt::detailed_route_num_drvs] violations left"
+check_antennas -report_file $reports/${stage}_antennas.rpt
+puts "$stage: [ant::antenna_violation_count] antenna violations"
+check_placement -verbose -report_file_name $reports/${stage}_check_placement.rpt
+
+write_db $::env(OUT_ODB)
+
+# Report slack on the new wires
+extract_scenes $reports/${stage}_after
+set handle [open $reports/${stage}_timing.rpt w]
+foreach scene $scenes {
+  foreach kind {max min} {
+    set line [slack_summary $scene $kind]
+    puts "$stage: $line"
+    puts $handle $line
+  }
+}
+close $handle
+report_checks -path_delay max -corner func_slow -group_path_count 3 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/${stage}_setup_paths.rpt
+report_checks -path_delay min -corner func_fast -group_path_count 3 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/${stage}_hold_paths.rpt
+report_design_area
