@@ -165,6 +165,8 @@ module serval_tb;
         if (tx_sync === 1'b1) begin
           if (line_cycles - release_cycle < 2 || line_cycles - release_cycle > 140)
             fail($sformatf("first tx_sync %0d line cycles after rst_n rose", line_cycles - release_cycle));
+          else
+            $display("[%0t] first tx_sync %0d line cycles after rst_n rose", $realtime, line_cycles - release_cycle);
           tx_phase = 0;
         end
       end else begin
@@ -834,6 +836,71 @@ module serval_tb;
     end
     stop_traffic();
     checkpoint("workload: limits after traffic", 1);
+    edge_groups();
+  endtask
+
+  // Every connection of groups 0, 14 and 15 in turn as the only one with cells for its egress
+  // port, upwards and then downwards through the indices, so that the search finds a lone
+  // connection in every position of these groups, with and without a wrap.
+  task automatic edge_groups();
+    int conns[$];
+    int copies[int];
+    logic [7:0] ports[int unsigned];
+    int unsigned first_id;
+    int sent;
+    for (int c = 0; c < 16; c++) conns.push_back(c);
+    for (int c = 224; c < CONNECTIONS; c++) conns.push_back(c);
+
+    // one staged word 0 serves every word 1 write, so the entries share a label
+    spi_write(ADDR_CONN + 15'(2 * conns[0]), {8'h00, new_label_of(conns[0])});
+    foreach (conns[i]) spi_write(ADDR_CONN + 15'(2 * conns[i] + 1), {1'b1, 5'h0, 10'd1023, 6'h0, 2'(conns[i] % 4), 8'(1 << (i % PORTS))});
+    pattern = CUSTOM;
+    first_id = next_id;
+    copy_log.delete();
+    copy_log_on = 1;
+
+    // one cell per egress port and line cell, then an idle line cell
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < conns.size() / PORTS; n++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int i;
+          i = n * PORTS + p;
+          custom_conn[p] = conns[(pass == 0) ? i : conns.size() - 1 - i];
+        end
+        plan_next();
+        send_line_cell();
+        line_idle(CELL_NIBBLES);
+      end
+    end
+    stop_traffic();
+    checkpoint("workload: groups 0, 14 and 15 alone");
+
+    // every cell of the case must have left once, on the port of its connection
+    logged_ports(ports);
+    copy_log_on = 0;
+    copy_log.delete();
+    foreach (conns[i]) copies[conns[i]] = 0;
+    sent = 0;
+    for (int unsigned id = first_id; id < next_id; id++) begin
+      serval_cell x;
+      logic [7:0] map;
+      if (!model.cells.exists(id)) continue;
+      x = model.cells[id];
+      map = 0;
+      foreach (conns[i]) if (conns[i] == x.conn) map = 8'(1 << (i % PORTS));
+      if (!ports.exists(id)) ports[id] = 0;
+      if (ports[id] != map || map == 0)
+        fail($sformatf("workload: edge groups: %s left on ports %b, expected %b", x.describe(), ports[id], map));
+      else begin
+        copies[x.conn]++;
+        sent++;
+      end
+    end
+    foreach (copies[c])
+      if (copies[c] != 2) fail($sformatf("workload: edge groups: connection %0d sent %0d cells, expected 2", c, copies[c]));
+    $display("[%0t] workload: edge groups: %0d cells recorded, %0d sent once on the port of their connection", $realtime, next_id - first_id, sent);
+    if (next_id - first_id != 2 * conns.size())
+      fail($sformatf("workload: edge groups: recorded %0d cells, expected %0d", next_id - first_id, 2 * conns.size()));
   endtask
 
   // Line cell of exactly 240 core cycles, at 16 phases against the core cell timer. Each step

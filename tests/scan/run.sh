@@ -3,8 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-$root/build/scan_sim/serval_core.v}
-chains=${2:-$root/build/core/scan/chains.txt}
+netlist=${1:-$root/build/core/final.v}
 build=${SCAN_SIM_BUILD:-$root/build/scan_sim}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -14,24 +13,21 @@ fail() {
   exit 1
 }
 
-for file in "$netlist" "$chains"; do
-  [ -s "$file" ] || fail "missing input $file"
-done
+[ -s "$netlist" ] || fail "missing netlist $netlist"
 mkdir -p "$build"
 echo "scan: netlist $netlist"
-echo "scan: chain list $chains"
 
-# Copy the chain list, which the core flow rewrites at every global placement
-if [ "$(realpath "$chains")" != "$(realpath "$build/chains.txt")" ]; then
-  cp "$chains" "$build/chains.txt" || fail "cannot copy $chains"
-fi
+# Trace the chains in the netlist itself
+# The stitcher's list is not used, because repair and ECOs after stitching may change the chains.
+echo "scan: tracing the chains into $build/chains.txt"
+rm -f "$build/chains.txt" "$build/chain_order.txt"
+NETLIST=$netlist OUT_DIR=$build openroad -no_init -no_splash -exit -threads 1 \
+  "$root/tests/scan/trace_chains.tcl" > "$build/trace.log" 2>&1
+status=$?
+grep '^scan: ' "$build/trace.log"
+[ $status -eq 0 ] || fail "the chain trace failed (see $build/trace.log)"
 chains=$build/chains.txt
-
-# Compare the scan flops of the netlist with the chain list
-flops=$(grep -cE '^[[:space:]]*sg13g2_sdf[a-z0-9_]*[[:space:]]' "$netlist")
-listed_flops=$(awk '$1 ~ /^[0-9]+$/ { total += $3 } END { print total + 0 }' "$chains")
-echo "scan: $flops scan flops in the netlist, $listed_flops in the chain list"
-[ "$flops" -eq "$listed_flops" ] || fail "the chain list does not cover the netlist's scan flops"
+[ -s "$chains" ] || fail "the chain trace wrote no chain list"
 
 # Write cell models from the kit's Liberty and SRAM stubs from the macros' Liberty
 echo "scan: writing cell models in $build"
