@@ -41,15 +41,8 @@ set_output_delay -clock spi_sclk -min $strobe_miso_min [required get_ports spi_m
 set_output_delay -clock spi_sclk -max $strobe_enable_max [required get_ports spi_miso_en]
 set_output_delay -clock spi_sclk -min $strobe_enable_min [required get_ports spi_miso_en]
 
-# Clock crossings
-# While shifting, every scan flip-flop takes SCD and every chain keeps to one clock, so a path from a register of one clock to a register of another ends on a D input that shift does not capture, or on a synchronizer's first stage, which is on no chain. Scan-in and scan-out paths through the ports keep their hold checks.
-set_false_path -hold -from [all_registers -clock [required get_clocks core_clk]] -to [all_registers -clock [required get_clocks line_clk spi_sclk]]
-# The same holds for paths from line_clk and spi_sclk registers into core_clk registers
-set_false_path -hold -from [all_registers -clock [required get_clocks line_clk spi_sclk]] -to [all_registers -clock [required get_clocks core_clk]]
-# The same holds between line_clk and spi_sclk registers
-set_false_path -hold -from [all_registers -clock [required get_clocks line_clk]] -to [all_registers -clock [required get_clocks spi_sclk]]
-# The same holds from spi_sclk registers into line_clk registers
-set_false_path -hold -from [all_registers -clock [required get_clocks spi_sclk]] -to [all_registers -clock [required get_clocks line_clk]]
+# Clock crossings, kept in a file of their own for flat timing of the chip
+source [file join [file dirname [info script]] serval_shift_crossings.sdc]
 
 # Asynchronous reset
 # rst_n reaches every register through the reset bypass and the tester changes it only between shift sequences, so it is bounded to 40 ns, within one 50 ns shift period less its uncertainty

@@ -1,0 +1,183 @@
+Project checks
+==============
+
+Sign-off judges most of the specification's targets. A few it does not measure: the core's
+utilization, the line-clock insertion at the port registers, the supply pads' DC current, flat
+timing across the chip and the core, and the bank latency. The project checks these with short
+scripts of its own under ``checks/``, driven by ``checks/checks.mk``. Each check prints its
+figures as it runs, writes a report under ``build/checks/``, and exits non-zero on a miss. A
+missing input file, an empty set of registers or pads, or a session that ends without a verdict
+is a failure, never a pass.
+
+Checks and bars
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - Measures
+     - Bar and source
+   * - ``check-utilization``
+     - Standard cells and macros over the core (the rows' extent) on the final core database.
+       Every cell of LEF class ``CORE`` counts, antenna diodes and tie cells included. Fill and
+       decap cells (``CORE SPACER``) are left out because they occupy whatever the logic leaves,
+       and so are tap and end cells, which follow the rows (the kit needs none)
+     - 48% to 56%. The specification plans 52% after the clock tree and repair (section
+       Floorplan) and gives no tolerance, so the band of the floorplan check (Core floorplan,
+       section Floorplan check) applies
+   * - ``check-line-clock``
+     - The latest rising arrival of ``line_clk`` at the clock pin of every port register, at the
+       slow, typical and fast corners, with the extracted parasitics and the sign-off derates. The
+       port registers are the ``line_clk`` registers in the fan-out of every ``rx_`` input and in
+       the fan-in of every ``tx_`` output, and every such port must reach one. The core level
+       counts from the partition's ``line_clk`` pin with the SDC's driving cell, and the chip
+       level counts from the ``line_clk`` pad on the flat chip
+     - 3.5 ns at every corner (the slow corner binds), from section Clocking. The spread of the port registers against the mean
+       arrival of all ``line_clk`` registers (600 ps in section Clocking) is printed, and is
+       judged by the clocks check of sign-off
+   * - ``check-power-pads``
+     - The current of each core supply pad at the workload's power from the core's sign-off
+       report (``power_mw``, at 1.2 V), shared evenly among the pads of its net. The limit of a
+       pad is the smallest of its core-side supply pin on the layer that its strap joins, the
+       narrowest section of the strap to the ring and its smallest via array between the
+       strap's and the ring's layers. The ring is held to a pad's whole current in one direction.
+       Sign-off's static drop of both levels is printed beside these figures
+     - Current at most the limit. Metal and via limits are the technology LEF's
+       ``DCCURRENTDENSITY`` (mA per um of width, and mA per cut for TopVia2), which are those of
+       the SG13G2 Process Specification, section Maximum Current Densities. The kit's IO library
+       documents and Liberty give no current rating for ``sg13g2_IOPadVdd`` or
+       ``sg13g2_IOPadVss``
+   * - ``check-flat-timing``
+     - Setup and hold slack of the whole chip, with the core's final netlist linked under
+       ``u_core``, in ``func`` and ``shift`` at the slow and fast corners, each in its own STA
+       session with the pad Liberty of its corner. The core's SPEF is read at ``u_core`` and the
+       chip's SPEF at the top, after the SDC, so that its loads are annotated. The worst paths
+       of each mode and corner go to ``build/checks/flat_timing/MODE_CORNER.setup_paths.rpt``
+       and ``.hold_paths.rpt``
+     - No negative slack, and ``check_setup`` clean. The check fails while the chip's parasitics
+       are missing
+   * - ``latency``
+     - Bank read and write latency under a sustained workload (``tests/latency/run.sh``)
+     - Read at most 6 core cycles and write at most 4, the same for every bank (section Rotator
+       frame)
+
+The output pads drive the board's 6 pF, beyond their own ``max_capacitance``. The chip's sign-off
+configuration holds those pad pins to their delay tables' range, which reach 15 pF, so
+the flat timing uses the looked-up delays and judges slack only.
+
+The SDCs set no ``set_max_transition -clock_path``, so the slew at clock-tree pins is not measured
+by a project check. ``check-line-clock`` fails as soon as any SDC under ``constraints/`` sets one,
+until a check of the slew at every clock-tree pin, at each corner and mode, takes its place.
+
+Running the checks
+------------------
+
+``make own-checks`` runs every check, prints the verdict of each and fails if any fails. You can run
+one check by its target. Each target keeps an MD5 list of its inputs under ``build/checks/`` and
+repeats the check only when one of them changes or when the check last failed. A failed check
+leaves its report as ``*.failed.rpt`` or ``failed.rpt`` in its folder.
+
+Every input is a make variable, so you can point the checks at another database:
+
+===========================  ==========================================  =================================
+Variable                     Default                                     Used by
+===========================  ==========================================  =================================
+``CORE_FINAL_ODB``           ``build/core/final.odb``                    utilization
+``CORE_FINAL_V``             ``build/core/final.v``                      line clock, flat timing
+``CORE_SPEF``                ``build/core/route/reports/final.spef``     line clock, flat timing
+``CORE_SPEF_SLOW``           ``CORE_SPEF``                               line clock, flat timing (slow)
+``CORE_SPEF_TYP``            ``CORE_SPEF``                               line clock (typical)
+``CORE_SPEF_FAST``           ``CORE_SPEF``                               line clock, flat timing (fast)
+``CORE_CHECK_SDC``           ``constraints/serval_core.func.sdc``        line clock, core level
+``CORE_SIGNOFF_REPORT``      ``build/signoff/serval_core/report.json``   power pads
+``CHIP_FINAL_ODB``           ``build/chip/final.odb``                    power pads
+``CHIP_FINAL_V``             ``build/chip/final.v``                      line clock, flat timing
+``CHIP_SPEF``                ``build/chip/final.spef``                   line clock, flat timing
+``CHIP_SIGNOFF_REPORT``      ``build/signoff/serval_chip/report.json``   power pads (drop, printed only)
+``CHECK_SDC_FILES``          ``constraints/*.sdc``                       clock-path slew limits
+===========================  ==========================================  =================================
+
+For example, ``make check-line-clock CORE_FINAL_V=build/old_drt1/final.v
+CORE_SPEF=build/old_drt1/route/reports/final.spef`` checks the earlier routed core. The power
+check needs a core sign-off report with a passed ``power`` check. Sign-off writes one with
+``signoff run signoff/serval_core.toml --only power,ir``.
+
+Bad inputs
+----------
+
+Each check has a target that builds a bad input, runs the check on it and passes only when the
+check fails with the expected verdict. ``make own-checks-bad`` runs them all.
+
+=========================  ===================================================================
+Target                     Bad input
+=========================  ===================================================================
+``check-utilization-bad``  The final core database with every second standard cell removed
+``check-line-clock-bad``   The core's SPEF with every resistance of the ``line_clk`` root net
+                           raised a thousandfold, at the slow corner
+``check-clock-slew-bad``   A copy of the SDCs with ``set_max_transition -clock_path`` added
+``check-power-pads-bad``   A core report of a 2 W workload
+``check-flat-timing-bad``  No chip SPEF
+=========================  ===================================================================
+
+Results
+-------
+
+The checks were run on the previous routed core (``build/old_drt1``) inside the first routed
+chip, at the workload power of a sign-off run of the ``power`` and ``ir`` checks on that core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Check
+     - Figure
+     - Verdict
+   * - Utilization
+     - 52.53% of 7,592,284 um2: 62,054 standard cells (1,536,692 um2, with 1,405 antenna diodes)
+       and 12 SRAMs (2,451,764 um2)
+     - pass
+   * - Line clock, core pin
+     - Latest port register at 3.422 ns (slow), 2.443 ns (typical), 1.881 ns (fast), all at
+       ``g_rx[5].u_port.nibble_q[0]``
+     - pass
+   * - Line clock, chip pad
+     - 3.125 ns (slow), 2.229 ns (typical), 1.709 ns (fast)
+     - pass
+   * - Port-register spread
+     - -0.428 to +0.662 ns from the mean of 2,309 registers at the slow corner at the core pin,
+       -0.471 to +0.619 ns at the chip pad, so above the 600 ps of section Clocking
+     - printed only
+   * - Supply pads
+     - 69.62 mW, 58.0 mA, 14.5 mA per pad. Smallest limit 270 mA (VSS pad strap, 18 um of
+       TopMetal1, and the 27 TopVia2 cuts of the west and east VSS straps), margin 18.6 times
+     - pass
+   * - Core ring
+     - 18 um of TopMetal1, 270 mA against 14.5 mA
+     - pass
+   * - Static drop
+     - 0.206% in the core by sign-off. No chip figure yet
+     - printed only
+   * - Flat timing, ``func``
+     - Setup -0.248 ns (slow, ``u_egress_rotator``) and 4.861 ns (fast). Hold -0.253 ns (slow)
+       and -0.385 ns (fast, 1,337 endpoints)
+     - fail
+   * - Flat timing, ``shift``
+     - Setup 9.586 ns (slow) and 12.139 ns (fast). Hold -2.594 ns (slow, 808 endpoints) and
+       -1.293 ns (fast), the worst on the ``spi_sclk`` to ``core_clk`` request synchronizer
+     - fail
+
+The workload power is 37% above the 51 mW of the chip's power estimate (Chip level, section Power
+estimate), and above the 53 mW at which the ring's derivation (section Ring width) reaches the
+chip's 1% drop. Every bad-input target failed its check with the expected verdict.
+
+Limits of the flat timing
+-------------------------
+
+OpenSTA takes the parasitics of a net from the level of its driver. The chip's SPEF therefore
+annotates the nets driven by the pads (inputs and clocks), but the chip wires of the nets that the
+partition drives (``tx_``, ``irq``, ``spi_miso`` and ``spi_miso_en`` toward their pads) are left
+out, and only the pads' pin capacitance is added to the partition's own network. The check prints
+the chip wiring that it leaves out this way. The partition's constraints budget 50 fF of chip
+wiring on each of these outputs.
