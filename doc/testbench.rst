@@ -97,7 +97,8 @@ Runs
        port sends a filler cell or a second cell of a connection that another port carries in
        the same line cell, with gaps of 1 to 60 line cycles after every sixth. Then a limit of 3
        to 6 on one connection per egress port and eight cells of it in one line cell, of which
-       exactly the limit must be accepted. This run gives the activity for power.
+       exactly the limit must be accepted. Then the edge-group case (see below). This run gives
+       the activity for power.
      - R4
    * - ``+test=throughput``
      - Line cell of exactly 240 core cycles (``line_clk`` period 240/128 of ``core_clk``), every
@@ -168,14 +169,24 @@ Runs
        nibbles 1, 5, 6, 7, 16, 64, 100 and 127.
      -
 
-The runs simulate about 18.3 ms together. On the RTL they take about 26 s of wall time in all,
-within the 40 s that sign-off allows. The ``resets`` run takes longest (about 5 s) because it
-simulates 4 ms, most of it SPI frames that program the table again after each ``rst_n``.
+The runs simulate about 19.0 ms together. On the RTL they take about 37 s of wall time in all on
+a build machine shared with other jobs (load about 11 on 15 cores), within the 40 s that sign-off
+allows. The ``resets`` run takes longest (about 6 s) because it simulates 4 ms, most of it SPI
+frames that program the table again after each ``rst_n``.
 
 Directed cases
 ~~~~~~~~~~~~~~
 
-Two directed cases run inside other runs.
+Three directed cases run inside other runs.
+
+The edge-group case ends the ``workload`` run. Connections 0 to 15 and 224 to 255 are written
+again as unicast, entry number i of the list going to port i mod 8. Only word 1 of each entry is
+written, after a single word 0, so all of them take the staged label. Each line cell then carries
+one cell to every egress port and is followed by an idle line cell, so that a port usually has
+a single connection with cells when it decides. The list is sent upwards and then downwards, so
+that the round-robin search meets a lone connection in every position of groups 0, 14 and 15,
+both after its pointer and after a wrap. Every cell must leave once, on the port of its
+connection, and every connection must send exactly its two cells.
 
 The head-of-line case ends the ``backlog`` run. Multicast connection 0x48 (limit 16) feeds
 egress ports 0 and 1, and unicast connections 0x49, 0x4B and 0x4D feed port 0 and 0x44, 0x4A
@@ -253,3 +264,83 @@ Where the specification leaves a case open, the model allows each reading below.
 - An egress port may send one idle cell after traffic starts or its phase changes, because the
   latency of a cell may depend on its ingress port. A second idle cell while the port has cells
   to send fails.
+
+Gate-level runs
+---------------
+
+Every run above is repeated with ``serval_core`` replaced by its netlists, while the pads and
+``serval_chip`` stay RTL. This is the ``gatesim`` check of ``signoff``, and ``make gatesim``
+runs it alone with 4 cores:
+
+.. code-block:: sh
+
+   signoff run signoff/serval_core.toml --only gatesim -j 4 -v --out build/signoff/gatesim
+
+Each run must pass on the synthesized netlist (``build/core/synth/serval_core.synth.v``) and on
+the final netlist, which sign-off writes itself from ``build/core/final.odb``. It is started
+three times from random register, SRAM and bench state and once from all ones, and sign-off
+judges no output before reset has acted. The bench checks exactly as on the RTL, so a run that
+passes on the RTL and fails here points at the netlist, or shows that the netlist was built from
+other RTL.
+
+The simulation has zero delay. Standard cells are modeled from their Liberty functions and the
+SRAMs by the PDK's behavioral models. Setup, hold and clock skew are signed off by static timing
+analysis on the extracted layout, and these runs say nothing about them. ``test_mode`` and
+``scan_en`` are driven low by the bench through their pads, as on the RTL.
+
+The target keeps the md5 sums of its inputs (the sign-off configuration, the bench, the chip
+RTL and both netlists) in ``build/gatesim`` and runs again only when one of them changes.
+``GATESIM_CONFIG``, ``GATESIM_ODB`` and ``GATESIM_SYNTH`` select another configuration and its
+files, and ``GATESIM_OUT`` the result folder. The log of each run is
+``gatesim/final/run.test=NAME.START.log`` in that folder (``synth`` for the synthesized
+netlist), and the ``.cmd`` file beside it repeats that run.
+
+Scan shift on the final netlist
+-------------------------------
+
+``make scan-sim`` shifts a pattern through every scan chain of the final netlist
+(``CORE_FINAL_V``, by default ``build/core/final.v``) and compares what comes out. The netlist
+is read but never built by this target.
+
+The chains are traced in that netlist by ``tests/scan/trace_chains.tcl``. Each chain is followed
+back from ``tx_data[i]`` through its scan multiplexer, then from the Q of each scan flip-flop to
+the SCD of the next, through buffers, delay cells and inverters, to ``rx_data[i]``. The list
+written by the scan stitch is not used, because repair and ECOs after stitching may change the
+chains. The trace fails when a chain passes through any other cell, starts at another input,
+meets a flip-flop twice or mixes clock domains, and when a scan flip-flop of the netlist lies
+on no chain. It writes ``chains.txt`` and ``chain_order.txt`` to ``build/scan_sim``.
+
+The testbench ``tests/scan/scan_shift_tb.sv`` holds ``test_mode``, ``scan_en`` and ``rst_n``
+high and shifts the chains of one clock at a time at 20 MHz (``core_clk``, then ``line_clk``,
+then ``spi_sclk``), with the other clocks low. Each chain gets its own pseudo-random sequence on
+its ``rx_data`` bit. Every bit must appear on ``tx_data`` exactly as many shifts later as the
+chain has flip-flops, for the chain's length plus 64 bits. A chain fails on any wrong bit (a
+lost, extra or inverted stage), on too few compared bits, or when its output moves while its
+clock is stopped. Cells come from the PDK's Liberty through Yosys, with zero delay, and the
+SRAMs are empty boxes. The clock gate ``sg13g2_slgcp_1`` has no model there, so
+``tests/scan/sg13g2_slgcp_1.sv`` gives it. Verilator builds the simulation in about a minute.
+
+The script prints one line per chain (domain, length, compared bits, verdict) and ends with
+``SCAN PASS`` or ``SCAN FAIL``. The target keeps the md5 sums of the netlist and the scripts in
+``build/scan_sim`` and runs again only when one of them changes.
+
+``make scan-sim-bad`` shows that the check fails. It writes three copies of the netlist, each
+with one chain broken, and passes (``SCAN BAD PASS``) only if the check fails on every copy and
+names the broken chain alone. Flip-flops are counted from 0 at the scan input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Fault
+     - Change to the netlist
+     - Expected failure
+   * - ``invert``
+     - An inverter before the SCD of flip-flop 200 of chain 5
+     - Wrong bits on chain 5
+   * - ``hold``
+     - The scan enable of flip-flop 120 of chain 20 tied low, so that it loads D
+     - Wrong bits on chain 20
+   * - ``skip``
+     - Flip-flop 51 of chain 27 fed from the scan input of flip-flop 50, which leaves the chain
+     - One scan flip-flop on no chain
