@@ -20,7 +20,8 @@ CHECKS := check-utilization check-line-clock check-power-pads check-flat-timing 
 CHECKS_BAD := check-utilization-bad check-line-clock-bad check-clock-slew-bad check-power-pads-bad check-flat-timing-bad \
   check-flat-timing-unrouted-bad
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-CHECKS_CHIP_SDC := constraints/serval_chip.common.sdc constraints/serval_chip.func.sdc constraints/serval_chip.shift.sdc
+CHECKS_CHIP_SDC := constraints/serval_chip.common.sdc constraints/serval_chip.func.sdc constraints/serval_chip.shift.sdc \
+  constraints/serval_func_crossings.sdc constraints/serval_shift_crossings.sdc
 CHECKS_SPEFS = $(sort $(CORE_SPEF_SLOW) $(CORE_SPEF_TYP) $(CORE_SPEF_FAST))
 
 # Write $@ from the md5 sums of the files given, keeping its date when they are unchanged

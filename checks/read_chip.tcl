@@ -38,10 +38,8 @@ if {![llength [get_cells -quiet u_core]]} {
 set ::clock_tree_built 1
 read_sdc $chip_sdc
 
-# Add the core's shift-mode crossings, which the chip's own constraints cannot name while the core is a block
-if {$::env(MODE) eq "shift"} {
-  read_sdc [file join [file dirname [info script]] .. constraints serval_shift_crossings.sdc]
-}
+# Add the core's crossings, which the chip's own constraints cannot name while the core is a block
+read_sdc [file join [file dirname [info script]] .. constraints serval_$::env(MODE)_crossings.sdc]
 read_spef -path u_core $::env(CORE_SPEF)
 set chip_parasitics [file isfile $::env(CHIP_SPEF)]
 if {$chip_parasitics} {

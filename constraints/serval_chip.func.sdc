@@ -52,12 +52,10 @@ set_max_delay [expr {10.0 + $input_pad}] -ignore_clock_latency -from [required g
 # The bound above replaces the removal checks of the asynchronous reset
 set_false_path -hold -from [required get_ports rst_n]
 
-# Clock crossings
+# Clock crossings into core_clk
+# Paths out of core_clk lie inside the core partition, whose timing view the chip is timed with, so
+# their bounds are kept in a file of their own, which flat timing of the chip reads.
 # Every path into core_clk passes a synchronizer or holds data behind one, so it is bounded to one core period
 set_max_delay 10.0 -ignore_clock_latency -from [required get_clocks line_clk spi_sclk] -to [required get_clocks core_clk]
-# Paths from core_clk into line_clk and spi_sclk are bounded to one core period, for the same reason
-set_max_delay 10.0 -ignore_clock_latency -from [required get_clocks core_clk] -to [required get_clocks line_clk spi_sclk]
 # The clocks are asynchronous, so no crossing has a hold relation
 set_false_path -hold -from [required get_clocks line_clk spi_sclk] -to [required get_clocks core_clk]
-# The clocks are asynchronous, so no crossing has a hold relation
-set_false_path -hold -from [required get_clocks core_clk] -to [required get_clocks line_clk spi_sclk]

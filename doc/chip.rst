@@ -49,7 +49,7 @@ The second is the pad ring's own length, with every pad followed by at least the
 =================  =========================================================  ===========
 Term               Source                                                     Value
 =================  =========================================================  ===========
-C                  core partition outline (core floorplan)                    2,774.4 x 2,778.3 um
+C                  core partition outline (routed partition)                  2,775.36 x 2,778.3 um
 S                  seal ring offset                                           70 um
 B                  bond pad                                                   70 um
 P                  pad cell height (IO LEF)                                   180 um
@@ -61,9 +61,9 @@ N\ :sub:`max`      pads on the north and south edges                          25
 w\ :sub:`pad`      pad cell width (IO LEF)                                    80 um
 =================  =========================================================  ===========
 
-With these figures, D\ :sub:`core` is 2,774.4 + 2 x 376 = 3,526.4 um across and
+With these figures, D\ :sub:`core` is 2,775.36 + 2 x 376 = 3,527.36 um across and
 2,778.3 + 752 = 3,530.3 um high, while D\ :sub:`ring` is 640 + 25 x 81 = 2,665 um. The core sets
-the die, rounded up to whole microns: 3,527 x 3,531 um. The pad ring alone would allow a core of
+the die, rounded up to whole microns: 3,528 x 3,531 um. The pad ring alone would allow a core of
 about 1.9 mm. With the planned 2,500 um core the same terms give a 17 um ring and a 3,248 um die.
 
 The seal ring offset follows from the kit's seal ring generator, whose metal ends 36.4 um inside
@@ -72,8 +72,9 @@ the die edge, and from rule Pad.dR, which recommends 25 um between a pad and the
 the west and east VSS straps to change layer outside the pads (see Core ring below).
 
 ``flow/chip_geometry.tcl`` computes the die from these terms. It reads the pad and corner sizes
-from the IO LEF, the top metals from the technology LEF and the partition's outline from
-``build/core/floorplan.odb`` once the core floorplan has written it. The outline is the
+from the IO LEF, the top metals from the technology LEF and the partition's outline from the
+routed partition (``build/core/final.odb``), or from ``build/core/floorplan.odb`` until the
+partition is routed. The outline is the
 partition's die, which includes its own margins around its rows, because that is the size of the
 macro that the chip places. Until then it uses the planned 2,500 x 2,500 um. Each axis is computed
 on its own, so a partition that is not square gives a rectangular die.
@@ -89,9 +90,9 @@ counterclockwise.
 Edge    Pads   Row length       Pad pitch       Smallest gap
 ======  =====  ===============  ==============  ==============
 West    21     2,891 um         137.67 um       57 um
-South   25     2,887 um         115.48 um       35 um
+South   25     2,888 um         115.52 um       35 um
 East    21     2,891 um         137.67 um       57 um
-North   25     2,887 um         115.48 um       35 um
+North   25     2,888 um         115.52 um       35 um
 ======  =====  ===============  ==============  ==============
 
 Pad positions are rounded to the 1 um IO site, so gaps differ by up to 1 um along an edge.
@@ -188,7 +189,7 @@ The ring is 18 um wide, the next whole micron.
 Part of the chip drop                              Drop
 =================================================  ========
 Core ring, 18 um                                   8.90 mV
-TopMetal2 straps, 10 um every 200 um, 2,774 um     1.54 mV
+TopMetal2 straps, 10 um every 200 um, 2,775 um     1.54 mV
 Pad straps, 89.5 um at 18 um                       1.11 mV
 Total                                              11.55 mV (0.96%)
 =================================================  ========
@@ -216,144 +217,187 @@ Smallest strap via, TopVia2 (10 mA a cut)              27 cuts             270 m
 The I/O supply feeds only the pad drivers through the pad ring's own abutted rails, and its pads
 join no core ring.
 
+Partition abstract
+------------------
+
+The chip places ``serval_core`` as a hardened block, described by an abstract and one timing
+view per corner that ``flow/core_abstract.tcl`` writes from the routed partition into
+``build/core/abstract``  :
+
+====================================  ==========================================================
+File                                  Contents
+====================================  ==========================================================
+``serval_core.lef``                   Outline, pins and obstructions (``write_abstract_lef``)
+``serval_core_slow.lib``              Timing at 1.08 V and 125 C
+``serval_core_typ.lib``               Timing at 1.2 V and 25 C
+``serval_core_fast.lib``              Timing at 1.32 V and -40 C
+``views.rpt``                         Clock-to-output of every output at the three corners
+====================================  ==========================================================
+
+Each corner is written in an OpenROAD session of its own, with only that corner's Liberty
+loaded, the partition's functional SDC and its extracted parasitics (``final_CORNER.spef`` where
+the core flow writes one per corner, else ``final.spef``). With several corners loaded, every
+view would get the slow corner's clock-to-output and hide hold misses at the chip. The SDC is
+read from a run-time copy without the driving cell on the clock ports, because the timing model
+would count that cell into every arc, and the chip already drives the clocks from its pads.
+
+The script changes the written views in three ways. The Liberty view loses the supply pins,
+which ``write_timing_model`` lists as plain inputs. The abstract loses its TopMetal1
+obstruction, since TopMetal1 holds only the partition's VDD and VSS stripes, which are its pins
+and which the chip's TopMetal2 straps join from above. Every signal pin gets the antenna area
+behind it: an input the gate area of the cell and SRAM pins that its net drives inside the
+partition, and an output the diffusion area of its driver, summed from the kit's LEFs. Without
+these the chip's antenna check has nothing to judge at the partition's edge.
+
+The session stops with ``ABSTRACT ERROR`` if the Liberty view or the abstract lacks a signal
+port of the partition or has one that the partition lacks, or if an abstract pin's direction
+differs from the port's. ``flow/check_core_views.tcl`` then fails unless every clock-to-output
+table falls from the slow to the typical to the fast view, value by value.
+
+Frame rows and antenna diodes
+-----------------------------
+
+The chip's own standard cells sit in a frame of rows around the partition, under the core
+ring. On the west and east the frame is 45.6 um deep and crosses both rings, and on the north
+and south it is 22.68 um deep, so that every row ends under the TopMetal1 segments of both rings
+on the west and east. Its Metal1 rails are the grid's followpins and join the rings there
+through via stacks. The frame keeps one row and four sites from the partition, whose Metal1
+obstruction would otherwise touch the rails.
+
+The placement stage first buffers the pad nets. ``repair_design`` runs on the slow corner's
+views, and a ``sg13g2_buf_16`` beside the partition pin then drives every input that is still over
+the 1.2 ns slew limit at the pad's ``p2c`` pin. ``repair_design`` leaves nets under case analysis
+alone, and ``test_mode`` loads its pad with a 1.18 pF partition pin, so with the routed partition
+of the previous pass this gave two buffers, on ``test_mode`` and ``rx_data[20]``.
+
+The chip's antenna check sees only the chip's own wires, while the gates inside the partition
+collect the charge of the partition's wires on the same net too. The placement stage therefore
+puts one ``sg13g2_antennanp`` beside each of the 41 partition inputs, on the inner side of the
+frame, and one beside each of the 36 pad inputs that the partition drives (``c2p`` and
+``c2p_en``), on the outer side next to the pad.
+
+The rest of the frame has no fill cells, which carry no Activ, so that the layout's Activ filler
+can go into the empty rows. The chip needs that area to reach the kit's global Activ density of
+35%.
+
+Routing
+-------
+
+The 77 nets between the pads and the partition are routed on Metal1 to Metal5, from each pad's
+``p2c``              , ``c2p`` or ``c2p_en`` pin across the core ring gap to the partition pin opposite. The
+package pins' own nets join only the pad's ``pad`` pin and the bond pad abutting it, so they are
+marked special and left to the router. After detailed routing, ``check_antennas`` runs on the
+routed wires, and ``repair_antennas`` with a second routing pass runs only if it finds a
+violation. The finishing stage extracts the wires with the platform's OpenRCX rules into
+``build/chip/final.spef``  . The kit gives those rules for one corner only, so there is no
+per-corner SPEF.
+
+Layout
+------
+
+The GDS is assembled in three steps, each from the kit's or the flow's own generator:
+
+#. The kit's ``bondpad.py`` draws the 70 um square bond pad, and the kit's ``sealring.py`` draws
+   the seal ring to the die of the routed DEF.
+#. ``flow/chip_stream.py`` merges the routed DEF with the layouts of the standard cells, the IO
+   cells, the bond pad and the routed partition (``build/core/final.gds``), and adds the seal
+   ring in the top cell. It fails unless the top cell holds 92 bond pads, the partition, the seal
+   ring and the signal vias.
+#. ``flow/chip_fill.py`` fills inside the seal ring with the patterns of the kit's own fill
+   scripts, in tiles of 125 um, so that each step reads only the shapes near it. Metal1 to Metal5
+   get 3.5 or 4 um squares and then 1 um squares in what is left, kept 0.42 um from drawn metal,
+   and TopMetal1 and TopMetal2 get 5 x 10 um bars kept 3 um from drawn metal. Metal1 to Metal4
+   are not filled over the partition's SRAMs, which are nearly solid on those layers, so that
+   their shapes need not be read. Activ gets 3.4 um
+   squares at a 5 um pitch outside every cell, widened by 1.5 um, since no device layer may lie
+   over a cell. The fill is drawn on each layer's filler datatype (22).
+
+The kit's ``filler.py`` was not used, because on this die it took about 20 minutes for Metal1 to
+Metal5 alone, and its Activ step runs longer still.
+
 Building
 --------
 
-``flow/chip.mk`` has two targets:
+``flow/chip.mk``     has these targets, run as ``make -f flow/chip.mk TARGET``. Each keeps an MD5 list
+of its inputs, rewritten only when a digest changes, so that a touched but unchanged file rebuilds
+nothing.
 
-``make -f flow/chip.mk chip-synth``
-   Runs ``flow/chip_synth.tcl`` in Yosys. It reads the chip RTL, the core RTL with ``serval_core``
-   as a black box, and the kit's Liberty for pads, cells and SRAMs as black boxes. No cell is
-   mapped, so no pad can stand in as a buffer. It checks the count of every pad kind, that each of
-   the 76 port bits reaches exactly one pad on its ``pad`` pin, and writes
-   ``build/chip/synth/serval_chip.synth.v``.
+===================  ==============================================================================
+Target               Result
+===================  ==============================================================================
+``chip-synth``       ``build/chip/synth/serval_chip.synth.v``, with the partition as a black box
+                     and every pad count checked
+``core-abstract``    The partition's abstract and views in ``build/core/abstract``
+``chip-floorplan``   Die, pads, bond pads, partition, frame rows, core ring, straps and pad straps
+                     (``build/chip/floorplan.odb``)
+``chip-place``       Antenna diodes, legalized (``place.odb``)
+``chip-grt``         Global routes (``global_route.odb``)
+``chip-drt``         Detailed routes and antenna repair (``detail_route.odb``)
+``chip-final``       ``final.odb``, ``final.def``, ``final.v`` and ``final.spef``
+``chip-gds``         ``build/chip/final.gds`` with seal ring and fill
+``chip-pads``        ``doc/pads.rst`` and ``doc/images/bond_diagram.png``
+``chip-picture``     ``doc/images/chip.png``
+===================  ==============================================================================
 
-``make -f flow/chip.mk chip-floorplan``
-   Runs ``flow/chip_floorplan.tcl`` in OpenROAD on four threads. It computes the die, places pads,
-   corners, fillers and bond pads, places the partition at the die centre on the Metal2 and Metal3
-   track grid, builds the ring, the straps and the pad straps, and writes
-   ``build/chip/floorplan.odb``, ``floorplan.def`` and the pad list ``pads.rpt``.
+The partition is read from ``build/core`` (``CORE_BUILD``). ``CORE_FINAL_ODB``,
+``CORE_FINAL_GDS``, ``CORE_SPEF_DIR`` and, for a single corner, ``CORE_SPEF_slow``,
+``CORE_SPEF_typ`` and ``CORE_SPEF_fast`` point the flow at another routed partition. Until
+``build/core/final.odb`` exists, the floorplan uses a placeholder abstract of the core floorplan's
+outline, written under ``build/chip``, with its signal pins on the edge facing their pads and
+TopMetal1 supply stripes every 200 um. The core RTL defaults to every ``rtl/*.sv`` file but the
+chip's (``CHIP_CORE_RTL``).
 
-The partition's abstract is read from ``build/core/serval_core.lef`` (``CHIP_CORE_LEF``). Until it
-exists, the floorplan writes a placeholder of the partition's outline under ``build/chip``, with
-its signal pins on the edge facing their pads and TopMetal1 supply stripes every 200 um. The core
-RTL defaults to every ``rtl/*.sv`` file but the chip's (``CHIP_CORE_RTL``).
+The floorplan stops with ``FLOORPLAN ERROR`` when a pad of the netlist is missing from the pad
+order, a name is listed twice, an edge lacks a supply pad, a pad has the wrong cell for its port
+or supply, a pad lands off its edge or out of order, or a strap misses a supply pad's pin. The
+geometry stops when the partition's abstract and its outline disagree, or when the estimate
+breaks the chip drop or a supply pad's limit.
 
-Each target keeps an MD5 list of its inputs (``build/chip/synth.md5``, ``floorplan.md5``) that is
-rewritten only when a digest changes, so a touched but unchanged file rebuilds nothing, and a
-netlist that synthesis writes again unchanged starts no new floorplan. The floorplan stops with
-``FLOORPLAN ERROR`` when a pad of the netlist is missing from the pad order, a name is listed twice,
-an edge lacks a supply pad, a pad has the wrong cell for its port or supply, a pad lands off its
-edge or out of order, or a strap misses a supply pad's pin. The geometry stops when the
-partition's abstract and its floorplan disagree on the outline, or when the estimate breaks the
-chip drop or a supply pad's limit.
+Pads
+----
+
+The pad list, with every pad's pin, cell, side and bond pad position, is ``doc/pads.rst``, and
+the bond diagram is ``doc/images/bond_diagram.png``. Both are written by ``flow/pad_list.tcl`` and
+``flow/bond_diagram.py`` from the routed chip database. The diagram draws one lead for each of
+the 92 bonded pins, at an even pitch along each edge. The package's other eight leads are not
+drawn, and the package drawing fixes the real lead positions.
+
+.. image:: images/chip.png
+   :width: 400px
 
 What has been run
 -----------------
 
-The floorplan has been built on the core floorplan's outline with the placeholder abstract. Its
-stream, with the kit's layouts of the IO cells and of the bond pad, was checked with the kit's
-TopMetal1, TopMetal2, TopVia2, Pad and Passiv rules. The only markers were Pad.fR, where each
-bond pad meets its IO cell, which sign-off notes and does not count. No routing, GDS, drop
-analysis or sign-off check has been run at the chip level, so the drop figures above are
-estimates.
+Every figure below comes from the routed partition of the previous pass, which has the ports,
+pin positions and outline of the coming one. The chip flow ran from the floorplan to the GDS on
+it, and sign-off ran its layout and timing checks and the layout deck.
 
-Pad list
---------
+=============================================  ==================================================
+Item                                           Result
+=============================================  ==================================================
+Abstract and Liberty views                     77 signal ports each, directions as the partition's
+Largest clock-to-output (``tx_data[4]``)       6.261 ns slow, 4.172 ns typical, 2.926 ns fast
+Chip cells                                     92 pads, 4 corners, 346 IO fillers, 92 bond pads,
+                                               77 antenna diodes, 2 buffers, the partition
+Routed nets                                    79, with 7,364 um of wire and 345 vias
+Router violations after detailed routing       0
+Antenna violations (``check_antennas``)        0
+Fill, share of the area inside the seal ring   Metal1 10.8%, Metal2 21.7%, Metal3 12.6%,
+                                               Metal4 14.1%, Metal5 21.8%, TopMetal1 19.5%,
+                                               TopMetal2 25.3%, Activ 3.8%
+=============================================  ==================================================
 
-===  =====  ===============  ==========================  =======================
-Pin  Edge   Signal           Cell                        Instance
-===  =====  ===============  ==========================  =======================
-1    West   ``rx_data[3]``   ``sg13g2_IOPadIn``          ``g_rx_data[3].u_pad``
-2    West   ``rx_data[2]``   ``sg13g2_IOPadIn``          ``g_rx_data[2].u_pad``
-3    West   ``rx_data[1]``   ``sg13g2_IOPadIn``          ``g_rx_data[1].u_pad``
-4    West   ``rx_data[0]``   ``sg13g2_IOPadIn``          ``g_rx_data[0].u_pad``
-5    West   ``rx_data[7]``   ``sg13g2_IOPadIn``          ``g_rx_data[7].u_pad``
-6    West   ``rx_data[6]``   ``sg13g2_IOPadIn``          ``g_rx_data[6].u_pad``
-7    West   ``rx_data[5]``   ``sg13g2_IOPadIn``          ``g_rx_data[5].u_pad``
-8    West   ``rx_data[4]``   ``sg13g2_IOPadIn``          ``g_rx_data[4].u_pad``
-9    West   ``VDD``          ``sg13g2_IOPadVdd``         ``u_pad_vdd_west``
-10   West   ``VSS``          ``sg13g2_IOPadVss``         ``u_pad_vss_west``
-11   West   ``rx_sync``      ``sg13g2_IOPadIn``          ``u_pad_rx_sync``
-12   West   ``IOVDD``        ``sg13g2_IOPadIOVdd``       ``u_pad_iovdd_west``
-13   West   ``IOVSS``        ``sg13g2_IOPadIOVss``       ``u_pad_iovss_west``
-14   West   ``rx_data[11]``  ``sg13g2_IOPadIn``          ``g_rx_data[11].u_pad``
-15   West   ``rx_data[10]``  ``sg13g2_IOPadIn``          ``g_rx_data[10].u_pad``
-16   West   ``rx_data[9]``   ``sg13g2_IOPadIn``          ``g_rx_data[9].u_pad``
-17   West   ``rx_data[8]``   ``sg13g2_IOPadIn``          ``g_rx_data[8].u_pad``
-18   West   ``rx_data[15]``  ``sg13g2_IOPadIn``          ``g_rx_data[15].u_pad``
-19   West   ``rx_data[14]``  ``sg13g2_IOPadIn``          ``g_rx_data[14].u_pad``
-20   West   ``rx_data[13]``  ``sg13g2_IOPadIn``          ``g_rx_data[13].u_pad``
-21   West   ``rx_data[12]``  ``sg13g2_IOPadIn``          ``g_rx_data[12].u_pad``
-22   South  ``tx_data[19]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[19].u_pad``
-23   South  ``tx_data[18]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[18].u_pad``
-24   South  ``tx_data[17]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[17].u_pad``
-25   South  ``tx_data[16]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[16].u_pad``
-26   South  ``tx_data[23]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[23].u_pad``
-27   South  ``tx_data[22]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[22].u_pad``
-28   South  ``tx_data[21]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[21].u_pad``
-29   South  ``tx_data[20]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[20].u_pad``
-30   South  ``test_mode``    ``sg13g2_IOPadIn``          ``u_pad_test_mode``
-31   South  ``scan_en``      ``sg13g2_IOPadIn``          ``u_pad_scan_en``
-32   South  ``VDD``          ``sg13g2_IOPadVdd``         ``u_pad_vdd_south``
-33   South  ``VSS``          ``sg13g2_IOPadVss``         ``u_pad_vss_south``
-34   South  ``line_clk``     ``sg13g2_IOPadIn``          ``u_pad_line_clk``
-35   South  ``core_clk``     ``sg13g2_IOPadIn``          ``u_pad_core_clk``
-36   South  ``IOVDD``        ``sg13g2_IOPadIOVdd``       ``u_pad_iovdd_south``
-37   South  ``IOVSS``        ``sg13g2_IOPadIOVss``       ``u_pad_iovss_south``
-38   South  ``rst_n``        ``sg13g2_IOPadIn``          ``u_pad_rst_n``
-39   South  ``tx_data[27]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[27].u_pad``
-40   South  ``tx_data[26]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[26].u_pad``
-41   South  ``tx_data[25]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[25].u_pad``
-42   South  ``tx_data[24]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[24].u_pad``
-43   South  ``tx_data[31]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[31].u_pad``
-44   South  ``tx_data[30]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[30].u_pad``
-45   South  ``tx_data[29]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[29].u_pad``
-46   South  ``tx_data[28]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[28].u_pad``
-47   East   ``tx_data[3]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[3].u_pad``
-48   East   ``tx_data[2]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[2].u_pad``
-49   East   ``tx_data[1]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[1].u_pad``
-50   East   ``tx_data[0]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[0].u_pad``
-51   East   ``tx_data[7]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[7].u_pad``
-52   East   ``tx_data[6]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[6].u_pad``
-53   East   ``tx_data[5]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[5].u_pad``
-54   East   ``tx_data[4]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[4].u_pad``
-55   East   ``VDD``          ``sg13g2_IOPadVdd``         ``u_pad_vdd_east``
-56   East   ``VSS``          ``sg13g2_IOPadVss``         ``u_pad_vss_east``
-57   East   ``tx_sync``      ``sg13g2_IOPadOut16mA``     ``u_pad_tx_sync``
-58   East   ``IOVDD``        ``sg13g2_IOPadIOVdd``       ``u_pad_iovdd_east``
-59   East   ``IOVSS``        ``sg13g2_IOPadIOVss``       ``u_pad_iovss_east``
-60   East   ``tx_data[11]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[11].u_pad``
-61   East   ``tx_data[10]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[10].u_pad``
-62   East   ``tx_data[9]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[9].u_pad``
-63   East   ``tx_data[8]``   ``sg13g2_IOPadOut16mA``     ``g_tx_data[8].u_pad``
-64   East   ``tx_data[15]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[15].u_pad``
-65   East   ``tx_data[14]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[14].u_pad``
-66   East   ``tx_data[13]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[13].u_pad``
-67   East   ``tx_data[12]``  ``sg13g2_IOPadOut16mA``     ``g_tx_data[12].u_pad``
-68   North  ``rx_data[19]``  ``sg13g2_IOPadIn``          ``g_rx_data[19].u_pad``
-69   North  ``rx_data[18]``  ``sg13g2_IOPadIn``          ``g_rx_data[18].u_pad``
-70   North  ``rx_data[17]``  ``sg13g2_IOPadIn``          ``g_rx_data[17].u_pad``
-71   North  ``rx_data[16]``  ``sg13g2_IOPadIn``          ``g_rx_data[16].u_pad``
-72   North  ``rx_data[23]``  ``sg13g2_IOPadIn``          ``g_rx_data[23].u_pad``
-73   North  ``rx_data[22]``  ``sg13g2_IOPadIn``          ``g_rx_data[22].u_pad``
-74   North  ``rx_data[21]``  ``sg13g2_IOPadIn``          ``g_rx_data[21].u_pad``
-75   North  ``rx_data[20]``  ``sg13g2_IOPadIn``          ``g_rx_data[20].u_pad``
-76   North  ``spi_sclk``     ``sg13g2_IOPadIn``          ``u_pad_spi_sclk``
-77   North  ``spi_cs_n``     ``sg13g2_IOPadIn``          ``u_pad_spi_cs_n``
-78   North  ``VDD``          ``sg13g2_IOPadVdd``         ``u_pad_vdd_north``
-79   North  ``VSS``          ``sg13g2_IOPadVss``         ``u_pad_vss_north``
-80   North  ``spi_mosi``     ``sg13g2_IOPadIn``          ``u_pad_spi_mosi``
-81   North  ``spi_miso``     ``sg13g2_IOPadTriOut16mA``  ``u_pad_spi_miso``
-82   North  ``IOVDD``        ``sg13g2_IOPadIOVdd``       ``u_pad_iovdd_north``
-83   North  ``IOVSS``        ``sg13g2_IOPadIOVss``       ``u_pad_iovss_north``
-84   North  ``irq``          ``sg13g2_IOPadOut16mA``     ``u_pad_irq``
-85   North  ``rx_data[27]``  ``sg13g2_IOPadIn``          ``g_rx_data[27].u_pad``
-86   North  ``rx_data[26]``  ``sg13g2_IOPadIn``          ``g_rx_data[26].u_pad``
-87   North  ``rx_data[25]``  ``sg13g2_IOPadIn``          ``g_rx_data[25].u_pad``
-88   North  ``rx_data[24]``  ``sg13g2_IOPadIn``          ``g_rx_data[24].u_pad``
-89   North  ``rx_data[31]``  ``sg13g2_IOPadIn``          ``g_rx_data[31].u_pad``
-90   North  ``rx_data[30]``  ``sg13g2_IOPadIn``          ``g_rx_data[30].u_pad``
-91   North  ``rx_data[29]``  ``sg13g2_IOPadIn``          ``g_rx_data[29].u_pad``
-92   North  ``rx_data[28]``  ``sg13g2_IOPadIn``          ``g_rx_data[28].u_pad``
-===  =====  ===============  ==========================  =======================
+Sign-off's placement, macros, grid, antenna, parasitics, corners, electrical, clocks,
+constrained and sdc checks pass. Three checks fail:
+
+* routing (``top_layer``): the block pins of the 76 package pins lie on the bond pads'
+  TopMetal2, above the specification's top signal layer, Metal5.
+* slack: hold misses at the partition's ``rx_`` inputs, -0.42 ns in ``func`` and -1.77 ns in
+  ``shift`` at the slow corner. The partition's view asks for up to 2.15 ns of hold at
+  ``rx_data[18]``, so the partition does not meet its own input budget of 1.75 ns.
+* exceptions: two of the chip SDC's clock-crossing exceptions match no path, because every path
+  between the clocks lies inside the partition's timing view.
+
+The kit's DRC and density decks on this GDS had not finished when these figures were taken.
+Power, IR drop and LVS have not been run at the chip level. LVS needs a passing DRC and LVS run
+of the partition on its own GDS.

@@ -144,6 +144,14 @@ initialize_floorplan -site CoreSite \
 set core_box [odb::Rect x [expr {round($core_x * $units)}] [expr {round($core_y * $units)}] \
   [expr {round(($core_x + $core_width) * $units)}] [expr {round(($core_y + $core_height) * $units)}]]
 $block setCoreArea $core_box
+
+# Lay tracks on the cells' grid, which is also the partition's pin grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $grid_x -y_offset 0 -y_pitch $grid_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
 set core_inst [$block findInst u_core]
 if {$core_inst eq "NULL"} {
   floorplan_error "no instance u_core"
@@ -151,6 +159,46 @@ if {$core_inst eq "NULL"} {
 $core_inst setOrient R0
 $core_inst setLocation [$core_box xMin] [$core_box yMin]
 $core_inst setPlacementStatus FIRM
+
+# Replace the rows under the partition by a frame of rows around it, under the core ring
+# The frame holds the chip's own cells, the antenna diodes at the partition's pins. Every rail must
+# cross a ring of its own net on TopMetal1, so the frame reaches across both rings on the west and
+# east, but on the north and south only as far as the inner (VSS) ring's ends. It keeps one row and
+# four sites from the partition, whose Metal1 obstruction would otherwise touch the rails.
+set site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+if {[$core_box dx] % $site_width != 0} {
+  floorplan_error "partition width is not a whole number of sites"
+}
+set frame_sites [expr {round(($ring_core_offset + 2 * $ring_width + $ring_spacing) * $units) / $site_width}]
+set frame_rows [expr {round(($ring_core_offset + $ring_width) * $units) / $row_height}]
+set gap_x [expr {4 * $site_width}]
+set gap_y $row_height
+set frame_left [expr {[$core_box xMin] - $frame_sites * $site_width}]
+set frame_right [expr {[$core_box xMax] + $frame_sites * $site_width}]
+set frame_bottom [expr {[$core_box yMin] - $frame_rows * $row_height}]
+set frame_top [expr {[$core_box yMax] + $frame_rows * $row_height}]
+set side_sites [expr {$frame_sites - $gap_x / $site_width}]
+set frame_row_count 0
+for {set y $frame_bottom} {$y + $row_height <= $frame_top} {incr y $row_height} {
+  set orient [expr {$frame_row_count % 2 ? "MX" : "R0"}]
+  if {$y + $row_height <= [$core_box yMin] - $gap_y || $y >= [$core_box yMax] + $gap_y} {
+    odb::dbRow_create $block frame_row_$frame_row_count $site $frame_left $y $orient HORIZONTAL \
+      [expr {($frame_right - $frame_left) / $site_width}] $site_width
+  } else {
+    odb::dbRow_create $block frame_row_${frame_row_count}_west $site $frame_left $y $orient HORIZONTAL \
+      $side_sites $site_width
+    odb::dbRow_create $block frame_row_${frame_row_count}_east $site [expr {[$core_box xMax] + $gap_x}] $y \
+      $orient HORIZONTAL $side_sites $site_width
+  }
+  incr frame_row_count
+}
+puts [format "Frame of %d rows, %.2f um deep on the west and east and %.2f um on the north and south" \
+  $frame_row_count [expr {double($frame_sites * $site_width) / $units}] [expr {double($frame_rows * $row_height) / $units}]]
 
 # Find the pad of every name in the pad order, and check its cell
 proc find_pad {block name edge} {
@@ -213,8 +261,8 @@ add_global_connection -net VDD -pin_pattern {^vdd$} -power
 add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
-add_global_connection -net VDD -inst_pattern {u_core} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {u_core} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # Place the pads at a uniform pitch in pin order
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
@@ -317,7 +365,9 @@ add_pdn_ring -grid chip_grid -layers {TopMetal2 TopMetal1} \
   -widths $ring_width -spacings $ring_spacing -core_offsets $ring_core_offset
 add_pdn_stripe -grid chip_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -extend_to_core_ring -starts_with POWER
+add_pdn_stripe -grid chip_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_connect -grid chip_grid -layers {TopMetal1 TopMetal2}
+add_pdn_connect -grid chip_grid -layers {Metal1 TopMetal1}
 define_pdn_grid -macro -name core_pins -instances u_core -halo 0
 add_pdn_connect -grid core_pins -layers {TopMetal1 TopMetal2}
 pdngen
@@ -484,6 +534,10 @@ foreach edge $edges {
   }
 }
 puts "Joined 8 core supply pads to the ring"
+
+# Widen the core area to the frame of rows, once the ring is built around the partition
+# The placer sizes its grid from the core area and fails on rows outside it.
+$block setCoreArea [odb::Rect x $frame_left $frame_bottom $frame_right $frame_top]
 
 # Write the floorplan
 write_db $build_dir/floorplan.odb
