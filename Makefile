@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all lint bench latency xcheck function early-core early-chip floorplan-check ci
+.PHONY: all lint bench latency xcheck function early-core early-chip floorplan-check ci signoff signoff-core signoff-chip
 
 CI_FUNCTION ?= lock,design,bench,mutants
 
@@ -14,6 +14,8 @@ include flow/chip.mk
 include flow/route.mk
 -include formal/model.mk
 include tests/scan/scan.mk
+include tests/gatesim/gatesim.mk
+include checks/checks.mk
 
 # Lint the RTL of both levels
 lint:
@@ -72,3 +74,26 @@ ci-chip-early: chip-synth
 ci-floorplan: core-check
 
 ci-chip-floorplan: core-floorplan chip-floorplan
+
+# Sign-off: both levels from the RTL to GDS, the sign-off command at each, then the own checks
+# Every step runs even when one before it misses, so that one run shows every miss; the target
+# fails at the end if any step failed. A run of the sign-off command ends OPEN (exit 0) when all
+# that failed is on the pending list.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS := core-final signoff-core chip-final chip-gds chip-pads chip-picture signoff-chip own-checks scan-sim
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-core: core-final
+	signoff run signoff/serval_core.toml -j $(SIGNOFF_JOBS)
+
+signoff-chip: chip-final chip-gds
+	signoff run signoff/serval_chip.toml -j $(SIGNOFF_JOBS)

@@ -46,7 +46,6 @@ foreach inst [$block getInsts] {
 # Setup keeps a margin for the wires of new and resized cells, which are timed without parasitics
 # until they are routed.
 set start [clock seconds]
-global_route -start_incremental
 set_mode func
 upsize_clock_drivers 0.17 $stage
 buffer_clock_leaves 0.17 100 $stage
@@ -66,7 +65,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-if {[catch {detailed_placement} message]} {
+if {[catch {detailed_placement -max_displacement {1000 300}} message]} {
   puts "$stage: legalizing the new cells alone failed ($message), so every cell may move"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -88,7 +87,7 @@ foreach inst [$block getInsts] {
 set new_cells [llength [lmap inst [$block getInsts] {expr {[info exists before([$inst getName])] ? [continue] : 1}}]]
 puts "$stage: $new_cells new cells, $touched new, resized or moved"
 
-# Drop every signal wire, so that the router starts from the updated global routes
+# Drop every signal wire, so that the router starts from new global routes
 # With only the touched nets' wires dropped, the router stopped at once on wires of the first
 # detailed route that it reads as non-orthogonal (DRT-1010, such as tx_data[23] at its pin).
 foreach net [$block getNets] {
@@ -96,14 +95,34 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-# Route every net again along the updated global routes
+# Route globally again
+# An incremental global route took over 17 minutes to take up the new and moved cells, where a full
+# one takes 3 to 7, and every wire is dropped in any case.
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
+puts "$stage: global routing took [expr {[clock seconds] - $start}] s"
+
+# Put diodes on the global routes that break the antenna rules, with every other cell locked
+# Diodes placed after detailed routing cost a second detailed route of the whole core.
+set start [clock seconds]
+set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+global_connect
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "$stage: antenna repair on the global routes took [expr {[clock seconds] - $start}] s"
+
+# Route every net again
 set start [clock seconds]
 detailed_route -output_drc $reports/${stage}_drc.rpt -save_guide_updates -verbose 1
 puts "$stage: routing took [expr {[clock seconds] - $start}] s"
 
-# Repair antennas on the new wires, moving only the diodes
+# Repair the antennas that detailed routing left, moving only the diodes
 check_antennas -report_file $reports/${stage}_antennas_before.rpt
 if {[ant::antenna_violation_count] > 0} {
   set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
@@ -123,22 +142,9 @@ puts "$stage: [drt::detailed_route_num_drvs] violations left"
 check_antennas -report_file $reports/${stage}_antennas.rpt
 puts "$stage: [ant::antenna_violation_count] antenna violations"
 check_placement -verbose -report_file_name $reports/${stage}_check_placement.rpt
-
-write_db $::env(OUT_ODB)
-
-# Report slack on the new wires
-extract_scenes $reports/${stage}_after
-set handle [open $reports/${stage}_timing.rpt w]
-foreach scene $scenes {
-  foreach kind {max min} {
-    set line [slack_summary $scene $kind]
-    puts "$stage: $line"
-    puts $handle $line
-  }
-}
-close $handle
-report_checks -path_delay max -corner func_slow -group_path_count 3 -fields {slew cap fanout} \
-  -format full_clock_expanded > $reports/${stage}_setup_paths.rpt
-report_checks -path_delay min -corner func_fast -group_path_count 3 -fields {slew cap fanout} \
-  -format full_clock_expanded > $reports/${stage}_hold_paths.rpt
 report_design_area
+
+# Slack on the new wires is reported by the next stage, from an extraction in a session of its own
+# Extracted a second time in this session, the slow corner read -2.0 ns where a fresh session read
+# -0.6 on the same database.
+write_db $::env(OUT_ODB)

@@ -333,3 +333,69 @@ One ``line_clk`` port register (``g_rx[5].u_port.nibble_q[0]``) sees 3.42 ns of 
 extracted wires, so the port window must be measured again there. The layout was made from the
 placement of place-3, not from the RTL of the last commit, and sign-off has not been run on it.
 
+
+so-drt-1
+--------
+
+``signoff run --only timing`` on the layout of drt-1 (a run-time copy of the core's configuration
+pointed at it) took five minutes and failed three groups. Sign-off times the slow corner with the
+nominal extraction's capacitance times 1.12 and the fast corner with 0.88::
+
+    fail setup/func/slow_1p08V_125C: -0.5158 ns, u_timer.frame_cycle_q[2]/Q to u_egress_rotator.g_output[5].output_q[60]/D; 144 of 27691 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.30577 ns, g_tx[7].u_port.shift_q[9]/Q to g_tx[7].u_port.shift_q[13]/D; 167 of 27594 endpoints miss
+    fail hold/shift/slow_1p08V_125C: -2.3268 ns, rx_data[6] to u_ingress_rotator.g_port[0].input_q[6]/SCD; 719 of 27688 endpoints miss
+    fail port_skew/func/slow_1p08V_125C/line_clk: 0.68948 ns (at most 0.6), g_rx[5].u_port.nibble_q[0]/CLK at 3.414, mean 2.725
+    fail slew/func/typ_1p20V_25C: 384.43 ps (at most 150), g_tx[1].u_fifo.g_row[0].row_q[5]/CLK; 157 of 13368 pins over
+    fail port_buffers: 63 ports meet logic with no buffer or pad between
+
+Each has a cause in the flow. The flow repaired hold in the functional mode only, where the
+scan-in paths from ``rx_data`` to the chains of ``core_clk`` and ``spi_sclk`` have no hold check
+(their clocks are asynchronous there), and shift mode timed register paths between clocks whose D
+inputs shift does not capture. The tree builder hung small gated groups (bank write data, egress
+FIFO rows) on buffers in the central street up to 900 um from their registers. Placement had
+pulled ``g_rx[5]``'s registers away from their pins, and no stage buffered the ports.
+
+cts-7
+-----
+
+The tree is now built at the slow corner in one session (``flow/cts.tcl``) and repaired in a
+second over four scenes, ``func`` and ``shift`` at the slow and fast corners
+(``flow/cts_repair.tcl``), because the tree builder stops in its buffer characterization when
+several scenes are defined. Before the tree, every switching port gets a buffer (34 inputs, 36
+outputs) and the five ``line_clk`` port registers that stood more than 100 um from their pins are
+moved next to them. After the tree, the 387 clock pins with more than 150 ps of slew (on 110
+nets, all driven by the largest buffer) get 230 leaf buffers at the centres of their registers,
+and the SRAM trim takes one timing update a pass (six passes) instead of one a trial cell. Clusters
+span 150 um instead of 300. Shift mode gets hold exceptions between registers of different clocks
+only. cts-6, without the register moves, left the port registers at up to +0.624 ns::
+
+    cts: before repair shift_slow min WNS -2.035 TNS -96.121 failing 466
+    cts: 387 clock pins over 0.150 ns of slew on 110 nets, 230 leaf buffers added
+    cts: 0 clock pins over 0.150 ns of slew, 0 drivers upsized
+    [INFO RSZ-0032] Inserted 1593 hold buffers.
+    cts: func_slow max WNS 0.256 TNS 0.000 failing 0
+    cts: func_fast min WNS 0.050 TNS 0.000 failing 0
+    cts: shift_slow min WNS 0.050 TNS 0.000 failing 0
+    cts: line_clk port registers 43: 2.310 to 2.784 ns against a mean of 2.441 over all line_clk registers, so -0.131 to 0.343 from the mean
+
+The SRAMs lead their pin registers by 0.914 to 1.035 ns. The stage took 13 minutes.
+
+grt-7
+-----
+
+Global routing of cts-7 had no overflow and took 7 minutes on a loaded machine. Setup was repaired
+to +0.022 ns; hold misses on the routed estimate, as in grt-6, and is left to the timing ECO on
+extracted wires::
+
+    global_route: func_slow max WNS 0.022 TNS 0.000 failing 0
+    global_route: func_fast min WNS -0.786 TNS -168.852 failing 1041
+    global_route: shift_slow min WNS -1.351 TNS -44.260 failing 244
+    global_route: 685 antenna violations on the global routes
+
+drt-2
+-----
+
+Detailed routing of grt-7 converged with no violation in 27 minutes, with 707 antenna violations.
+The round of diodes that followed started the router again from about 8,000 violations, as long
+as the first route, so the run was stopped and antenna repair moved to the timing ECO, which
+routes every net again in any case. drt-3 is the same route without that round.
