@@ -49,7 +49,7 @@ The second is the pad ring's own length, with every pad followed by at least the
 =================  =========================================================  ===========
 Term               Source                                                     Value
 =================  =========================================================  ===========
-C                  core partition outline (routed partition)                  2,775.36 x 2,778.3 um
+C                  core partition outline (routed partition)                  2,776.8 x 2,782.08 um
 S                  seal ring offset                                           70 um
 B                  bond pad                                                   70 um
 P                  pad cell height (IO LEF)                                   180 um
@@ -61,9 +61,9 @@ N\ :sub:`max`      pads on the north and south edges                          25
 w\ :sub:`pad`      pad cell width (IO LEF)                                    80 um
 =================  =========================================================  ===========
 
-With these figures, D\ :sub:`core` is 2,775.36 + 2 x 376 = 3,527.36 um across and
-2,778.3 + 752 = 3,530.3 um high, while D\ :sub:`ring` is 640 + 25 x 81 = 2,665 um. The core sets
-the die, rounded up to whole microns: 3,528 x 3,531 um. The pad ring alone would allow a core of
+With these figures, D\ :sub:`core` is 2,776.8 + 2 x 376 = 3,528.8 um across and
+2,782.08 + 752 = 3,534.08 um high, while D\ :sub:`ring` is 640 + 25 x 81 = 2,665 um. The core sets
+the die, rounded up to whole microns: 3,529 x 3,535 um. The pad ring alone would allow a core of
 about 1.9 mm. With the planned 2,500 um core the same terms give a 17 um ring and a 3,248 um die.
 
 The seal ring offset follows from the kit's seal ring generator, whose metal ends 36.4 um inside

@@ -684,3 +684,34 @@ Sizing
 The totals are those of run place-5. The first synthesis was made at ``FIFO_DEPTH`` = 2 and at 3. Depth 3 adds about 2,700 logic cells,
 so depth 2, nearer the planned size, is built. The queue manager exceeds its estimate because every
 eligibility bit needs its own set and clear logic and two 256-way read trees select among them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e3c8018, the RTL that every layout of the first full pass was built
+from. From here on, every change to ``rtl/`` names the report, review finding or failing test that
+requires it. The first full pass set these outlines, which can join the limits as goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - ``serval_chip`` die
+     - 3,529
+     - 3,535
+     - 12.475
+   * - ``serval_core`` partition outline
+     - 2,776.80
+     - 2,782.08
+     - 7.725
+   * - ``serval_core`` rows (core area)
+     - 2,756.64
+     - 2,759.40
+     - 7.607
+
+The partition's outline comes from the core floorplan of run place-5, and the die from it by the
+chip's die formula (Serval-CSW chip, section Die size) in run chip-1.

@@ -1,4 +1,4 @@
-# Placed core picture
+# Core picture
 
 read_db $::env(IN_ODB)
 

@@ -14,7 +14,7 @@ route_openroad = @mkdir -p $(CORE_ROUTE_LOGS) $(CORE_ROUTE)/reports && echo "cor
   set -o pipefail && $(2) REPORTS=$(CORE_ROUTE)/reports $(OPENROAD) -no_init -exit $(1) 2>&1 | \
   tee $(CORE_ROUTE_LOGS)/$(3).log > /dev/null || { rm -f $@; exit 1; }
 
-.PHONY: core-cts core-grt core-drt core-eco core-eco2 core-final
+.PHONY: core-cts core-grt core-drt core-eco core-final core-routed-picture
 
 # Clock trees, then timing repair in both modes at both corners
 core-cts: $(CORE_ROUTE)/cts.odb
@@ -63,29 +63,29 @@ $(CORE_ROUTE)/eco.md5: $(CORE_ROUTE)/detail_route.odb core-stamp-force
 $(CORE_ROUTE)/eco.odb: $(CORE_ROUTE)/eco.md5
 	$(call route_openroad,flow/eco.tcl,IN_ODB=$(CORE_ROUTE)/detail_route.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC) STAGE=eco SETUP_MARGIN=$(CORE_SETUP_MARGIN) HOLD_MARGIN=$(CORE_HOLD_MARGIN),eco)
 
-# A second round of the timing ECO, on the first round's wires
-core-eco2: $(CORE_ROUTE)/eco2.odb
-
-$(CORE_ROUTE)/eco2.md5: $(CORE_ROUTE)/eco.odb core-stamp-force
-	@mkdir -p $(dir $@) && { md5sum flow/eco.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE)/eco.odb; \
-	  echo "margins $(CORE_SETUP_MARGIN) $(CORE_HOLD_MARGIN)"; } > $@.new && \
-	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(CORE_ROUTE)/eco2.odb: $(CORE_ROUTE)/eco2.md5
-	$(call route_openroad,flow/eco.tcl,IN_ODB=$(CORE_ROUTE)/eco.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC) STAGE=eco2 SETUP_MARGIN=$(CORE_SETUP_MARGIN) HOLD_MARGIN=$(CORE_HOLD_MARGIN),eco2)
-
 # Fill, hand-off views and the GDS
 # The views go to the core's build folder, where sign-off reads them.
 core-final: $(CORE_BUILD)/final.gds
 
-$(CORE_ROUTE)/final.md5: $(CORE_ROUTE)/eco2.odb core-stamp-force
-	$(call core_stamp,flow/finish.tcl flow/stream_gds.py $(CORE_ROUTE_TCL) $(CORE_ROUTE)/eco2.odb)
+$(CORE_ROUTE)/final.md5: $(CORE_ROUTE)/eco.odb core-stamp-force
+	$(call core_stamp,flow/finish.tcl flow/stream_gds.py $(CORE_ROUTE_TCL) $(CORE_ROUTE)/eco.odb)
 
 $(CORE_BUILD)/final.odb: $(CORE_ROUTE)/final.md5
-	$(call route_openroad,flow/finish.tcl,IN_ODB=$(CORE_ROUTE)/eco2.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC),finish)
+	$(call route_openroad,flow/finish.tcl,IN_ODB=$(CORE_ROUTE)/eco.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC),finish)
 
 $(CORE_BUILD)/final.gds: $(CORE_BUILD)/final.odb
 	@echo "core: flow/stream_gds.py -> $(CORE_ROUTE_LOGS)/stream_gds.log"
 	@set -o pipefail && $(KLAYOUT) -zz -rd def_file=$(CORE_BUILD)/final.def -rd gds_file=$@ \
 	  -rd tech_dir=$(CORE_ROUTE) -rd design=serval_core -r flow/stream_gds.py 2>&1 | \
 	  tee $(CORE_ROUTE_LOGS)/stream_gds.log > /dev/null || { rm -f $@; exit 1; }
+
+# Routed core picture
+core-routed-picture: doc/images/core_routed.png
+
+$(CORE_ROUTE)/picture.md5: $(CORE_BUILD)/final.odb core-stamp-force
+	$(call core_stamp,flow/picture.tcl $(CORE_BUILD)/final.odb)
+
+doc/images/core_routed.png: $(CORE_ROUTE)/picture.md5
+	@mkdir -p $(CORE_ROUTE_LOGS) && echo "core: flow/picture.tcl -> $@"
+	@QT_QPA_PLATFORM=offscreen IN_ODB=$(CORE_BUILD)/final.odb OUT_PNG=$@ \
+	  $(OPENROAD) -no_init -gui -exit -log $(CORE_ROUTE_LOGS)/picture.log flow/picture.tcl || { rm -f $@; exit 1; }

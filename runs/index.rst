@@ -399,3 +399,67 @@ Detailed routing of grt-7 converged with no violation in 27 minutes, with 707 an
 The round of diodes that followed started the router again from about 8,000 violations, as long
 as the first route, so the run was stopped and antenna repair moved to the timing ECO, which
 routes every net again in any case. drt-3 is the same route without that round.
+
+drt-3
+-----
+
+The same route as drt-2 without the antenna round: no violation left by the router after 24
+minutes, 707 antenna violations. On a fresh extraction with sign-off's corner scaling the layout
+read -1.36 ns of setup at 982 endpoints and -2.33 ns of hold at the slow corner, far from the
++0.022 ns of the global-route estimate. The worst paths are weak cells on long detailed routes,
+such as an ``sg13g2_inv_1`` that drives 0.32 pF with 2.0 ns of slew in the queue manager's
+decision path.
+
+eco-1
+-----
+
+The timing ECO (``flow/eco.tcl``) extracts the routed wires, repairs slew and capacitance, setup
+with a 0.3 ns margin and hold with 0.05 ns in all four scenes, legalizes the new and resized cells
+with every other cell locked, drops every signal wire, routes globally and detailed again, and
+puts diodes on the global routes before the detailed route::
+
+    [INFO RSZ-0094] Found 1708 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 70 instances: 70 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 875 hold buffers.
+    eco: 2502 new cells, 2607 new, resized or moved
+    [INFO GRT-0302] Inserted 542 jumpers for 458 nets.
+    [INFO GRT-0015] Inserted 417 diodes.
+    eco: routing took 1045 s
+    [INFO GRT-0015] Inserted 366 diodes.        (second round, on the 180 nets left)
+    eco: 0 violations left
+    eco: 14 antenna violations
+
+Two approaches failed on the way. With only the touched nets' wires dropped, the router stopped
+at once (DRT-1010, wires of the first route read as non-orthogonal, such as ``tx_data[23]`` at
+its pin), and an incremental global route had not taken up the new and moved cells after 17
+minutes, where a full one takes 6. The ECO's own report after the second extraction in its
+session read -2.0 ns at the slow corner where the next stage's fresh session read -0.6 ns on the
+same database, so the ECO no longer reports after routing.
+
+final-2
+-------
+
+``flow/finish.tcl`` on eco-1 wrote ``build/core/final.*``, the layout of this pass, with a fresh
+extraction (``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``)::
+
+    finish: func_slow max WNS -0.597 TNS -2.341 failing 13
+    finish: func_slow min WNS -0.759 TNS -17.515 failing 75
+    finish: func_fast min WNS -0.386 TNS -7.781 failing 165
+    finish: shift_slow min WNS -0.759 TNS -17.643 failing 79
+    [INFO ANT-0002] Found 14 net violations.
+    Design area 4040803 um^2 53% utilization.
+
+eco-2
+-----
+
+A second ECO round on eco-1 repaired the 13 setup and 165 hold endpoints (483 new cells), but its
+full reroute moved enough long nets that the result was worse, so it was not used::
+
+    finish: func_slow max WNS -2.122 TNS -613.806 failing 1129
+    finish: func_fast min WNS -0.456 TNS -29.906 failing 139
+
+An ECO that routes every net again did not converge in this pass, because the routes of the
+long nets between the rotators and the banks change from one route to the next. The next ECO must
+keep untouched wires, which needs the router to read its own wires back (DRT-1010 above), and the
+stages before routing need wire parasitics calibrated to the extraction, so that the drivers of
+long nets are sized for the wires they get.

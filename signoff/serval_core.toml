@@ -1,5 +1,5 @@
 # Serval-CSW core partition
-include = "signoff/serval_core.limits.toml"
+include = ["signoff/serval_core.limits.toml", "signoff/coverage.toml"]
 design = "designs/serval_core.json"
 patience = 4
 
@@ -99,33 +99,56 @@ modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 90.0
 
-# Coverage exclusions
-[[coverage.exclude]]
-module = "serval_queue_manager"
-text = ["if (in_read_valid_q[q][1]) begin"]
-reason = "A port takes its next copy only after it has issued all eight chunks of the one before, one per rotator slot over at least 14 cycles, and copy_done follows a last issue by four cycles, so a take and a done never meet while two copies are in read."
+# Scan chains stitched in the layout, compared in the functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "Scan flip-flops replace the plain ones after the floorplan and are stitched by location after global placement; the tx_data scan multiplexers select the chains only with test_mode high."
 
-[[coverage.exclude]]
-module = "serval_queue_table_access"
-text = ["default: captured = 32'h0000_0000;"]
-reason = "The register decoder issues only the table selects 0 to 3 (connection, queue, descriptor and link tables)."
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_regs.u_select_sync.stage1_q"]
+reason = "The core arms the SPI port only after a two-stage synchronizer has seen chip select high."
 
-[[coverage.exclude]]
-module = "serval_reset_ctrl"
-text = ["assign switch_rst_n = test_mode ? rst_n : switch_q;", "assign line_port_rst_n = test_mode ? rst_n : port_q;"]
-reason = "test_mode is held low in operation, and its arm only hands rst_n to the flops for scan. The scan shift simulation on the netlist exercises it."
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_rx[*].u_fifo.read_pointer_q", "g_rx[*].u_fifo.write_pointer_q", "g_tx[*].u_fifo.read_pointer_q", "g_tx[*].u_fifo.write_pointer_q", "line_hold", "u_regs.acknowledge_q", "u_resets.line_held_q", "u_spi.request_q"]
+reason = "Gray-coded FIFO pointers, the line hold and its answer, and the SPI request and acknowledge toggles each pass a two-stage synchronizer."
 
-[[coverage.exclude]]
-module = "serval_reset_sync"
-text = ["assign rst_n_out = test_mode ? rst_n : stage2_q;"]
-reason = "test_mode is held low in operation, and its arm only hands rst_n to the flops for scan. The scan shift simulation on the netlist exercises it."
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_resets.port_q", "u_resets.switch_q", "u_resets.u_line_reset_sync.stage2_q"]
+reason = "Each FIFO side is reset from its own domain and held by the other side's reset through a reset synchronizer."
 
-[[coverage.exclude]]
-module = "serval_spi"
-text = ["frame_rst_n = test_mode ? rst_n : (rst_n & spi_enable & !spi_cs_n);"]
-reason = "test_mode is held low in operation, and its arm only hands rst_n to the flops for scan. The scan shift simulation on the netlist exercises it."
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_resets.u_core_reset_sync.*", "u_resets.u_line_reset_sync.*"]
+reason = "rst_n asserts the core and line domains asynchronously and is released through a reset synchronizer in each."
 
-[[coverage.exclude]]
-module = "serval_spi"
-text = ["data_q <= (answered_q || (issued_q && acknowledge_sync)) ? spi_read_data : 32'd0;"]
-reason = "A read is requested at edge 16 and loaded at edge 24. At 10 MHz or less, with 100 ns between frames, the previous handshake has closed by edge 16 and the core answers a table read within about 400 ns, so the zero arm needs an SCLK faster than the interface allows."
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_regs.armed_q"]
+to = ["u_spi.*"]
+reason = "spi_sclk runs only inside a frame, so the SPI logic has no synchronizer. Its reset is rst_n with the core's arm bit and chip select, and arm rises once after the core has seen chip select high; every release comes at least half an SCLK period before the frame's first edge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data_q"]
+to = ["u_spi.data_q"]
+reason = "Read data is held in the core until the acknowledge toggle, synchronized into spi_sclk, lets the frame load it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.write_q", "u_spi.held_data_q", "u_spi.held_address_q"]
+to = ["u_regs.command_write_q", "u_regs.command_data_q", "u_regs.command_address_q"]
+reason = "The SPI command is held in spi_sclk registers until the request toggle, synchronized into core_clk, lets the core capture it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_tx[*].u_fifo.g_row[*].row_q", "g_rx[*].u_fifo.g_row[*].row_q"]
+reason = "FIFO words are read only from rows that the synchronized write pointer shows written."
