@@ -88,14 +88,20 @@ the same way (A1 to A9).
      - The line-clock trunk aims at about 2 ns at the slow corner; delay cells at the port flops
        cover the rest on ``rx_``, ``spi_`` and scan-in paths
      - hold in ``func`` and ``shift`` at the slow and fast corners after the clock tree, both
-       levels
+       levels. On the routed partition (run so-core-2) one scan-in path misses, ``rx_data[11]`` to
+       ``u_ingress_rotator.g_port[1].input_q[2]/SCD`` by 0.024 ns in shift at the slow corner, and
+       no functional ``rx_`` or ``spi_`` path does; the chip (so-chip-1) meets hold at every pad.
+       The partition still misses hold on 56 to 118 register paths from clock-branch skew
+       (signoff/pending)
    * - R10
      - The 1024x64 needs 1.05 ns of hold on its inputs and 0.85 ns on the address at the slow
        corner, more than a register at the pins gives, on about 760 pins
      - low
      - The SRAM clock pins lead their pin registers by about 1 ns, which also widens the read
        path, and delay cells cover what remains; the sizing has a row for them
-     - hold at the SRAM pins after the clock tree; cell count against the sizing table
+     - hold at the SRAM pins after the clock tree; cell count against the sizing table. The routed
+       SRAMs lead their pin registers by 0.91 to 1.04 ns (run cts-7), and no SRAM input is among the
+       hold misses of so-core-2 at any corner
    * - R11
      - The core plus 320 um a side puts the pad row on the partition's edge, with no room for the
        chip's core ring
@@ -103,13 +109,16 @@ the same way (A1 to A9).
      - The die adds the ring's widths, spacing and offset on each side, with the ring width
        derived from the 1% chip drop
      - the chip floorplan stage in CI, which builds the die from these terms and stops on a pad
-       or ring fault; the chip's grid and drop checks (not yet run)
+       or ring fault; the chip's grid and ir items pass (so-chip-1, without the partition's own
+       current in the chip's drop), and the supply pads' own check (``make check-power-pads``)
    * - R12
      - Sign-off holds port registers within 600 ps of the mean arrival of all ``line_clk``
        registers, not of the port registers alone
      - low
      - The limit is stated that way and the line-clock tree is balanced across all its registers
-     - the port-skew item of ``signoff run`` at both levels
+     - the port-skew item of ``signoff run`` at both levels and ``make check-line-clock``. Open
+       on the routed partition: 0.882 ns of skew and 3.94 ns of insertion at
+       ``g_rx[5].u_port.nibble_q[0]`` (so-core-2, own-1)
    * - S1
      - A backlogged multicast connection on ports 0 and 1 with unicast traffic on each makes the
        slower port hold the connection's head. Both ports idle with cells queued, and the

@@ -83,7 +83,7 @@ tree. Area is that of standard cells and SRAMs together.
      -
      -
      -
-   * - `grt-2`_
+   * - `grt-2 <grt-2 and grt-3_>`_
      - as cts-4
      - global route
      -
@@ -92,7 +92,7 @@ tree. Area is that of standard cells and SRAMs together.
      - 6,223
      -
      -
-   * - `grt-3`_
+   * - `grt-3 <grt-2 and grt-3_>`_
      - as cts-4
      - global route
      -
@@ -128,6 +128,69 @@ tree. Area is that of standard cells and SRAMs together.
      - 0
      -
      - 3.76
+   * - `cts-7`_
+     - e3c8018
+     - clock tree, both modes
+     - +0.256
+     - 0
+     - +0.050
+     -
+     -
+     - 3.99
+   * - `grt-7`_
+     - e3c8018
+     - global route
+     - +0.022
+     - 0
+     - -0.786 (fast)
+     - 0
+     -
+     - 4.00
+   * - `drt-3`_
+     - e3c8018
+     - detailed route, extracted
+     - -1.36
+     - -253.5
+     - -2.33
+     -
+     - 0 (707 antenna)
+     -
+   * - `eco-1`_ and `final-2`_
+     - e3c8018
+     - timing ECO, extracted
+     - -0.597
+     - -2.34
+     - -0.759
+     - 0
+     - 0 (14 antenna)
+     - 4.04
+   * - `eco-2`_
+     - e3c8018
+     - second ECO (not used)
+     - -2.122
+     - -613.8
+     - -0.560
+     - 0
+     -
+     -
+   * - `so-core-1 and so-core-2`_
+     - e3c8018
+     - sign-off of final-2
+     - -0.416
+     - -0.52
+     - -0.716
+     -
+     - 14 antenna nets
+     - 4.04
+   * - `so-chip-1`_
+     - e3c8018
+     - sign-off of chip-1
+     - -0.151 (output)
+     -
+     - met
+     -
+     - LVS stopped
+     -
 
 synth-depth
 -----------
@@ -463,3 +526,76 @@ long nets between the rotators and the banks change from one route to the next. 
 keep untouched wires, which needs the router to read its own wires back (DRT-1010 above), and the
 stages before routing need wire parasitics calibrated to the extraction, so that the drivers of
 long nets are sized for the wires they get.
+
+so-core-1 and so-core-2
+-----------------------
+
+``signoff run signoff/serval_core.toml`` in full on final-2. The first run (stopped after its
+function and layout groups, to save the rest for the second) failed crossings, for want of
+``[[crossing]]`` entries, equiv and rtl, for want of the ``[[inserted]]`` scan entry, and
+exceptions, on two shift-mode false paths between ``line_clk`` and ``spi_sclk`` registers that
+match no path. The second run, with those entries and without the two exceptions, gave::
+
+    PASS lock, design, size, structure, placement, grid, crossings, equiv, parasitics, bench,
+         corners, constrained, exceptions, sdc, coverage, routing, power, macros, ir, gatesim, lvs
+    OPEN mutants      25 of 30 caught (83.3%, bar 85%)
+    FAIL antenna      14 nets, worst ratio 539 on Metal4
+    FAIL electrical   slew 228 pins at the slow corner (worst scan_en at a clock gate, 5.40 ns),
+                      capacitance 132 pins (worst 1009 fF on a placement buffer)
+    FAIL slack        setup -0.416 ns (5 endpoints); hold -0.716 ns slow (56), -0.409 ns fast (118)
+    FAIL clocks       port_skew 0.882 ns slow, 0.660 ns typical, at g_rx[5].u_port.nibble_q[0]
+    FAIL rtl          5,315 registers, 84 resets and 72 SRAM mask inputs reported different
+
+Clock-pin slew now passes at the typical corner (so-drt-1: 384 ps). The rtl items stand against
+a passing equiv and gatesim on both netlists, so their cause is still to be found. The drc result
+is recorded below once the deck has finished.
+
+chip-1
+------
+
+The chip flow on final-2's views: the partition's abstract and three timing views (one session a
+corner; the largest clock-to-output falls from slow to typical to fast at every output), the
+frame rows with 77 antenna diodes and 2 pad-net buffers, routing of 79 nets on Metal1 to Metal3
+with no router or antenna violation, bond pads, seal ring and tiled fill. The die is
+3,529 x 3,535 um, from the partition's outline by the die formula. The fill step takes about
+20 minutes.
+
+so-chip-1
+---------
+
+``signoff run signoff/serval_chip.toml`` in full on chip-1::
+
+    PASS lock, size, structure, equiv, rtl, placement, antenna, parasitics, grid, clocks,
+         constrained, sdc, electrical, exceptions, corners, design, macros, power, bench, coverage, ir
+    FAIL crossings    rx_data, spi_cs_n and rst_n into the partition, unlisted (entries added since)
+    FAIL slack        output setup -0.151 ns, spi_cs_n to spi_miso through the enable and the pad
+    FAIL lvs          184 cells reported away from their database positions, bond pads first
+    FAIL routing      top_layer: the 76 signal ports on the bond pads' TopMetal2
+    FAIL gatesim      22 of 24 items, every run from random start 2 (ID register reads 0)
+    FAIL mutants      23 of 30 caught (76.7%)
+
+The gate-level failure has one cause: the SPI flip-flops, whose clock stops during reset, are
+reset by a falling edge of their reset in the partition's RTL, which the top simulates, and a
+random start with ``rst_n`` already low gives no edge. The bond pads in the GDS are centred where
+the pad list puts them, so the LVS position report is not yet understood.
+
+own-1
+-----
+
+The own checks on final-2 and chip-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-utilization``
+     - PASS, 53.12% (64,789 cells, 1,589,039 um2, and 12 SRAMs over 7,606,672 um2)
+   * - ``check-line-clock``
+     - FAIL at the slow corner: 3.944 ns from the partition pin and 3.541 ns from the pad, both at
+       g_rx[5].u_port.nibble_q[0]; 2.673 and 1.678 ns at typical and fast from the pin
+   * - ``check-flat-timing``
+     - FAIL: func setup -0.597 ns (14 endpoints) slow; hold -0.759 ns (73) slow and -0.386 ns
+       (192) fast; shift hold -0.759 ns slow and -0.386 ns fast; shift setup met
+   * - ``latency``
+     - PASS, every read 6 cycles, every write at most 4

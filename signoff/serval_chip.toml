@@ -68,3 +68,23 @@ name = "serval_core"
 lef = "build/core/abstract/serval_core.lef"
 gds = "build/core/final.gds"
 lib = { slow_1p08V_125C = "build/core/abstract/serval_core_slow.lib", typ_1p20V_25C = "build/core/abstract/serval_core_typ.lib", fast_1p32V_m40C = "build/core/abstract/serval_core_fast.lib" }
+
+# Asynchronous inputs into the core partition, whose own crossings check proves the schemes inside it
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.spi_cs_n"]
+reason = "Chip select reaches core_clk only through the partition's two-stage synchronizer (u_regs.u_select_sync)."
+
+[[crossing]]
+scheme = "other"
+from = ["rx_data"]
+to = ["u_core.rx_data"]
+reason = "rx_data is line_clk data and, in shift mode only, the scan input of chains of every clock; the functional mode bounds the scan-in paths to the other clocks, whose flip-flops capture SCD only while scan_en is high."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.rst_n"]
+reason = "rst_n asserts every domain of the partition asynchronously and is released through a reset synchronizer in each (the SPI logic is released before its first SCLK edge), as the partition's crossings check shows."
+

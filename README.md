@@ -8,54 +8,78 @@ port (mode 0, 10 MHz) programs the connection table and reads the counters. The 
 `serval_chip`, is a 92-pad ring around one hardened partition, `serval_core`, which holds all the
 logic and the 12 SRAMs.
 
-<img src="doc/images/core_placed.png" width="400" alt="Placed serval_core">
+<img src="doc/images/core_routed.png" width="400" alt="Routed serval_core"> <img src="doc/images/chip.png" width="400" alt="serval_chip">
 
-*The placed core partition (2.75 x 2.76 mm): eight banks in two columns about the central street,
-the spine of rotators and table SRAMs across the middle. Made by `flow/picture.tcl` from run
-place-5 of runs/index.rst, RTL of commit e3c8018.*
+*Left: the routed core partition (2,776.8 x 2,782.08 um), eight banks in two columns about the
+central street and the rotators and table SRAMs across the middle. Right: the chip (3,529 x
+3,535 um) with its pad ring, bond pads and core ring. Made by `flow/picture.tcl` (run final-2) and
+`flow/chip_picture.tcl` (run chip-1) of runs/index.rst, RTL of commit e3c8018. The pad list is in
+doc/pads.rst and the bond diagram in doc/images/bond_diagram.png.*
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/index.rst`, on the RTL of
-the commit given there. The design is **not signed off**: the full `signoff run` has not been run
-at either level, and the core has not been routed to the end.
+The first full pass took both levels from the RTL of commit e3c8018 to routed databases and GDS,
+and ran `signoff run` in full on each. The design is **not signed off**: both runs end with
+SIGNOFF FAIL, and every failing item is listed with its figure and cause in `signoff/pending`.
+Figures below come from the runs named in the last column (runs/index.rst), on the flow of
+commit c4b2d78 or later.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | bench run `throughput`, `FIGURE cell_cycles` |
-| Bank read latency | at most 6 core cycles, equal for every bank | 6 on every bank | `make latency` (tests/latency) |
-| Bank write latency | at most 4 core cycles | 4 on every bank | `make latency` |
-| Core clock at placement | 100 MHz at 1.08 V, 125 C, within 5% | WNS +0.047 ns, line +4.11, SPI +1.62 | run place-5 |
-| Shift mode at placement | 20 MHz | no negative slack | run place-5 |
-| Size | about 31,000 cells | 37,616 logic cells (48,321 with buffers and ties), 13,394 flip-flops | synthesis of run place-5 |
-| SRAMs and pads | 12 SRAMs, 92 pads | 12, 92 | netlists |
-| Core | near-square, 52% utilization | 2,754.72 x 2,755.62 um, 49% placed | run place-5 |
-| Die | larger of core and pad ring | 3,527 x 3,531 um (core-limited) | doc/chip.rst |
-| Scan | full scan, at most 32 chains | 32 chains; shift check 32 passed on the placed netlist of the RTL before commit 44e36d4 | `make scan-sim` |
-| Line-clock insertion | at most 3.5 ns to every port flop | 2.73 ns at most, port registers within 0.29 ns of the mean (placement-estimated wires) | run cts-4 |
-| Static IR drop | 1% chip, 2% partition | estimates only (chip ring 0.96%, partition 0.05%) | doc/chip.rst, doc/floorplan.rst |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both levels; early passes at both | CI |
+| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | bench run `throughput` |
+| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and 4 | `make latency` |
+| Size | about 31,000 cells, at most 62,000 | 37,616 logic cells, 48,321 with buffers and ties (synthesis); 64,789 after layout | synthesis of place-5; own utilization check |
+| Utilization | 52% | 53.12% (standard cells and SRAMs over the core) | `make check-utilization` on final-2 |
+| Core setup at 100 MHz, slow corner | no negative slack | -0.416 ns on 5 of 27,738 endpoints | so-core-2 |
+| Core hold, slow and fast | no negative slack | -0.716 ns (56 endpoints) slow, -0.409 ns (118) fast, in both modes | so-core-2 |
+| Clock-pin slew | 150 ps at typical | met | so-core-2, clocks |
+| Line-port registers | within 600 ps of the mean of all `line_clk` registers | 0.882 ns at g_rx[5].u_port.nibble_q[0] (2 of 69 over) | so-core-2, clocks |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 3.944 ns at the partition pin, 3.541 ns from the pad (same register); 2.67 and 1.68 ns at typical and fast | `make check-line-clock` on final-2 and chip-1 |
+| Scan | at most 32 chains, one clock each | 32 chains; shift check passed on the first routed netlist | `make scan-sim` |
+| Gate-level runs | every bench run on both netlists | core: 24 of 24; chip: 2 of 24 (random start 2) | so-core-2, so-chip-1 |
+| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions (99.5% and 98.4% before) | coverage at both levels |
+| Mutants | 85% of 30 | 25 of 30 (core), 23 of 30 (chip) | mutants at both levels |
+| Static IR drop | 2% partition, 1% chip | both pass (chip without the partition's own current) | ir at both levels |
+| DRC, LVS | clean | core LVS passes; chip LVS stops on cell positions; DRC see runs/index.rst | so-core-2, so-chip-1 |
+| Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | so-core-2, so-chip-1 |
+
+## RTL freeze
+
+The RTL is frozen at commit e3c8018. Every later change to `rtl/` names the report, review
+finding or failing test that requires it. The outlines of this pass, which can join the limits as
+goals: die 3,529 x 3,535 um (12.475 mm2), partition 2,776.80 x 2,782.08 um (7.725 mm2), partition
+rows 2,756.64 x 2,759.40 um (7.607 mm2). doc/plan.rst gives them with the runs that set them.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-(`doc/design_review.rst`), the Murphi models of the queue manager (`make model`), the reference
-model and the twelve-run testbench, which passes on the RTL, the whole RTL at full size, the
-constraints of both modes at both levels, synthesis, scan insertion, floorplan, power grid and
-placement of the core with timing met at the slow corner, the chip's pad ring and floorplan, and
-the own checks for bank latency, four-state outputs after reset, scan shift and the floorplan.
+Closed: the specification, interface and review table, the Murphi models, the reference model and
+testbench (12 runs, 100% line and branch coverage), the whole RTL, constraints of both modes at
+both levels, synthesis, scan, floorplan, power grid, placement, clock trees, routing and GDS of the
+partition, its hand-off views (abstract and one timing view per corner, each in its own session),
+the chip's placement, routing, bond pads, seal ring and fill, the pad list and bond diagram, and
+the own checks of utilization, line-clock insertion, supply pads, flat timing and bank latency
+(`make own-checks`, each seen to fail on a bad input with `make own-checks-bad`). At the partition,
+sign-off passes lock, design, bench, coverage, gatesim, size, equiv, structure, crossings,
+placement, macros, grid, routing, power, ir, lvs, corners, parasitics, constrained, sdc and
+exceptions.
 
-Open:
+Open, each in `signoff/pending`:
 
-- The mutant bar: 23 of 30 mutants caught, short of 26 (`signoff/pending`).
-- The core's clock tree meets setup and hold on placement-estimated wires (run cts-4). A first
-  layout was routed to the end (run drt-1, from the placement of place-3): no router violation,
-  but 49 antenna nets, setup -0.25 ns on 2 endpoints and hold misses at 45 (slow) and 461 (fast)
-  endpoints on its extraction, because the clock routes cannot cross the SRAMs on Metal4. The
-  full `signoff run` at both levels has not been run.
-- The chip's routing, seal ring and fill, the pad list and bond diagram, coverage, flat timing,
-  the line-clock insertion and port-skew checks on the final layout, and the IR-drop and
-  electromigration checks.
+- Partition timing: setup -0.416 ns on 5 endpoints, hold misses at 56 to 118 endpoints, and
+  0.882 ns of line-port skew, with the line-clock insertion at 3.94 ns. The timing ECO routes every
+  net again, and its second round made setup worse (run eco-2), because long routed nets change
+  from route to route; the line clock needs its own trunk along the ports.
+- Partition electrical: slew on the scan-enable tree (under case analysis in both modes, so no
+  stage buffered it) and capacitance on long placement buffers; 14 antenna nets.
+- Partition rtl check: registers, resets and SRAM mask inputs reported different from the RTL,
+  although equiv and gatesim pass; the cause is not yet found.
+- Chip: the bond-pad ports on TopMetal2 against the locked Metal5 top layer (the limit does not
+  fit wire-bonded pads), LVS cell positions, one SPI output path (-0.151 ns), gatesim from one
+  random start, mutants, and the levels check, which waits for the partition.
+- Flat timing and the supply pads' check: see runs/index.rst for the figures of this pass.
+- `make signoff` has been run stage by stage in the working build; a run from a clean checkout has
+  not been made.
 - The queue manager is about 2.3 times its planned size, so the design is about 21% over the
   planned 31,000 logic cells.
 
@@ -63,30 +87,34 @@ Open:
 
 The tools are those of this machine: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 KLayout, and the project's sign-off command `signoff`, which judges every result and which the
-project needs. The IHP SG13G2 kit is read from `$PDK_ROOT`. The Murphi models need Debian's
-`rumur` package.
+project needs. The IHP SG13G2 kit is read from `$PDK_ROOT` and OpenROAD-flow-scripts' utilities
+from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench and mutants checks at the partition, lock, design and bench at the chip, the core flow through global placement, early sign-off at both levels, and the floorplan check |
+| `make ci` | Sign-off's lock, design, bench and mutants checks at the partition, lock, design and bench at the chip, the core flow through global placement, early sign-off at both levels, and the floorplan checks |
+| `make signoff` | Both levels from the RTL to GDS, `signoff run` at each, the pad list, pictures, own checks and the scan shift check |
 | `make bench` | The twelve testbench runs on the RTL |
-| `make latency`, `make xcheck`, `make scan-sim` | Bank latency, four-state check after reset, scan shift through every chain |
+| `make own-checks`, `make own-checks-bad` | The own checks, and each check on its bad input |
+| `make latency`, `make xcheck`, `make scan-sim`, `make gatesim` | Bank latency, four-state check after reset, scan shift on the final netlist, sign-off's gate-level check |
 | `make model` | The Murphi models of the queue manager (outside CI, about 7 minutes) |
-| `make core-place`, `make core-picture` | The core flow through detailed placement, and its picture |
-| `make chip-floorplan` | The chip's pad ring and floorplan |
+| `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-eco`, `core-final` | The core flow by stage |
+| `make core-abstract`, `chip-final`, `chip-gds`, `chip-pads` | The partition's views, the chip flow, its GDS and pad list |
 
 `build/` holds every result and is not part of the repository. Make it a link to a folder of
 your own (for example under `/var/cache`) before a long run. Each stage keeps an MD5 list of its
-inputs and runs again only when one of them changes.
+inputs and runs again only when one of them changes. The core flow takes about three hours on 8
+threads, most of it in the two detailed routes.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `model/`, `tests/` | Testbench, reference model, own checks and test inputs |
+| `tb/`, `model/`, `tests/` | Testbench, reference model, scan and latency checks |
+| `checks/` | Own checks of targets that sign-off does not measure |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
+| `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, and their make rules |
 | `formal/` | Murphi models |
 | `signoff/`, `design.json`, `designs/` | Sign-off configurations, the specification's limits, open items |
-| `doc/` | Specification, interface, review table, floorplan, chip, testbench plan, protocol models |
+| `doc/` | Specification, interface, review table, floorplan, chip, pad list, checks, testbench plan, protocol models |
 | `runs/` | The run table and records |
