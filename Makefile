@@ -78,15 +78,31 @@ ci-chip-floorplan: core-floorplan chip-floorplan
 # Sign-off: both levels from the RTL to GDS, the sign-off command at each, then the own checks
 # Every step runs even when one before it misses, so that one run shows every miss; the target
 # fails at the end if any step failed. A run of the sign-off command ends OPEN (exit 0) when all
-# that failed is on the pending list.
+# that failed is on the pending list. The core's sign-off run and the chip's build run side by
+# side; the chip's sign-off run waits for the core's, whose verdict its levels check reads, and
+# runs alone, since its DRC deck needs about 20 GB.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS ?= build/signoff/steps
 SIGNOFF_STEPS := core-final signoff-core chip-final chip-gds chip-pads chip-picture signoff-chip own-checks scan-sim
 
 signoff:
-	@passed=0; failed=0; \
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.result; \
+	run_steps() { \
+	  for step in "$$@"; do \
+	    echo "signoff: $$step -> $(SIGNOFF_LOGS)/$$step.log ($$(date -u +%H:%M))"; \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	    echo "$$verdict" > $(SIGNOFF_LOGS)/$$step.result; \
+	    echo "signoff: $$step $$verdict ($$(date -u +%H:%M))"; \
+	  done; \
+	}; \
+	run_steps core-final; \
+	run_steps signoff-core & \
+	run_steps chip-final chip-gds chip-pads chip-picture & \
+	wait; \
+	run_steps signoff-chip own-checks scan-sim; \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
