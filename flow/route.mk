@@ -14,7 +14,7 @@ route_openroad = @mkdir -p $(CORE_ROUTE_LOGS) $(CORE_ROUTE)/reports && echo "cor
   set -o pipefail && $(2) REPORTS=$(CORE_ROUTE)/reports $(OPENROAD) -no_init -exit $(1) 2>&1 | \
   tee $(CORE_ROUTE_LOGS)/$(3).log > /dev/null || { rm -f $@; exit 1; }
 
-.PHONY: core-cts core-grt core-drt core-eco core-final core-routed-picture
+.PHONY: core-cts core-grt core-drt core-eco core-patch core-final core-routed-picture
 
 # Clock trees, then timing repair in both modes at both corners
 core-cts: $(CORE_ROUTE)/cts.odb
@@ -62,6 +62,32 @@ $(CORE_ROUTE)/eco.md5: $(CORE_ROUTE)/detail_route.odb core-stamp-force
 
 $(CORE_ROUTE)/eco.odb: $(CORE_ROUTE)/eco.md5
 	$(call route_openroad,flow/eco.tcl,IN_ODB=$(CORE_ROUTE)/detail_route.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC) STAGE=eco SETUP_MARGIN=$(CORE_SETUP_MARGIN) HOLD_MARGIN=$(CORE_HOLD_MARGIN),eco)
+
+# Timing patch on the extracted wires, with every unchanged wire held
+# The patch session repairs and legalizes, the changed nets are routed with every other net held
+# as special wiring, and their routing is spliced back into the patched DEF.
+CORE_PATCH_THREADS ?= 8
+CORE_PATCH := $(CORE_ROUTE)/patch
+core_patch_env = THREADS=$(CORE_PATCH_THREADS) STAGE=patch REPORTS=$(CORE_ROUTE)/reports
+
+core-patch: $(CORE_ROUTE)/patch.odb
+
+$(CORE_PATCH)/patched.md5: $(CORE_ROUTE)/eco.odb core-stamp-force
+	@mkdir -p $(dir $@) && { md5sum flow/eco_patch.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE)/eco.odb; \
+	  echo "margins 0.1 $(CORE_HOLD_MARGIN)"; } > $@.new && \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CORE_PATCH)/patched.def: $(CORE_PATCH)/patched.md5
+	$(call route_openroad,flow/eco_patch.tcl,$(core_patch_env) IN_ODB=$(CORE_ROUTE)/eco.odb OUT_ODB=$(CORE_PATCH)/patched.odb OUT_DEF=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC) SETUP_MARGIN=0.1 HOLD_MARGIN=$(CORE_HOLD_MARGIN),patch)
+
+$(CORE_PATCH)/route.md5: $(CORE_PATCH)/patched.def core-stamp-force
+	$(call core_stamp,flow/eco_wires.py flow/eco_route.tcl flow/eco_merge.tcl $(CORE_PLATFORM) $(CORE_PATCH)/patched.def)
+
+$(CORE_ROUTE)/patch.odb: $(CORE_PATCH)/route.md5
+	python3 flow/eco_wires.py hold $(CORE_PATCH)/patched.def $(CORE_PATCH)/held.def $(CORE_PATCH)/nets.txt || { rm -f $@; exit 1; }
+	$(call route_openroad,flow/eco_route.tcl,$(core_patch_env) HELD_DEF=$(CORE_PATCH)/held.def OUT_DEF=$(CORE_PATCH)/routed.def,patch_route)
+	python3 flow/eco_wires.py splice $(CORE_PATCH)/patched.def $(CORE_PATCH)/routed.def $(CORE_PATCH)/spliced.def || { rm -f $@; exit 1; }
+	$(call route_openroad,flow/eco_merge.tcl,$(core_patch_env) SPLICED_DEF=$(CORE_PATCH)/spliced.def OUT_ODB=$@,patch_merge)
 
 # Fill, hand-off views and the GDS
 # The views go to the core's build folder, where sign-off reads them.

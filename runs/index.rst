@@ -191,6 +191,15 @@ tree. Area is that of standard cells and SRAMs together.
      -
      - LVS stopped
      -
+   * - `clean-1`_
+     - e3c8018 (flow 7b6944d)
+     - ``make signoff``, clean checkout
+     - -0.416
+     - -0.52
+     - -0.716
+     -
+     - core clean, chip 18 rules
+     - 4.04
 
 synth-depth
 -----------
@@ -599,3 +608,80 @@ The own checks on final-2 and chip-1:
        (192) fast; shift hold -0.759 ns slow and -0.386 ns fast; shift setup met
    * - ``latency``
      - PASS, every read 6 cycles, every write at most 4
+
+clean-1
+-------
+
+The first complete ``make signoff``, on a fresh clone of commit 7b6944d (RTL of e3c8018) with an
+empty build folder, eight threads for the core flow and ``signoff -j 8``. It took 3 hours 34
+minutes::
+
+    signoff: core-final passed      10:58 to 12:19
+    signoff: signoff-core FAILED    12:19 to 13:20   (beside the chip's build)
+    signoff: chip-final passed      12:19 to 12:20
+    signoff: chip-gds passed        12:20 to 12:36
+    signoff: chip-pads passed, chip-picture passed
+    signoff: signoff-chip FAILED    13:20 to 14:28
+    signoff: own-checks FAILED      14:28 to 14:31   (3 of 5 pass)
+    signoff: scan-sim passed        14:31 to 14:32   (32 of 32 chains)
+    6 passed, 3 failed
+
+The core came out identical to final-2: the tree stage printed the same insertion figures, and
+sign-off gave the same figures to the last digit (setup -0.41638 ns, hold -0.71585 ns, 1,589,039
+um2 of cells, 7.5386e6 um of wire, 71.844 mW). The regenerated pad list, bond diagram and chip
+picture equal the committed ones.
+
+Verdict of each level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Level
+     - Result
+   * - ``serval_core``
+     - SIGNOFF FAIL, only because ``record`` has no row in runs/signoff.csv yet. Every other miss
+       (antenna, electrical, slack, clocks, rtl, mutants) is on the pending list, so the run is
+       otherwise OPEN. drc passed in 3,602 s and lvs in 1,429 s.
+   * - ``serval_chip``
+     - SIGNOFF FAIL. The chip's build never wrote the partition's typical and fast timing views,
+       because ``chip-final`` depended only on the slow one (the working build had them from a
+       separate ``make core-abstract``), so every check that times a corner stopped with an
+       error. The flow now builds all three views before the chip's final stage. The drc group ran
+       to the end for the first time and found the bond pads' GDS positions (184 cells), fill
+       shapes narrower than the 1 um minimum on Metal1 to Metal5 (M1Fil.a1 to M5Fil.a1, 1,080,389
+       markers), fill coverage under 25% in some 800 um windows (M1Fil.h to M5Fil.h), global
+       density under 35% (AFil.g, M2.j) and the recommended 7 um exit from each bond pad on Metal3
+       to TopMetal2 (Pad.fR, 92 to 116 markers each).
+   * - own checks
+     - utilization PASS (53.12%), power pads PASS (worst margin 18.0 times the DC limit at 59.87 mA
+       per supply pair), latency PASS, line clock FAIL (3.944 ns at the slow corner from the pin,
+       3.541 ns from the pad), flat timing FAIL (func setup -0.597 ns, hold -0.759 ns slow and
+       -0.386 ns fast)
+
+patch-1
+-------
+
+A timing patch on eco-1 that keeps every unchanged wire (``make core-patch``, run by hand in a
+scratch folder with six threads). A fresh extraction gave the same slack as final-2, so the patch
+starts from sign-off's figures. Repair with the scan enable's case analysis lifted, then setup
+with 0.1 ns and hold with 0.05 ns of margin::
+
+    patch: before repair func_slow max WNS -0.597 TNS -2.341 failing 13
+    patch: before repair func_slow min WNS -0.759 TNS -17.515 failing 75
+    [INFO RSZ-0038] Inserted 87 buffers in 227 nets.
+    [INFO RSZ-0032] Inserted 418 hold buffers.
+    patch: 545 new, resized or moved cells, 505 new nets, wires of 569 nets dropped
+
+Routing the changed nets with the other wires kept as regular wiring failed twice. The router
+stopped on wires that end with an explicit extension, at the off-grid pins of the SRAMs and ports
+(DRT-1010, 3,562 nets), and with those wires dropped as well it started from 1,129,336 violations
+and stopped with a connectivity error (DRT-0206), since it reads its own wires back wrongly. With
+the 64,115 unchanged nets given to it as special wiring instead (``flow/eco_wires.py``), it routed
+the 1,074 changed nets from 8,274 violations down to 497 in 17 iterations and then stopped
+improving: 404 shorts and 87 spacing violations on Metal2, and 6 on Metal4 and Metal5. The run was
+stopped there, before it wrote its violation report, and the patch is not yet part of
+``core-final``. One candidate cause, not yet checked, is new and moved cells standing under held
+Metal2 wires that block their pins, which releasing the held nets whose wires cross a changed cell
+would test.
+

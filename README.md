@@ -19,10 +19,11 @@ doc/pads.rst and the bond diagram in doc/images/bond_diagram.png.*
 ## Targets and results
 
 The first full pass took both levels from the RTL of commit e3c8018 to routed databases and GDS,
-and ran `signoff run` in full on each. The design is **not signed off**: both runs end with
-SIGNOFF FAIL, and every failing item is listed with its figure and cause in `signoff/pending`.
-Figures below come from the runs named in the last column (runs/index.rst), on the flow of
-commit c4b2d78 or later.
+and ran `signoff run` in full on each. `make signoff` then rebuilt everything from a clean
+checkout of commit 7b6944d (run clean-1), and the partition came out identical to run final-2.
+The design is **not signed off**: both levels end with SIGNOFF FAIL, and the failing items are
+listed with their figures and causes in `signoff/pending`. Figures below come from the runs named
+in the last column (runs/index.rst), on the flow of commit c4b2d78 or later.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,13 +37,14 @@ commit c4b2d78 or later.
 | Line-port registers | within 600 ps of the mean of all `line_clk` registers | 0.882 ns at g_rx[5].u_port.nibble_q[0] (2 of 69 over) | so-core-2, clocks |
 | Line-clock insertion | at most 3.5 ns at the slow corner | 3.944 ns at the partition pin, 3.541 ns from the pad (same register); 2.67 and 1.68 ns at typical and fast | `make check-line-clock` on final-2 and chip-1 |
 | Scan | at most 32 chains, one clock each | 32 chains; shift check passed on the first routed netlist | `make scan-sim` |
-| Gate-level runs | every bench run on both netlists | core: 24 of 24; chip: 2 of 24 (random start 2) | so-core-2, so-chip-1 |
+| Gate-level runs | every bench run on both netlists | core: 24 of 24; chip: 2 of 24 (random start 2, see pending) | clean-1, so-chip-1 |
 | Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions (99.5% and 98.4% before) | coverage at both levels |
 | Mutants | 85% of 30 | 25 of 30 (core), 23 of 30 (chip) | mutants at both levels |
 | Static IR drop | 2% partition, 1% chip | both pass (chip without the partition's own current) | ir at both levels |
-| DRC, LVS | clean | core LVS passes; chip LVS stops on cell positions; DRC see runs/index.rst | so-core-2, so-chip-1 |
+| Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 18.0 times the limit (59.87 mA a supply pair) | `make check-power-pads`, clean-1 |
+| DRC, LVS | clean | core DRC and LVS clean; chip DRC fails 18 rule and cell items (bond-pad positions, fill width, coverage and density, bond-pad exits), chip LVS stops on cell positions | clean-1 |
 | Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | so-core-2, so-chip-1 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | clean-1 |
 
 ## RTL freeze
 
@@ -72,14 +74,23 @@ Open, each in `signoff/pending`:
   from route to route; the line clock needs its own trunk along the ports.
 - Partition electrical: slew on the scan-enable tree (under case analysis in both modes, so no
   stage buffered it) and capacitance on long placement buffers; 14 antenna nets.
-- Partition rtl check: registers, resets and SRAM mask inputs reported different from the RTL,
-  although equiv and gatesim pass; the cause is not yet found.
-- Chip: the bond-pad ports on TopMetal2 against the locked Metal5 top layer (the limit does not
-  fit wire-bonded pads), LVS cell positions, one SPI output path (-0.151 ns), gatesim from one
-  random start, mutants, and the levels check, which waits for the partition.
-- Flat timing and the supply pads' check: see runs/index.rst for the figures of this pass.
-- `make signoff` has been run stage by stage in the working build; a run from a clean checkout has
-  not been made.
+- Partition rtl check (rows starting 'tool:'): the check leaves registers that synthesis merged
+  or renamed without partner, although its help says it handles them, and reports the registers,
+  resets and SRAM mask inputs behind them as different. equiv (final against synthesised netlist)
+  and gatesim on both netlists stand in for it, and both pass.
+- Partition record: runs/signoff.csv has no row yet, which alone keeps the partition's run at
+  FAIL rather than OPEN in clean-1.
+- Chip: the bond pads' GDS positions (their cell is centred on its origin), fill and density rules
+  and the bond pads' recommended exits in the first complete chip DRC, the bond-pad ports on
+  TopMetal2 against the locked Metal5 top layer (the limit does not fit wire-bonded pads), LVS
+  cell positions, one SPI output path (-0.151 ns), gatesim from one random start (the SPI frame
+  reset in the partition's RTL has no edge there), mutants, and the levels check, which waits for
+  the partition.
+- In clean-1 the chip's build wrote only the partition's slow timing view, so the chip's timing
+  checks stopped with an error. The chip's final stage now depends on all three views; a second
+  clean run has not been made.
+- Flat timing fails with the partition's own misses (func setup -0.597 ns, hold -0.759 ns slow and
+  -0.386 ns fast); the line-clock insertion check fails at the slow corner.
 - The queue manager is about 2.3 times its planned size, so the design is about 21% over the
   planned 31,000 logic cells.
 
@@ -100,12 +111,14 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 | `make latency`, `make xcheck`, `make scan-sim`, `make gatesim` | Bank latency, four-state check after reset, scan shift on the final netlist, sign-off's gate-level check |
 | `make model` | The Murphi models of the queue manager (outside CI, about 7 minutes) |
 | `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-eco`, `core-final` | The core flow by stage |
+| `make core-patch` | A timing patch on the routed core that keeps every unchanged wire (not yet part of `core-final`, see runs/index.rst) |
 | `make core-abstract`, `chip-final`, `chip-gds`, `chip-pads` | The partition's views, the chip flow, its GDS and pad list |
 
 `build/` holds every result and is not part of the repository. Make it a link to a folder of
 your own (for example under `/var/cache`) before a long run. Each stage keeps an MD5 list of its
-inputs and runs again only when one of them changes. The core flow takes about three hours on 8
-threads, most of it in the two detailed routes.
+inputs and runs again only when one of them changes. The core flow from the RTL to GDS
+takes about 80 minutes on 8 threads and `make signoff` about three and a half hours from a clean
+checkout (run clean-1).
 
 | Folder | Contents |
 |---|---|
