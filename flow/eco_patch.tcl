@@ -124,6 +124,14 @@ foreach net [$block getNets] {
 }
 puts "$stage: [dict size $changed_insts] new, resized or moved cells, $new_nets new nets, wires of $dropped nets dropped"
 
+# List the changed cells' outlines, whose held neighbours are released for routing
+set channel [open $::env(CHANGED_CELLS) w]
+foreach name [dict keys $changed_insts] {
+  set box [[$block findInst $name] getBBox]
+  puts $channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $channel
+
 # Write the patched design, whose changed nets are left unrouted
 write_def $::env(OUT_DEF)
 write_db $::env(OUT_ODB)

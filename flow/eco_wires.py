@@ -2,10 +2,11 @@
 # Held wires for the routing patch
 """Hold the routed nets of a DEF as special wiring, and splice routed nets back.
 
-hold PATCHED HELD NETS_FILE
+hold PATCHED HELD NETS_FILE [CHANGED_CELLS]
     Writes HELD, where every net that has routing becomes a special net made of the same
-    rectangles and vias, so that the router treats it as fixed and routes only the rest.
-    NETS_FILE receives the names of the nets left to route.
+    rectangles and vias, so that the router treats it as fixed and routes only the rest. A net
+    with a Metal1 or Metal2 shape or a Via1 over one of the CHANGED_CELLS outlines is left to
+    route too. NETS_FILE receives the names of the nets left to route.
 splice PATCHED ROUTED OUT
     Writes OUT, which is PATCHED with the routing of each net that PATCHED leaves unrouted
     taken from ROUTED.
@@ -54,6 +55,12 @@ def net_entries(lines, start, end):
 
 def tokens_of(entry):
     return entry.replace("(", " ( ").replace(")", " ) ").split()
+
+
+def unrouted_entry(entry):
+    """Return a net entry without its routing."""
+    name, keep, routing = split_entry(tokens_of(entry))
+    return "    - " + " ".join([name] + keep) + " ;\n"
 
 
 def split_entry(tokens):
@@ -164,7 +171,40 @@ def shapes_of(routing):
     return rects, vias
 
 
-def hold(patched, held, nets_file):
+def crossing(rects, vias, boxes, margin=400):
+    """Tell whether a net has a Metal1 or Metal2 shape, or a Via1, over a changed cell."""
+    for layer, x1, y1, x2, y2 in rects:
+        if layer not in ("Metal1", "Metal2"):
+            continue
+        for bucket in buckets_of(x1, y1, x2, y2):
+            for bx1, by1, bx2, by2 in boxes.get(bucket, ()):
+                if x1 < bx2 + margin and x2 > bx1 - margin and y1 < by2 + margin and y2 > by1 - margin:
+                    return True
+    for layer, x, y, via in vias:
+        if not via.startswith("Via1"):
+            continue
+        for bx1, by1, bx2, by2 in boxes.get((x // BUCKET, y // BUCKET), ()):
+            if bx1 - margin < x < bx2 + margin and by1 - margin < y < by2 + margin:
+                return True
+    return False
+
+
+BUCKET = 20000
+
+
+def buckets_of(x1, y1, x2, y2):
+    return [(bx, by) for bx in range(x1 // BUCKET, x2 // BUCKET + 1) for by in range(y1 // BUCKET, y2 // BUCKET + 1)]
+
+
+def hold(patched, held, nets_file, changed_file=None):
+    boxes = {}
+    if changed_file:
+        with open(changed_file) as handle:
+            for line in handle:
+                box = tuple(int(value) for value in line.split())
+                for bucket in buckets_of(box[0] - 400, box[1] - 400, box[2] + 400, box[3] + 400):
+                    boxes.setdefault(bucket, []).append(box)
+    released = 0
     lines, start, end = read_sections(patched)
     specials = []
     regular = []
@@ -177,6 +217,11 @@ def hold(patched, held, nets_file):
                 unrouted.append(name)
             continue
         rects, vias = shapes_of(routing)
+        if boxes and crossing(rects, vias, boxes):
+            regular.append(unrouted_entry(entry))
+            unrouted.append(name)
+            released += 1
+            continue
         text = ["    - " + " ".join([name] + keep)]
         for number, (layer, x, y, via) in enumerate(vias):
             text.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {layer} 0 ( {x} {y} ) {via}")
@@ -205,7 +250,8 @@ def hold(patched, held, nets_file):
         handle.writelines(out)
     with open(nets_file, "w") as handle:
         handle.write("\n".join(unrouted) + "\n")
-    print(f"eco_wires: {len(specials)} nets held as special wiring, {len(unrouted)} nets left to route")
+    print(f"eco_wires: {len(specials)} nets held as special wiring, {len(unrouted)} nets left to route, "
+          f"{released} of them released over changed cells")
 
 
 def splice(patched, routed, out_file):
@@ -239,7 +285,7 @@ def splice(patched, routed, out_file):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 5 and sys.argv[1] == "hold":
+    if len(sys.argv) in (5, 6) and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "splice":
         splice(*sys.argv[2:])

@@ -78,13 +78,13 @@ $(CORE_PATCH)/patched.md5: $(CORE_ROUTE)/eco.odb core-stamp-force
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CORE_PATCH)/patched.def: $(CORE_PATCH)/patched.md5
-	$(call route_openroad,flow/eco_patch.tcl,$(core_patch_env) IN_ODB=$(CORE_ROUTE)/eco.odb OUT_ODB=$(CORE_PATCH)/patched.odb OUT_DEF=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC) SETUP_MARGIN=0.1 HOLD_MARGIN=$(CORE_HOLD_MARGIN),patch)
+	$(call route_openroad,flow/eco_patch.tcl,$(core_patch_env) IN_ODB=$(CORE_ROUTE)/eco.odb OUT_ODB=$(CORE_PATCH)/patched.odb OUT_DEF=$@ CHANGED_CELLS=$(CORE_PATCH)/changed.txt SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC) SETUP_MARGIN=0.1 HOLD_MARGIN=$(CORE_HOLD_MARGIN),patch)
 
 $(CORE_PATCH)/route.md5: $(CORE_PATCH)/patched.def core-stamp-force
 	$(call core_stamp,flow/eco_wires.py flow/eco_route.tcl flow/eco_merge.tcl $(CORE_PLATFORM) $(CORE_PATCH)/patched.def)
 
 $(CORE_ROUTE)/patch.odb: $(CORE_PATCH)/route.md5
-	python3 flow/eco_wires.py hold $(CORE_PATCH)/patched.def $(CORE_PATCH)/held.def $(CORE_PATCH)/nets.txt || { rm -f $@; exit 1; }
+	python3 flow/eco_wires.py hold $(CORE_PATCH)/patched.def $(CORE_PATCH)/held.def $(CORE_PATCH)/nets.txt $(CORE_PATCH)/changed.txt || { rm -f $@; exit 1; }
 	$(call route_openroad,flow/eco_route.tcl,$(core_patch_env) HELD_DEF=$(CORE_PATCH)/held.def OUT_DEF=$(CORE_PATCH)/routed.def,patch_route)
 	python3 flow/eco_wires.py splice $(CORE_PATCH)/patched.def $(CORE_PATCH)/routed.def $(CORE_PATCH)/spliced.def || { rm -f $@; exit 1; }
 	$(call route_openroad,flow/eco_merge.tcl,$(core_patch_env) SPLICED_DEF=$(CORE_PATCH)/spliced.def OUT_ODB=$@,patch_merge)

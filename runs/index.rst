@@ -631,6 +631,11 @@ sign-off gave the same figures to the last digit (setup -0.41638 ns, hold -0.715
 um2 of cells, 7.5386e6 um of wire, 71.844 mW). The regenerated pad list, bond diagram and chip
 picture equal the committed ones.
 
+runs/signoff.csv, against which sign-off's record check holds the partition's main figures, was
+written by ``signoff run signoff/serval_core.toml --only design,bench,placement,routing,power,slack,exceptions --record``
+on clean-1's build, after the full run had failed record for want of a row. The chip has no row
+yet.
+
 Verdict of each level:
 
 .. list-table::
