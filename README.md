@@ -78,8 +78,9 @@ Open, each in `signoff/pending`:
   or renamed without partner, although its help says it handles them, and reports the registers,
   resets and SRAM mask inputs behind them as different. equiv (final against synthesised netlist)
   and gatesim on both netlists stand in for it, and both pass.
-- Partition record: runs/signoff.csv has no row yet, which alone keeps the partition's run at
-  FAIL rather than OPEN in clean-1.
+- Partition record: clean-1 failed only the record check for want of a row in runs/signoff.csv,
+  every other miss being in `signoff/pending`. The row has since been written from clean-1's build
+  (runs/index.rst); a full run with it has not been made.
 - Chip: the bond pads' GDS positions (their cell is centred on its origin), fill and density rules
   and the bond pads' recommended exits in the first complete chip DRC, the bond-pad ports on
   TopMetal2 against the locked Metal5 top layer (the limit does not fit wire-bonded pads), LVS
