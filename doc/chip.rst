@@ -89,10 +89,10 @@ counterclockwise.
 ======  =====  ===============  ==============  ==============
 Edge    Pads   Row length       Pad pitch       Smallest gap
 ======  =====  ===============  ==============  ==============
-West    21     2,891 um         137.67 um       57 um
-South   25     2,888 um         115.52 um       35 um
-East    21     2,891 um         137.67 um       57 um
-North   25     2,888 um         115.52 um       35 um
+West    21     2,895 um         137.86 um       57 um
+South   25     2,889 um         115.56 um       35 um
+East    21     2,895 um         137.86 um       57 um
+North   25     2,889 um         115.56 um       35 um
 ======  =====  ===============  ==============  ==============
 
 Pad positions are rounded to the 1 um IO site, so gaps differ by up to 1 um along an edge.
