@@ -112,8 +112,10 @@ and the generator script ``bondpad.py``. The floorplan therefore writes a LEF ab
 70 x 70 um pad, ``bondpad_70x70``, under ``build/chip``, and places one outside every pad cell,
 abutting its outer edge and centred on its 70 um ``pad`` pin. The layout stage must generate the
 matching GDS at run time with ``bondpad.py`` (``diameter=70``, ``shape=square``). The PCell is
-centred on its origin, and the abstract's ``FOREIGN`` offset of (-35, -35) places it over the
-abstract when KLayout streams the layout. ``place_bondpad`` also creates the chip's block pins on
+centred on its origin, so the stream places it inside a run-time copy of the bond pad cell whose
+origin is the pad's lower left corner (``gds/bondpad_70x70_shifted.gds``). The abstract's
+``FOREIGN`` is then at (0, 0), and every GDS reference stands at its DEF location, as sign-off's
+comparison of the GDS with the database expects. ``place_bondpad`` also creates the chip's block pins on
 the bond pads' TopMetal2.
 
 Core ring

@@ -99,7 +99,7 @@ $(CORE_ABSTRACT)/views.rpt: $(CORE_ABSTRACT)/views.md5
 
 # Run one stage of the chip in OpenROAD, with a log of its own, and drop the target if it fails
 chip_openroad = @mkdir -p $(CHIP_BUILD)/logs && echo "chip: $(1) -> $(CHIP_BUILD)/logs/$(3).log" && \
-  set -o pipefail && REPORTS=$(CHIP_BUILD)/reports $(2) openroad -no_init -no_splash -exit $(1) 2>&1 | \
+  set -o pipefail && REPORTS=$(CHIP_BUILD)/reports CHIP_THREADS=$(CHIP_THREADS) $(2) openroad -no_init -no_splash -exit $(1) 2>&1 | \
   tee $(CHIP_BUILD)/logs/$(3).log | grep -E '^(place|global_route|detail_route|finish|pad_list):|ERROR' || { rm -f $@; exit 1; }
 
 # Pad buffers and antenna diodes at the partition's pins
@@ -136,7 +136,8 @@ $(CHIP_BUILD)/detail_route.odb: $(CHIP_BUILD)/detail_route.md5
 # Hand-off views and parasitics
 chip-final: $(CHIP_BUILD)/final.odb
 
-$(CHIP_BUILD)/final.md5: $(CHIP_BUILD)/detail_route.odb chip-force
+# The partition's three timing views, which sign-off reads at each corner, come with the final chip
+$(CHIP_BUILD)/final.md5: $(CHIP_BUILD)/detail_route.odb $(if $(CHIP_CORE_ABSTRACT),$(CORE_ABSTRACT)/views.rpt) chip-force
 	$(call chip_stamp,flow/chip_finish.tcl $(CHIP_BUILD)/detail_route.odb)
 
 $(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/final.md5
@@ -179,6 +180,7 @@ $(CHIP_GDS)/merged.gds: $(CHIP_GDS)/merged.md5
 	$(call chip_klayout_log,flow/chip_stream.py,stream) && klayout -zz -rd def_file=$(CHIP_BUILD)/final.def -rd gds_file=$@ \
 	  -rd tech_dir=$(CHIP_BUILD) -rd core_lef=$(CHIP_CORE_LEF) -rd core_gds=$(CORE_FINAL_GDS) \
 	  -rd bond_pad_lef=$(CHIP_BUILD)/bondpad_70x70.lef -rd bond_pad_gds=$(CHIP_GDS)/bondpad_70x70.gds \
+	  -rd bond_pad_copy=$(CHIP_GDS)/bondpad_70x70_shifted.gds \
 	  -rd seal_gds=$(CHIP_GDS)/sealring.gds -r flow/chip_stream.py 2>&1 | tee $(CHIP_BUILD)/logs/stream.log | \
 	  grep '^chip_stream' || { rm -f $@; exit 1; }
 

@@ -15,15 +15,16 @@ if {[catch {source $flow_dir/chip_geometry.tcl} message]} {
 }
 
 # Write the bond pad abstract
-# The kit has its bond pad only as a PCell (bondpad.py, square, 70 um), which is centred on its origin,
-# so the macro's lower left corner lies at minus half its size in the cell's coordinates.
+# The kit has its bond pad only as a PCell (bondpad.py, square, 70 um), which is centred on its origin.
+# The stream moves it into a cell whose origin is its lower left corner, so FOREIGN is at 0 0 and
+# every GDS reference sits at its DEF location.
 set bond_pad_lef $build_dir/bondpad_70x70.lef
 set channel [open $bond_pad_lef w]
 puts $channel "VERSION 5.8 ;"
 puts $channel "MACRO bondpad_70x70"
 puts $channel "  CLASS COVER ;"
 puts $channel "  ORIGIN 0 0 ;"
-puts $channel "  FOREIGN bondpad_70x70 -[expr {$bond_pad_size / 2}] -[expr {$bond_pad_size / 2}] ;"
+puts $channel "  FOREIGN bondpad_70x70 0 0 ;"
 puts $channel "  SIZE $bond_pad_size BY $bond_pad_size ;"
 puts $channel "  SYMMETRY X Y R90 ;"
 puts $channel "  PIN pad"

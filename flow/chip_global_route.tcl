@@ -1,6 +1,6 @@
 # Chip global routing
 
-set_thread_count 4
+set_thread_count $::env(CHIP_THREADS)
 fconfigure stdout -buffering line
 
 read_db $::env(IN_ODB)

@@ -690,3 +690,19 @@ stopped there, before it wrote its violation report, and the patch is not yet pa
 Metal2 wires that block their pins, which releasing the held nets whose wires cross a changed cell
 would test.
 
+chip-2
+------
+
+The chip flow of chip-1 with the bond pad's GDS cell moved so that its origin is its lower left
+corner, and its abstract's ``FOREIGN`` at (0, 0), built in a folder of its own from final-2's
+views. Its ``final.def`` is byte-identical to chip-1's, and the bond pads' metal is unchanged on
+all 11 layers (XOR area 0), while every one of the 623 GDS references now stands at its DEF
+location and orientation. Sign-off's lvs group on it::
+
+    PASS  lvs          25 of 25 items passed, 872 s
+          gds/cells: 0 cells differ between the GDS and the database
+          top/serval_chip: compared 623 instances, 158 nets and 80 ports
+
+and ``--only crossings`` passed 7 of 7 with the configuration's crossing entries. The drc group
+was not run on chip-2.
+
