@@ -42,7 +42,7 @@ in the last column (runs/index.rst), on the flow of commit c4b2d78 or later.
 | Mutants | 85% of 30 | 25 of 30 (core), 23 of 30 (chip) | mutants at both levels |
 | Static IR drop | 2% partition, 1% chip | both pass (chip without the partition's own current) | ir at both levels |
 | Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 18.0 times the limit (59.87 mA a supply pair) | `make check-power-pads`, clean-1 |
-| DRC, LVS | clean | core DRC and LVS clean; chip DRC fails 18 rule and cell items (bond-pad positions, fill width, coverage and density, bond-pad exits), chip LVS stops on cell positions | clean-1 |
+| DRC, LVS | clean | core DRC and LVS clean; chip LVS clean after the bond-pad fix (chip-2); chip DRC fails 17 rules (fill width, coverage and density, bond-pad exits) and the bond-pad positions in clean-1 | clean-1, chip-2 |
 | Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | clean-1 |
 
@@ -81,12 +81,13 @@ Open, each in `signoff/pending`:
 - Partition record: clean-1 failed only the record check for want of a row in runs/signoff.csv,
   every other miss being in `signoff/pending`. The row has since been written from clean-1's build
   (runs/index.rst); a full run with it has not been made.
-- Chip: the bond pads' GDS positions (their cell is centred on its origin), fill and density rules
-  and the bond pads' recommended exits in the first complete chip DRC, the bond-pad ports on
-  TopMetal2 against the locked Metal5 top layer (the limit does not fit wire-bonded pads), LVS
-  cell positions, one SPI output path (-0.151 ns), gatesim from one random start (the SPI frame
-  reset in the partition's RTL has no edge there), mutants, and the levels check, which waits for
-  the partition.
+- Chip: fill and density rules and the bond pads' recommended exits in the first complete chip
+  DRC (clean-1; the bond pads' GDS positions that it also found are fixed in chip-2, where LVS
+  passes), the bond-pad ports on TopMetal2 against the locked Metal5 top layer (the limit does not
+  fit wire-bonded pads), one SPI output path (-0.151 ns, two of the partition's hold delay cells
+  stand ahead of the enable gate), gatesim from one random start (the SPI frame reset in the
+  partition's RTL has no edge there), mutants, and the levels check, which waits for the
+  partition.
 - In clean-1 the chip's build wrote only the partition's slow timing view, so the chip's timing
   checks stopped with an error. The chip's final stage now depends on all three views; a second
   clean run has not been made.
