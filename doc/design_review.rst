@@ -110,7 +110,8 @@ the same way (A1 to A9).
        derived from the 1% chip drop
      - the chip floorplan stage in CI, which builds the die from these terms and stops on a pad
        or ring fault; the chip's grid and ir items pass (so-chip-1, without the partition's own
-       current in the chip's drop), and the supply pads' own check (``make check-power-pads``)
+       current in the chip's drop), and the supply pads' own check (``make check-power-pads``),
+       which passed in clean-1 with a worst margin of 18.0 times the pads' and ring's DC limits
    * - R12
      - Sign-off holds port registers within 600 ps of the mean arrival of all ``line_clk``
        registers, not of the port registers alone
