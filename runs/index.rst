@@ -690,6 +690,12 @@ stopped there, before it wrote its violation report, and the patch is not yet pa
 Metal2 wires that block their pins, which releasing the held nets whose wires cross a changed cell
 would test.
 
+patch-2 released every held net with a Metal1 or Metal2 shape or a Via1 within 0.4 um of a
+changed cell (1,552 nets, so 2,626 nets were routed and 62,563 held). The router went from 22,746
+violations to about 210 in 20 iterations and then swung between 200 and 420 until it was stopped
+after 51 iterations with 261 left: 217 Metal2 spacing violations, 8 Metal2 shorts and 36 on Metal3
+to Metal5. Shorts, which dominated patch-1, are nearly gone; what remains is spacing on Metal2.
+
 chip-2
 ------
 
