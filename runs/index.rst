@@ -712,3 +712,20 @@ location and orientation. Sign-off's lvs group on it::
 and ``--only crossings`` passed 7 of 7 with the configuration's crossing entries. The drc group
 was not run on chip-2.
 
+so-chip-2
+---------
+
+``signoff run`` in full on chip-2, with all three of the partition's timing views from the
+working build and ``-j 6``. Every group but drc had ended when this record was written::
+
+    PASS lock, size, structure, equiv, crossings, rtl, antenna, placement, parasitics, grid,
+         clocks, constrained, electrical, sdc, exceptions, corners, macros, design, power, lvs,
+         bench, ir, coverage
+    OPEN slack        output setup -0.151 ns, spi_cs_n to spi_miso (pending)
+    OPEN routing      top_layer, the bond pads' TopMetal2 ports (pending)
+    OPEN gatesim      2 of 24, random start 2 (pending)
+    OPEN mutants      (pending)
+
+The drc group, whose density deck was still running after 80 minutes, and with it the verdict,
+are not recorded here.
+

@@ -44,7 +44,7 @@ in the last column (runs/index.rst), on the flow of commit c4b2d78 or later.
 | Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 18.0 times the limit (59.87 mA a supply pair) | `make check-power-pads`, clean-1 |
 | DRC, LVS | clean | core DRC and LVS clean; chip LVS clean after the bond-pad fix (chip-2); chip DRC fails 17 rules (fill width, coverage and density, bond-pad exits) and the bond-pad positions in clean-1 | clean-1, chip-2 |
 | Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | clean-1 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels; on chip-2 every chip group but drc passes or is pending | clean-1, so-chip-2 |
 
 ## RTL freeze
 
