@@ -44,13 +44,14 @@ activ_keep_out = outlines.merged().sized(um(1.5))
 # Fill patterns of the kit's own fill scripts: layer, square sizes, space between squares,
 # and space to drawn shapes of the layer
 # The kit's own patterns left Metal2 at 34% against the global minimum of 35%, so Metal1 to Metal5
-# get a third pass of 0.8 um squares, 0.8 um apart, in the gaps between the partition's wires.
+# get a third pass of 1.0 um squares, the kit's minimum fill width, 0.6 um apart (the minimum fill
+# space is 0.42 um), in the gaps between the partition's wires.
 metals = [
-    ("Metal1", 8, ((3.5, 1.5), (1.0, 1.5), (0.8, 0.8)), 0.42),
-    ("Metal2", 10, ((3.5, 1.5), (1.0, 1.5), (0.8, 0.8)), 0.42),
-    ("Metal3", 30, ((4.0, 2.0), (1.0, 2.0), (0.8, 0.8)), 0.42),
-    ("Metal4", 50, ((4.0, 2.0), (1.0, 2.0), (0.8, 0.8)), 0.42),
-    ("Metal5", 67, ((4.0, 2.0), (1.0, 2.0), (0.8, 0.8)), 0.42),
+    ("Metal1", 8, ((3.5, 1.5), (1.0, 1.5), (1.0, 0.6)), 0.42),
+    ("Metal2", 10, ((3.5, 1.5), (1.0, 1.5), (1.0, 0.6)), 0.42),
+    ("Metal3", 30, ((4.0, 2.0), (1.0, 2.0), (1.0, 0.6)), 0.42),
+    ("Metal4", 50, ((4.0, 2.0), (1.0, 2.0), (1.0, 0.6)), 0.42),
+    ("Metal5", 67, ((4.0, 2.0), (1.0, 2.0), (1.0, 0.6)), 0.42),
 ]
 top_metals = [
     ("TopMetal1", 126, ((5.0, 10.0, 3.05),), 3.0),
