@@ -111,3 +111,45 @@ proc upsize_clock_drivers {limit tag} {
   }
   return $swapped
 }
+
+# Report each clock's insertion over its registers, and the line-clock port registers against the
+# mean of all line_clk registers, to the log with a tag and to a report file
+proc report_insertion {tag file} {
+  set handle [open $file w]
+  foreach clock {core_clk line_clk spi_sclk} {
+    set pins [get_pins [all_registers -clock $clock -clock_pins]]
+    lassign [arrival_spread $pins] mean least greatest
+    set line [format "%-10s registers %5d  insertion mean %.3f  least %.3f  greatest %.3f" $clock [llength $pins] $mean $least $greatest]
+    puts "$tag: $line"
+    puts $handle $line
+  }
+
+  # Report the line-clock port registers against the mean of all line_clk registers
+  set line_pins [get_pins [all_registers -clock line_clk -clock_pins]]
+  lassign [arrival_spread $line_pins] line_mean
+  set port_pins {}
+  foreach pin [get_fanout -from [get_ports rx_*] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+      lappend port_pins [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  foreach pin [get_fanin -to [get_ports tx_*] -startpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend port_pins $pin
+    }
+  }
+  set port_pins [lsort -unique [lmap pin $port_pins {expr {[lsearch -exact $line_pins $pin] >= 0 ? $pin : [continue]}}]]
+  lassign [arrival_spread $port_pins] port_mean port_least port_greatest
+  set line [format "line_clk port registers %d: %.3f to %.3f ns against a mean of %.3f over all line_clk registers, so %.3f to %.3f from the mean" \
+    [llength $port_pins] $port_least $port_greatest $line_mean [expr {$port_least - $line_mean}] [expr {$port_greatest - $line_mean}]]
+  puts "$tag: $line"
+  puts $handle $line
+
+  # List the latest line_clk registers
+  set late [lsort -real -decreasing -index 0 [lmap pin $line_pins {list [arrival $pin] [get_full_name $pin]}]]
+  foreach entry [lrange $late 0 19] {
+    puts $handle [format "%.3f %s" {*}$entry]
+  }
+  close $handle
+}

@@ -1,10 +1,10 @@
-# Core clock tree
+# Core clock tree, second session: core_clk and the SRAM tree (after flow/cts_line.tcl)
 
 set_thread_count 8
 
 # Read the design at the slow corner
 # The tree builder stops in its buffer characterization when several timing scenes are defined,
-# so the tree is built at the slow corner alone and repaired in a session of its own.
+# so the trees are built at the slow corner alone and repaired in a session of their own.
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 read_db $::env(IN_ODB)
@@ -24,57 +24,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Keep repair away from the clock gates and the bus holder
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Buffer every port that switches
-# Sign-off wants a buffer between each switching port and its logic, and after placement 63 ports
-# still met logic directly. Clock inputs and the test pins, which are under case analysis in both
-# modes, are left as they are.
 read_sdc $::env(SDC)
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-detailed_placement
-
-# Move every port register next to its pin
-# The plan puts the line-port registers right behind their pins, but placement pulled some towards
-# their logic (g_rx[5].u_port.nibble_q[0] stood far enough away that its clock leaf took 0.74 ns,
-# 0.62 ns after the mean of line_clk). A register more than 100 um from its pin is moved to 20 um
-# inside the pin, and the line clock's tree is then built over the ports. The scan chains' heads
-# and tails on the same pins are clocked by other clocks and stay where they are.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set moved 0
-foreach port [get_ports {rx_* tx_*}] {
-  set registers {}
-  if {[get_property $port direction] eq "input"} {
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      lappend registers [get_cells -of_objects $pin]
-    }
-  } else {
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-      lappend registers [get_cells -of_objects $pin]
-    }
-  }
-  set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set x [expr {min(max($pin_x, [$core xMin] + 20 * $dbu), [$core xMax] - 20 * $dbu)}]
-  set y [expr {min(max($pin_y, [$core yMin] + 20 * $dbu), [$core yMax] - 20 * $dbu)}]
-  foreach register [lsort -unique $registers] {
-    if {![string match sg13g2_sdf* [get_property $register ref_name]]} {
-      continue
-    }
-    set clocks [get_property [get_pins -of_objects $register -filter "name == CLK"] clocks]
-    if {[lsearch -exact [lmap clock $clocks {get_name $clock}] line_clk] < 0} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $register]
-    lassign [$inst getLocation] inst_x inst_y
-    if {abs($inst_x - $pin_x) + abs($inst_y - $pin_y) > 100 * $dbu} {
-      $inst setLocation $x $y
-      incr moved
-    }
-  }
-}
-detailed_placement
-puts "cts: $moved port registers moved next to their pins"
 
 # Take the SRAM clock pins off the register tree
 # The SRAMs get a tree of their own after the register tree is built, so that their clock pins
@@ -92,7 +44,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off core_clk"
 
-# Build the register trees of core_clk, line_clk and spi_sclk
+# Tree builder settings
 # The kit's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks and every
 # branch point gets a buffer (without one, a root drove 16 branches). Buffers stand 500 um apart
 # on the trunks, since the buffers rather than the wire set the insertion here. Clusters may
@@ -106,10 +58,19 @@ set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf 
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150
   -distance_between_buffers 500 -branching_point_buffers_distance 50 -apply_ndr none
   -dont_use_dummy_load}
+
+# Build core_clk's register trees, with line_clk and spi_sclk, whose trees the first session
+# built, taken out of the constraints so that the tree builder does not find them again
+delete_clock [get_clocks {line_clk spi_sclk}]
 set start [clock seconds]
 clock_tree_synthesis {*}$tree_options
+read_sdc $::env(SDC)
 repair_clock_nets
-puts "cts: register trees took [expr {[clock seconds] - $start}] s"
+puts "cts: core_clk register trees took [expr {[clock seconds] - $start}] s"
+
+# The line trunk's segments, for balancing once every tree is timed
+source [file join [file dirname [info script]] line_trunk.tcl]
+source $::env(LINE_SINKS)
 
 # Build the SRAM tree by hand
 # The tree builder stops on twelve sinks spread over the core (CTS-0065), so the SRAMs get a trunk
@@ -205,6 +166,9 @@ proc register_mean {clock} {
   }
   return [expr {$total / $count}]
 }
+
+# Bring the early line-clock segments up to the mean of all line_clk registers
+puts "cts: [line_trunk_balance register_mean] line-clock delay cells"
 
 # Delay the register trees of core_clk at their root
 # Every crossing of core_clk is bounded without clock latency and core_clk has no port budget, so

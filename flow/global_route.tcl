@@ -9,6 +9,7 @@ fconfigure stdout -buffering line
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] slack.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 read_db $::env(IN_ODB)
 read_views
 set ::clock_tree_built 1
@@ -42,7 +43,9 @@ set_global_routing_layer_adjustment Metal5 0.0
 # 1.8 ns worse after it, so hold is repaired first and the design is routed once after it.
 set start [clock seconds]
 estimate_parasitics -placement
+puts "global_route: [protect_port_paths 1] nets between ports kept free of hold delay"
 repair_timing -hold -hold_margin 0.05
+protect_port_paths 0
 global_connect
 detailed_placement
 puts "global_route: hold repair took [expr {[clock seconds] - $start}] s"
@@ -110,4 +113,5 @@ report_checks -path_delay max -corner func_slow -group_path_count 3 -fields {sle
 report_checks -path_delay min -corner func_fast -group_path_count 3 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/global_route_hold_paths.rpt
 report_clock_skew > $reports/global_route_skew.rpt
+report_insertion global_route $reports/global_route_insertion.rpt
 report_design_area

@@ -19,11 +19,14 @@ route_openroad = @mkdir -p $(CORE_ROUTE_LOGS) $(CORE_ROUTE)/reports && echo "cor
 # Clock trees, then timing repair in both modes at both corners
 core-cts: $(CORE_ROUTE)/cts.odb
 
+# Two sessions, since the tree builder runs only once a session: the line clock's trunk and trees
+# and spi_sclk, then core_clk and the SRAM tree
 $(CORE_ROUTE)/cts_tree.md5: $(CORE_ROUTE_INPUT) core-stamp-force
-	$(call core_stamp,flow/cts.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE_INPUT))
+	$(call core_stamp,flow/cts_line.tcl flow/line_trunk.tcl flow/cts.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE_INPUT))
 
 $(CORE_ROUTE)/cts_tree.odb: $(CORE_ROUTE)/cts_tree.md5
-	$(call route_openroad,flow/cts.tcl,IN_ODB=$(CORE_ROUTE_INPUT) OUT_ODB=$@ SDC=$(CORE_FUNC_SDC),cts)
+	$(call route_openroad,flow/cts_line.tcl,IN_ODB=$(CORE_ROUTE_INPUT) OUT_ODB=$(CORE_ROUTE)/cts_line.odb SDC=$(CORE_FUNC_SDC) LINE_SINKS=$(CORE_ROUTE)/line_sinks.tcl,cts_line)
+	$(call route_openroad,flow/cts.tcl,IN_ODB=$(CORE_ROUTE)/cts_line.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) LINE_SINKS=$(CORE_ROUTE)/line_sinks.tcl,cts)
 
 $(CORE_ROUTE)/cts.md5: $(CORE_ROUTE)/cts_tree.odb core-stamp-force
 	$(call core_stamp,flow/cts_repair.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE)/cts_tree.odb)
