@@ -51,7 +51,9 @@ upsize_clock_drivers 0.17 $stage
 buffer_clock_leaves 0.17 100 $stage
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+puts "$stage: [protect_port_paths 1] nets between ports kept free of hold delay"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+protect_port_paths 0
 puts "$stage: repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize only the new and resized cells

@@ -67,7 +67,9 @@ puts "$stage: scan enable and design repair took [expr {[clock seconds] - $start
 # New and resized cells are timed on estimated wires until they are routed, so both keep a margin.
 set start [clock seconds]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+puts "$stage: [protect_port_paths 1] nets between ports kept free of hold delay"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+protect_port_paths 0
 puts "$stage: timing repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize only the new and resized cells
