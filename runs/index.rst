@@ -729,3 +729,36 @@ working build and ``-j 6``. Every group but drc had ended when this record was w
 The drc group, whose density deck was still running after 80 minutes, and with it the verdict,
 are not recorded here.
 
+
+trunk-1
+-------
+
+The core flow of commit 15a16a3 and 3082f46 (RTL of e3c8018), from clean-2's placement
+(``detail_place.odb``, the same file), in the working build, beside clean-2 on the same machine.
+It carries the line-clock trunk of ``flow/line_trunk.tcl`` and the hold repair that keeps delay
+off the paths between ports. The tree step sorted the 1,255 ``line_clk`` sinks into 13 segments
+(west 1 holds 619 of them), placed 58 trunk buffers, and balanced the segments with 10 delay
+cells and one early FIFO row register, behind a cloned clock gate that the tree builder had hung
+on a branch of its own, with one more::
+
+    line_trunk: balance pass 0, target 2.359 ns, 10 delay cells added
+    line_trunk: g_rx[0].u_fifo.g_row[1].row_q[21]/CLK 0.329 ns before the target, sg13g2_dlygate4sd2_1 added
+    cts: core_clk register trees delayed by 0.826 ns at the root (3 cells), mean arrival 3.976
+    cts: 4 nets between ports kept free of hold delay
+
+``core_clk`` came out as in clean-2 (3.976 ns mean before the SRAM trim). ``line_clk`` insertion
+at the slow corner, against clean-2 at the same stages (clean-2's own figures at global and
+detailed route were taken with the same report on its databases)::
+
+                                   clean-2                     trunk-1
+    tree (placement estimate)      mean 2.441, max 2.785       mean 2.656, max 2.883
+      port registers vs mean       -0.131 to +0.343            -0.320 to +0.156
+    global route                   (not reported)              mean 2.840, max 3.077, ports -0.358 to +0.157
+    detailed route, extracted      mean 2.981, max 4.016       mean 2.856, max 3.109
+      port registers vs mean       -0.300 to +0.709            -0.364 to +0.060
+
+Hold after the tree was met in both modes at both corners. At global route setup was +0.029 ns
+(clean-2 +0.022) and hold missed at 150 endpoints slow and 587 fast before the ECO (clean-2 227 and
+1,041); detailed routing converged to no violation. On its extraction, before the ECO, setup
+missed by -1.453 ns over 743 endpoints (clean-2 -1.362 ns over 982) and hold by -1.977 ns over
+338 slow and -0.711 ns over 732 fast (clean-2 -2.330 over 480 and -0.905 over 1,846).
