@@ -730,6 +730,31 @@ The drc group, whose density deck was still running after 80 minutes, and with i
 are not recorded here.
 
 
+clean-2
+-------
+
+The second complete ``make signoff``, on a fresh clone of commit c5ef3f9 (RTL of e3c8018) with an
+empty build folder, eight threads for the core flow and ``signoff -j 8``, started at 17:08. It ran
+beside the tree experiments and trunk-1 on the same 15 cores, so its times are longer than
+clean-1's::
+
+    signoff: core-final passed      17:08 to 20:18
+    signoff: signoff-core           20:18 to (running when this was written)
+    signoff: chip-final passed      20:18 to 20:22
+    signoff: chip-gds passed        20:22 to 21:06   (fill with 1.0 um squares in its third pass)
+    signoff: chip-pads passed, chip-picture passed
+
+The partition came out identical to clean-1 and final-2 again: sign-off gives setup -0.41638 ns,
+hold -0.71583 ns (-0.71585 ns in shift mode) and line-port skew 0.8816 ns, as before. Its groups,
+in the order they ended::
+
+    PASS lock, design, size, structure, crossings, grid, placement, bench, equiv, parasitics,
+         corners, routing, coverage, exceptions, constrained, sdc, power, macros, gatesim, ir, lvs
+    OPEN antenna (14 nets), electrical, slack, clocks, mutants (24 of 30), rtl (pending rows)
+
+The rtl check, tried again on this build with ``--only rtl``, gave the same result as before (5,315
+registers reported different; 5,314 in the full run), so its rows stay 'tool:'.
+
 trunk-1
 -------
 
@@ -762,3 +787,23 @@ Hold after the tree was met in both modes at both corners. At global route setup
 1,041); detailed routing converged to no violation. On its extraction, before the ECO, setup
 missed by -1.453 ns over 743 endpoints (clean-2 -1.362 ns over 982) and hold by -1.977 ns over
 338 slow and -0.711 ns over 732 fast (clean-2 -2.330 over 480 and -0.905 over 1,846).
+
+The timing ECO's two routing passes converged to no violation and left 13 antenna nets (clean-2:
+14). ``flow/finish.tcl``'s timing on its own extraction, against clean-2's::
+
+                     trunk-1                         clean-2
+    func_slow max    WNS -0.208 on 15 endpoints      WNS -0.597 on 13
+    func_slow min    WNS -0.806 on 108               WNS -0.759 on 75
+    func_fast min    WNS -0.499 on 178               WNS -0.386 on 165
+
+So the partition's timing is still open, with setup better and hold somewhat worse than before.
+The line-clock check (``checks/line_clock.sh`` with ``LEVELS=core`` on trunk-1's netlist and
+extraction) passes at the partition level at every corner, where clean-1 failed at 3.944 ns::
+
+    PASS line_clock core slow: insertion from the line_clk pin to 69 port registers (33 rx_, 33 tx_ ports) 2.537 to 2.966 ns, mean 2.739, limit 3.50 ns
+    info line_clock core slow: 2311 line_clk registers, mean arrival 2.881 ns; port registers -0.343 to +0.086 ns from it (judged by sign-off's clocks check)
+    PASS line_clock core typ: ... 1.643 to 1.925 ns, mean 1.774
+    PASS line_clock core fast: ... 1.106 to 1.304 ns, mean 1.208
+
+No chip was built on trunk-1, so its insertion from the pad and the chip's SPI output path are
+not measured, and no full sign-off run has been made on it.
