@@ -805,5 +805,24 @@ extraction) passes at the partition level at every corner, where clean-1 failed 
     PASS line_clock core typ: ... 1.643 to 1.925 ns, mean 1.774
     PASS line_clock core fast: ... 1.106 to 1.304 ns, mean 1.208
 
-No chip was built on trunk-1, so its insertion from the pad and the chip's SPI output path are
-not measured, and no full sign-off run has been made on it.
+``make chip-final`` then built the chip's placement and routing on trunk-1's views (no GDS), and
+``make check-line-clock check-flat-timing`` read both levels::
+
+    PASS line_clock chip slow: insertion from the line_clk pad to 69 port registers (33 rx_, 33 tx_ ports) 2.794 to 3.223 ns, mean 2.996, limit 3.50 ns
+    PASS line_clock chip typ: ... 1.806 to 2.088 ns, mean 1.937
+    PASS line_clock chip fast: ... 1.209 to 1.406 ns, mean 1.311
+    FAIL flat_timing func slow setup: worst slack -0.208 ns at u_core/u_header.written_pin_q/D, 15 endpoints failing
+    FAIL flat_timing func slow hold: worst slack -0.806 ns at u_core/u_egress_rotator.g_output[1].output_q[51]/D, 108 endpoints failing
+    FAIL flat_timing func fast hold: worst slack -0.499 ns at u_core/u_egress_rotator.g_port[0].buffer_q[0]/D, 178 endpoints failing
+
+The 15 failing setup endpoints of the flat chip are the partition's own, so the SPI output path
+that missed by 0.151 ns in so-chip-2 is not among them. Sign-off's slack and clocks groups on
+trunk-1's partition (``--only clocks,slack``)::
+
+    fail setup/func/slow_1p08V_125C: -0.059252 ns, u_timer.slot_q[0]/Q to u_header.written_pin_q/D; 1 of 27744 endpoints miss
+    fail hold/func/slow_1p08V_125C: -0.74611 ns, u_egress_rotator.g_port[1].label_q[11]/Q to u_egress_rotator.g_output[1].output_q[51]/D; 94 of 27643 endpoints miss
+    fail hold/func/typ_1p20V_25C: -0.52628 ns; 106 of 27643 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.5277 ns, u_queue.next_copy_buffer_q[0]/Q to u_egress_rotator.g_port[0].buffer_q[0]/D; 163 of 27643 endpoints miss
+    clocks: every item passes, port skew at both corners included (the pending rows for it were then removed)
+
+No full sign-off run and no chip GDS have been made on trunk-1.

@@ -23,7 +23,8 @@ and ran `signoff run` in full on each. `make signoff` then rebuilt everything fr
 checkout of commit 7b6944d (run clean-1) and again of commit c5ef3f9 (run clean-2), and the
 partition came out identical to run final-2 both times. The flow of commit 3082f46 adds the
 line-clock trunk and keeps hold delay off port-to-port paths; its first layout (run trunk-1) has
-had sign-off's slack and clocks groups only, and no chip has been built on it.
+had sign-off's slack and clocks groups and the own line-clock and flat-timing checks, with a chip
+routed on it but no chip GDS.
 The design is **not signed off**: both levels end with SIGNOFF FAIL, and the failing items are
 listed with their figures and causes in `signoff/pending`. Figures below come from the runs named
 in the last column (runs/index.rst), on the flow of commit c4b2d78 or later.
@@ -38,7 +39,7 @@ in the last column (runs/index.rst), on the flow of commit c4b2d78 or later.
 | Core hold, slow and fast | no negative slack | -0.716 ns (56 endpoints) slow, -0.409 ns (118) fast, in both modes; with the trunk, -0.746 ns (94) slow and -0.528 ns (163) fast | so-core-2 and clean-2; trunk-1 |
 | Clock-pin slew | 150 ps at typical | met | so-core-2, clocks |
 | Line-port registers | within 600 ps of the mean of all `line_clk` registers | 0.882 ns at g_rx[5].u_port.nibble_q[0] (2 of 69 over) with the earlier tree; with the line-clock trunk, -0.343 to +0.086 ns, and sign-off's clocks group passes | so-core-2 and clean-2; trunk-1 (line-clock check and sign-off's clocks group) |
-| Line-clock insertion | at most 3.5 ns at the slow corner | 3.944 ns at the partition pin, 3.541 ns from the pad (same register); with the line-clock trunk, 2.537 to 2.966 ns at the partition pin (1.93 and 1.30 ns at most at typical and fast), not yet measured from the pad | `make check-line-clock` on final-2 and chip-1; `checks/line_clock.sh` at the partition on trunk-1 |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 3.944 ns at the partition pin, 3.541 ns from the pad (same register); with the line-clock trunk, 2.794 to 3.223 ns from the pad (2.09 and 1.41 ns at most at typical and fast) and 2.966 ns at most from the partition pin: passes | `make check-line-clock` on final-2 and chip-1; on trunk-1 and its chip |
 | Scan | at most 32 chains, one clock each | 32 chains; shift check passed on the first routed netlist | `make scan-sim` |
 | Gate-level runs | every bench run on both netlists | core: 24 of 24; chip: 2 of 24 (random start 2, see pending) | clean-1, so-chip-1 |
 | Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions (99.5% and 98.4% before) | coverage at both levels |
@@ -78,8 +79,10 @@ Open, each in `signoff/pending`:
   to the bands (`flow/line_trunk.tcl`) and keeps hold delay off the paths between ports: in run
   trunk-1 the line clock passes the own check at the partition (2.97 ns at most, port registers
   -0.343 to +0.086 ns from the mean), setup reads -0.208 ns on the flow's extraction and hold
-  -0.806 ns slow and -0.499 ns fast. That layout has had no chip built on it and no full
-  sign-off run; the signed-off figures above are still those of the earlier tree (clean-2).
+  -0.806 ns slow and -0.499 ns fast. The line clock then passes from the pad too (3.223 ns
+  at most), and the SPI output path is no longer among the chip's failing endpoints. That layout
+  has had no full sign-off run; the fully signed figures above are still those of the earlier
+  tree (clean-2).
 - Partition electrical: slew on the scan-enable tree (under case analysis in both modes, so no
   stage buffered it) and capacitance on long placement buffers; 14 antenna nets.
 - Partition rtl check (rows starting 'tool:'): the check leaves registers that synthesis merged
