@@ -200,6 +200,24 @@ tree. Area is that of standard cells and SRAMs together.
      -
      - core clean, chip 18 rules
      - 4.04
+   * - `clean-2`_
+     - e3c8018 (flow c5ef3f9)
+     - ``make signoff``, clean checkout
+     - -0.416
+     - -0.52
+     - -0.716
+     -
+     - core clean
+     - 4.04
+   * - `trunk-1`_
+     - e3c8018 (flow 3082f46)
+     - line-clock trunk, routed, sign-off slack and clocks only
+     - -0.059
+     - -0.06
+     - -0.746
+     - 0
+     - not run
+     - 4.03
 
 synth-depth
 -----------
@@ -754,6 +772,19 @@ in the order they ended::
 
 The rtl check, tried again on this build with ``--only rtl``, gave the same result as before (5,315
 registers reported different; 5,314 in the full run), so its rows stay 'tool:'.
+
+The partition's run failed only on record: runs/signoff.csv lacked two figures (``synth_cells``,
+``timed_endpoints``) that the earlier ``--record`` run, whose ``--only`` list left out size and
+constrained, had not written. They were added from this build by ``signoff run
+signoff/serval_core.toml --only design,bench,size,structure,placement,routing,power,slack,constrained,exceptions --record``
+(48,309 cells, 69,868 timed endpoints). The partition's drc passed again (9,693 s on the loaded
+machine).
+
+The chip's sign-off run is the first to time the chip at every corner from a clean build, so the
+views dependency that clean-1 lacked now holds; at the time of writing its drc group was still
+running, and lock, structure, size, crossings, equiv, antenna, placement, rtl, parasitics, grid,
+clocks, constrained, corners, electrical, exceptions, sdc, macros and design had passed, with
+slack (the SPI output) and routing (top_layer) open on their pending rows.
 
 trunk-1
 -------

@@ -10,4 +10,6 @@ serval_core,max_delays_ns,128.82
 serval_core,period_ns,10
 serval_core,power_mw,71.8436
 serval_core,setup_slack_ns,-0.416383
+serval_core,synth_cells,48309
+serval_core,timed_endpoints,69868
 serval_core,wire_length_um,7.53856e+06
