@@ -48,7 +48,7 @@ in the last column (runs/index.rst), on the flow of commit c4b2d78 or later.
 | Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 18.0 times the limit (59.87 mA a supply pair) | `make check-power-pads`, clean-1 |
 | DRC, LVS | clean | core DRC and LVS clean; chip LVS clean after the bond-pad fix (chip-2); chip DRC fails 17 rules (fill width, coverage and density, bond-pad exits) and the bond-pad positions in clean-1 | clean-1, chip-2 |
 | Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels; on chip-2 every chip group but drc passes or is pending | clean-1, so-chip-2 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at the partition, only on the record check (clean-2), the rest passing or pending; at the chip every group but drc passes or is pending (so-chip-2, clean-2) | clean-2, so-chip-2 |
 
 ## RTL freeze
 
@@ -89,9 +89,9 @@ Open, each in `signoff/pending`:
   or renamed without partner, although its help says it handles them, and reports the registers,
   resets and SRAM mask inputs behind them as different. equiv (final against synthesised netlist)
   and gatesim on both netlists stand in for it, and both pass.
-- Partition record: clean-1 failed only the record check for want of a row in runs/signoff.csv,
-  every other miss being in `signoff/pending`. The row has since been written from clean-1's build
-  (runs/index.rst); a full run with it has not been made.
+- Partition record: clean-2's partition run failed only the record check, because
+  runs/signoff.csv lacked two of its figures; they were added from clean-2's build. A full run
+  with the complete row has not been made.
 - Chip: fill and density rules and the bond pads' recommended exits in the first complete chip
   DRC (clean-1; the bond pads' GDS positions that it also found are fixed in chip-2, where LVS
   passes), the bond-pad ports on TopMetal2 against the locked Metal5 top layer (the limit does not
@@ -99,9 +99,8 @@ Open, each in `signoff/pending`:
   stand ahead of the enable gate), gatesim from one random start (the SPI frame reset in the
   partition's RTL has no edge there), mutants, and the levels check, which waits for the
   partition.
-- In clean-1 the chip's build wrote only the partition's slow timing view, so the chip's timing
-  checks stopped with an error. The chip's final stage now depends on all three views; a second
-  clean run has not been made.
+- In clean-1 the chip's build wrote only the partition's slow timing view; in clean-2, with the
+  chip's final stage depending on all three views, the chip's timing checks ran at every corner.
 - Flat timing fails with the partition's own misses (func setup -0.597 ns, hold -0.759 ns slow and
   -0.386 ns fast); the line-clock insertion check fails at the slow corner.
 - The queue manager is about 2.3 times its planned size, so the design is about 21% over the
