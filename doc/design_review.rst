@@ -118,8 +118,11 @@ the same way (A1 to A9).
      - low
      - The limit is stated that way and the line-clock tree is balanced across all its registers
      - the port-skew item of ``signoff run`` at both levels and ``make check-line-clock``. Open
-       on the routed partition: 0.882 ns of skew and 3.94 ns of insertion at
-       ``g_rx[5].u_port.nibble_q[0]`` (so-core-2, own-1)
+       on the routed partition of the earlier tree: 0.882 ns of skew and 3.94 ns of insertion at
+       ``g_rx[5].u_port.nibble_q[0]`` (so-core-2, own-1, clean-2). With the line-clock trunk
+       (trunk-1): sign-off's clocks group passes at the partition (port registers -0.343 to
+       +0.086 ns from the mean at the slow corner) and the own check passes at both levels
+       (3.223 ns at most from the pad); no full sign-off run yet
    * - S1
      - A backlogged multicast connection on ports 0 and 1 with unicast traffic on each makes the
        slower port hold the connection's head. Both ports idle with cells queued, and the
