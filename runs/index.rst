@@ -783,8 +783,10 @@ machine).
 The chip's sign-off run is the first to time the chip at every corner from a clean build, so the
 views dependency that clean-1 lacked now holds; at the time of writing its drc group was still
 running, and lock, structure, size, crossings, equiv, antenna, placement, rtl, parasitics, grid,
-clocks, constrained, corners, electrical, exceptions, sdc, macros and design had passed, with
-slack (the SPI output) and routing (top_layer) open on their pending rows.
+clocks, constrained, corners, electrical, exceptions, sdc, macros, design, lvs (25 of 25, the
+bond-pad fix of chip-2 in a clean build), power, bench, ir and coverage had passed, with slack
+(the SPI output), routing (top_layer) and gatesim (2 of 24, random start 2) open on their pending
+rows.
 
 trunk-1
 -------
