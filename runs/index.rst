@@ -785,8 +785,14 @@ views dependency that clean-1 lacked now holds; at the time of writing its drc g
 running, and lock, structure, size, crossings, equiv, antenna, placement, rtl, parasitics, grid,
 clocks, constrained, corners, electrical, exceptions, sdc, macros, design, lvs (25 of 25, the
 bond-pad fix of chip-2 in a clean build), power, bench, ir and coverage had passed, with slack
-(the SPI output), routing (top_layer) and gatesim (2 of 24, random start 2) open on their pending
+(the SPI output), routing (top_layer), gatesim (2 of 24, random start 2) and mutants open on their pending
 rows.
+
+Of its drc group, the decks that had ended at 00:35 reported Pad.fR on Metal3 to TopMetal2 (92 to
+116 markers a layer, as in clean-1) and, new against clean-1, minimum-area markers on Metal2 to
+Metal5 (M2.d 1,484, M3.d 90, M4.d 39, M5.d 1), small shapes such as 0.2 x 0.57 um at
+(1775.9, 2948.25) inside the partition's outline, whose cause is not yet traced; the partition's
+own drc passes. The density deck was still running, so the fill rules' result is not known.
 
 trunk-1
 -------
