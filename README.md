@@ -46,7 +46,7 @@ in the last column (runs/index.rst), on the flow of commit c4b2d78 or later.
 | Mutants | 85% of 30 | 25 of 30 (core), 23 of 30 (chip) | mutants at both levels |
 | Static IR drop | 2% partition, 1% chip | both pass (chip without the partition's own current) | ir at both levels |
 | Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 18.0 times the limit (59.87 mA a supply pair) | `make check-power-pads`, clean-1 |
-| DRC, LVS | clean | core DRC and LVS clean; chip LVS clean after the bond-pad fix (chip-2); chip DRC fails 17 rules (fill width, coverage and density, bond-pad exits) and the bond-pad positions in clean-1 | clean-1, chip-2 |
+| DRC, LVS | clean | core DRC and LVS clean (clean-1, clean-2); chip LVS clean (chip-2, clean-2); chip DRC fails 17 rules (fill width, coverage and density, bond-pad exits) and the bond-pad positions in clean-1; in clean-2, with 1.0 um fill squares, the density deck had not ended at the stop, and new minimum-area markers on Metal2 to Metal5 (1,614) are pending | clean-1, chip-2, clean-2 |
 | Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at the partition, only on the record check (clean-2), the rest passing or pending; at the chip every group but drc passes or is pending (so-chip-2, clean-2) | clean-2, so-chip-2 |
 
