@@ -54,6 +54,25 @@ case $kind in
     printf '{"verdict": "PARTIAL", "figures": {"power_mw": 2000.0}, "checks": {"power": {"status": "pass"}}}\n' > "$out"
     ;;
 
+  # Draw a Metal2 bar of 0.2 x 0.5 um beside a Metal3 square of 0.5 x 0.5 um
+  small-metal)
+    echo "bad_input: $out holds a Metal2 shape of 0.1 um2, under the 0.144 um2 minimum"
+    cat > "$out.py" <<'SCRIPT'
+import os
+import pya
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("small_metal")
+top.shapes(layout.layer(10, 0)).insert(pya.DBox(0.0, 0.0, 0.2, 0.5))
+top.shapes(layout.layer(30, 0)).insert(pya.DBox(1.0, 0.0, 1.5, 0.5))
+top.shapes(layout.layer(50, 0)).insert(pya.DBox(2.0, 0.0, 2.5, 0.5))
+top.shapes(layout.layer(67, 0)).insert(pya.DBox(3.0, 0.0, 3.5, 0.5))
+layout.write(os.environ["OUT_GDS"])
+SCRIPT
+    OUT_GDS=$out klayout -zz -r "$out.py"
+    rm -f "$out.py"
+    ;;
+
   *)
     echo "bad_input: unknown kind $kind"
     exit 1

@@ -12,13 +12,14 @@ CORE_SIGNOFF_REPORT ?= build/signoff/serval_core/report.json
 CHIP_FINAL_ODB ?= build/chip/final.odb
 CHIP_FINAL_V ?= build/chip/final.v
 CHIP_SPEF ?= build/chip/final.spef
+CHIP_FINAL_GDS ?= build/chip/final.gds
 CHIP_SIGNOFF_REPORT ?= build/signoff/serval_chip/report.json
 CHECK_SDC_FILES ?= $(wildcard constraints/*.sdc)
 OPENROAD ?= openroad
 
-CHECKS := check-utilization check-line-clock check-power-pads check-flat-timing latency
+CHECKS := check-utilization check-line-clock check-power-pads check-flat-timing check-min-area latency
 CHECKS_BAD := check-utilization-bad check-line-clock-bad check-clock-slew-bad check-power-pads-bad check-flat-timing-bad \
-  check-flat-timing-unrouted-bad
+  check-flat-timing-unrouted-bad check-min-area-bad
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS_CHIP_SDC := constraints/serval_chip.common.sdc constraints/serval_chip.func.sdc constraints/serval_chip.shift.sdc \
   constraints/serval_func_crossings.sdc constraints/serval_shift_crossings.sdc
@@ -110,6 +111,17 @@ $(CHECKS_BUILD)/flat_timing.rpt: $(CHECKS_BUILD)/flat_timing.md5
 	  CORE_SPEF_SLOW=$(CORE_SPEF_SLOW) CORE_SPEF_FAST=$(CORE_SPEF_FAST) \
 	  CHIP_NETLIST=$(CHIP_FINAL_V) CHIP_SPEF=$(CHIP_SPEF) bash checks/flat_timing.sh
 
+# Minimum metal area in the chip's GDS
+# This stands in for sign-off's M2.d to M5.d items at the chip, which mark shapes that the merged
+# layout does not hold (see signoff/pending).
+check-min-area: $(CHECKS_BUILD)/min_area.rpt
+
+$(CHECKS_BUILD)/min_area.md5: checks-stamp-force
+	$(call checks_stamp,checks/min_area.py $(CHIP_FINAL_GDS))
+
+$(CHECKS_BUILD)/min_area.rpt: $(CHECKS_BUILD)/min_area.md5
+	@GDS=$(CHIP_FINAL_GDS) TOP=serval_chip REPORT=$@ klayout -zz -r checks/min_area.py || $(checks_keep_failed)
+
 # Bad inputs
 CHECKS_BAD_DIR := $(CHECKS_BUILD)/bad
 
@@ -163,6 +175,11 @@ check-flat-timing-bad: $(CHECKS_BAD_DIR)/heavy_chip_net.spef
 	$(call checks_expect_failure,$@,$(CHECKS_BAD_DIR)/flat_timing.log,^FAIL flat_timing func slow setup: worst slack -[0-9.]+ ns at u_core/g_rx\[0\], \
 	  CHECKS_BUILD=$(CHECKS_BAD_DIR) MODES=func CORNERS=slow CORE_NETLIST=$(CORE_FINAL_V) CORE_SPEF=$(CORE_SPEF_SLOW) \
 	  CHIP_NETLIST=$(CHIP_FINAL_V) CHIP_SPEF=$< bash checks/flat_timing.sh)
+
+check-min-area-bad:
+	@bash checks/bad_input.sh small-metal $(CHECKS_BAD_DIR)/small_metal.gds
+	$(call checks_expect_failure,$@,$(CHECKS_BAD_DIR)/min_area.log,^min_area: FAIL Metal2: 1 polygons under 0.144, \
+	  GDS=$(CHECKS_BAD_DIR)/small_metal.gds REPORT=$(CHECKS_BAD_DIR)/min_area.rpt klayout -zz -r checks/min_area.py)
 
 check-flat-timing-unrouted-bad:
 	$(call checks_expect_failure,$@,$(CHECKS_BAD_DIR)/flat_timing_unrouted.log,^FAIL flat_timing func slow: chip parasitics .* are missing, \
