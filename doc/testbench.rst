@@ -61,7 +61,9 @@ connections to read.
 Further checks run all the time:
 
 - ``tx_sync`` comes every 128 line cycles, first 2 to 140 cycles after ``rst_n`` rises, and
-  ``tx_data`` and ``tx_sync`` are low while ``rst_n`` is low.
+  ``tx_data`` and ``tx_sync`` are low while ``rst_n`` is low. ``tx_data`` stays low from the
+  release of ``rst_n`` to the first ``tx_sync``, since the switching logic is held then and the
+  egress ports send idle cells.
 - A copy starts at an egress cell boundary after its cell was received whole. Where the run
   enables it, a copy on a port that had no other copy waiting starts within four line cell
   times of that.
@@ -166,7 +168,10 @@ Runs
    * - ``+test=sync``
      - Idle cells and noise on ``rx_data`` while waiting for ``rx_sync``, gaps between cells, a
        missing ``rx_sync`` (the cell is ignored), and an early ``rx_sync`` on every port at
-       nibbles 1, 5, 6, 7, 16, 64, 100 and 127.
+       nibbles 1, 5, 6, 7, 16, 64, 100 and 127. Then 40 back-to-back runts of 8 nibbles, every
+       fifth of 9, on every port, each of which must count as a runt. Their chunks follow each
+       other faster than the core collects them, at every phase against its frame and every
+       position of the ingress FIFO pointers.
      -
 
 The runs simulate about 19.0 ms together. On the RTL they take about 37 s of wall time in all on

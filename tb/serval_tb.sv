@@ -168,6 +168,10 @@ module serval_tb;
           else
             $display("[%0t] first tx_sync %0d line cycles after rst_n rose", $realtime, line_cycles - release_cycle);
           tx_phase = 0;
+        end else if (tx_data !== 32'h0 && !reset_reported) begin
+          // Check the held egress ports stay idle until the first cell boundary
+          fail($sformatf("tx_data %h %0d line cycles after rst_n rose, before the first tx_sync", tx_data, line_cycles - release_cycle));
+          reset_reported = 1;
         end
       end else begin
         tx_phase = (tx_phase == CELL_NIBBLES - 1) ? 0 : tx_phase + 1;
@@ -1663,6 +1667,18 @@ module serval_tb;
       cut = (k == 0) ? 1 : (k == 1) ? 5 : (k == 2) ? 6 : (k == 3) ? 7 : (k == 4) ? 16 : (k == 5) ? 64 : (k == 6) ? 100 : 127;
       plan_next();
       send_line_cell(cut);
+    end
+    plan_next();
+    send_line_cell();
+
+    // Send back-to-back runts of 8 and 9 nibbles, each with its label complete
+    // A chunk 0 then follows the one before within the time the core takes to collect it. Every
+    // fifth runt is one nibble longer, which moves the phase against the core's frame and the
+    // FIFO pointers, so that each ingress FIFO meets every pair of them.
+    $display("[%0t] sync: 40 back-to-back runts of 8 and 9 nibbles on every port", $realtime);
+    for (int k = 0; k < 40; k++) begin
+      plan_next();
+      send_line_cell((k % 5 == 0) ? 9 : 8);
     end
     plan_next();
     send_line_cell();
