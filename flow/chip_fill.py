@@ -45,10 +45,11 @@ activ_keep_out = outlines.merged().sized(um(1.5))
 # and space to drawn shapes of the layer
 # The kit's own patterns left Metal2 at 34% against the global minimum of 35%, so Metal1 to Metal5
 # get a third pass of 1.0 um squares, the kit's minimum fill width, 0.6 um apart (the minimum fill
-# space is 0.42 um), in the gaps between the partition's wires.
+# space is 0.42 um), in the gaps between the partition's wires. Metal2 still read 33.75% in run
+# clean-2, so its large squares are 4 um wide and 1 um apart (64% where they fit, against 49%).
 metals = [
     ("Metal1", 8, ((3.5, 1.5), (1.0, 1.5), (1.0, 0.6)), 0.42),
-    ("Metal2", 10, ((3.5, 1.5), (1.0, 1.5), (1.0, 0.6)), 0.42),
+    ("Metal2", 10, ((4.0, 1.0), (1.0, 1.5), (1.0, 0.6)), 0.42),
     ("Metal3", 30, ((4.0, 2.0), (1.0, 2.0), (1.0, 0.6)), 0.42),
     ("Metal4", 50, ((4.0, 2.0), (1.0, 2.0), (1.0, 0.6)), 0.42),
     ("Metal5", 67, ((4.0, 2.0), (1.0, 2.0), (1.0, 0.6)), 0.42),
@@ -90,7 +91,9 @@ for name, number, passes, keep in metals:
     patterns[name] = [fill_cell(f"serval_chip_{name}_fill_{k}", number, size, size, space) for k, (size, space) in enumerate(passes)]
 for name, number, passes, keep in top_metals:
     patterns[name] = [fill_cell(f"serval_chip_{name}_fill", number, width, height, space) for width, height, space in passes]
-activ_cell, activ_box = fill_cell("serval_chip_Activ_fill", 1, 3.4, 3.4, 1.6)
+# Activ fill is 4 um wide and 1 um apart, the kit's minimum fill space, because its own pattern
+# (3.4 um, 1.6 um apart) left Activ at 34.82% against the global minimum of 35% in run clean-2.
+activ_cell, activ_box = fill_cell("serval_chip_Activ_fill", 1, 4.0, 4.0, 1.0)
 patterns["Activ"] = [(activ_cell, activ_box)]
 
 for y in range(bounds.bottom, bounds.top, tile):
