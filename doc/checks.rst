@@ -3,7 +3,8 @@ Project checks
 
 Sign-off judges most of the specification's targets. A few it does not measure: the core's
 utilization, the line-clock insertion at the port registers, the supply pads' DC current, flat
-timing across the chip and the core, and the bank latency. The project checks these with short
+timing across the chip and the core, and the bank latency. One more, the minimum metal area of the
+chip's GDS, stands in for a sign-off item that marks shapes the layout does not hold. The project checks these with short
 scripts of its own under ``checks/``, driven by ``checks/checks.mk``. Each check prints its
 figures as it runs, writes a report under ``build/checks/``, and exits non-zero on a miss. A
 missing input file, an empty set of registers or pads, or a session that ends without a verdict
@@ -58,6 +59,12 @@ Checks and bars
        and ``.hold_paths.rpt``
      - No negative slack, and ``check_setup`` clean. The check fails while the chip's parasitics
        are missing
+   * - ``check-min-area``
+     - The area of every Metal2 to Metal5 polygon of the chip's GDS, merged through the hierarchy
+       with the shapes of the via cells. It stands in for sign-off's chip-level M2.d to M5.d items,
+       whose markers fall on polygons that measure over the minimum in the merged layout (see
+       ``signoff/pending``)
+     - At least 0.144 um2 on each layer, the kit's rules M2.d to M5.d
    * - ``latency``
      - Bank read and write latency under a sustained workload (``tests/latency/run.sh``)
      - Read at most 6 core cycles and write at most 4, the same for every bank (section Rotator
@@ -97,6 +104,7 @@ Variable                     Default                                     Used by
 ``CHIP_SPEF``                ``build/chip/final.spef``                   line clock, flat timing
 ``CHIP_SIGNOFF_REPORT``      ``build/signoff/serval_chip/report.json``   power pads (drop, printed only)
 ``CHECK_SDC_FILES``          ``constraints/*.sdc``                       clock-path slew limits
+``CHIP_FINAL_GDS``           ``build/chip/final.gds``                    minimum area
 ===========================  ==========================================  =================================
 
 For example, ``make check-line-clock CORE_FINAL_V=build/old_drt1/final.v
@@ -119,6 +127,7 @@ Target                     Bad input
 ``check-clock-slew-bad``   A copy of the SDCs with ``set_max_transition -clock_path`` added
 ``check-power-pads-bad``   A core report of a 2 W workload
 ``check-flat-timing-bad``  No chip SPEF
+``check-min-area-bad``     A small layout with a 0.2 x 0.5 um Metal2 bar
 =========================  ===================================================================
 
 Results

@@ -794,6 +794,66 @@ Metal5 (M2.d 1,484, M3.d 90, M4.d 39, M5.d 1), small shapes such as 0.2 x 0.57 u
 (1775.9, 2948.25) inside the partition's outline, whose cause is not yet traced; the partition's
 own drc passes. The density deck was still running, so the fill rules' result is not known.
 
+The run was stopped with the session before its drc group ended, so clean-2's chip verdict is not
+recorded. Its extra decks had all ended: no fill shape narrower than 1 um remained (clean-1 had
+1,080,389 on Metal1 to Metal5), so the M*Fil.a1 row was removed. The density deck, run again by
+itself on clean-2's ``density.gds`` with the command that sign-off had written (115 minutes),
+gave::
+
+    Activ      Density % = 34.82%  [Min = 35.00%,  Max = 55.00%]
+    Metal1     Density % = 39.12%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 33.75%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 41.09%      Metal4 41.37%     Metal5 41.24%
+    markers:   AFil.g 1, M2.j 1, M2Fil.h 7, M3Fil.h 1, M4Fil.h 1
+
+The minimum-area markers were then traced. At each of the 1,614 markers, the Metal2 to Metal5
+polygon of the chip's ``final.gds``, merged with the shapes of the via cells that the partition's
+GDS places there, measures at least 0.144 um2: the marker at (1775.9, 2948.25) is the 0.2 x 0.57 um
+wire part of a 0.21 x 0.715 um polygon of 0.1459 um2 whose upper end is the Metal2 of a
+``VIA_Via1_YY`` and a ``VIA_Via2_YX``. The same polygons in the partition's own GDS pass the
+partition's drc. The rows are now 'tool:' rows, and ``checks/min_area.py`` (``make
+check-min-area``) stands in: it merges each of Metal2 to Metal5 through the hierarchy and found
+no polygon under 0.144 um2 in clean-2's chip GDS.
+
+fill-3
+------
+
+A change of ``flow/chip_fill.py`` for the two global densities, judged on clean-2's
+``merged.gds`` (the chip before fill) in a scratch folder. Activ fill, which stands only outside
+the cells, went from the kit's pattern (3.4 um squares, 1.6 um apart) to 4.0 um squares 1.0 um
+apart (AFil.b), and Metal2's large squares from 3.5 um, 1.5 um apart, to 4.0 um, 1.0 um apart.
+The fill took 40 minutes on the loaded machine::
+
+    chip_fill: Metal2 fill 3.313 mm2, 27.7% of the area inside the seal ring     (clean-2: 2.590 mm2)
+    chip_fill: Activ fill 0.616 mm2, 5.1% of the area inside the seal ring       (clean-2: 0.445 mm2)
+
+Densities were then summed by a short KLayout script over the chip's outline and over windows of
+800 x 800 um at a 400 um step. On clean-2's GDS it reproduced the deck's figures exactly (Activ
+34.82%, Metal2 33.75%, 7 Metal2 windows under 25%), so it serves as an estimate here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - clean-2
+     - fill-3
+     - Minimum
+   * - Activ, global
+     - 34.82%
+     - 36.19%
+     - 35%
+   * - Metal2, global
+     - 33.75%
+     - 39.55%
+     - 35%
+   * - Metal2 windows under 25%
+     - 7 (least 20.3%)
+     - 6 (least 21.1%, at x 400, y 1,200 um)
+     - none
+
+The Metal2 windows that stay under 25% lie over the western SRAMs, whose outlines the fill keeps
+free on Metal1 to Metal4. The kit's decks have not yet run on a GDS with these patterns.
+
 trunk-1
 -------
 
