@@ -153,3 +153,39 @@ proc report_insertion {tag file} {
   }
   close $handle
 }
+
+# Move each gated tree's first buffers next to their clock gate
+# The tree builder puts a gated tree's root buffer in the middle of its registers, and where the
+# gate stands elsewhere the weak sg13g2_slgcp_1 drives the whole way. In run trunk-1,
+# g_output[1].u_output_gate drove 634 um and 471 fF with 2.97 ns of slew, so its registers were
+# clocked 3.3 ns after the registers feeding them and made 80 of the 94 hold misses at the slow
+# corner. A buffer then drives that distance instead.
+proc pull_gate_roots {} {
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        continue
+      }
+      lassign [$load getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance > 50 * $dbu} {
+        puts [format "cts: %s moved %.0f um to its clock gate" [$load getName] [expr {$distance / double($dbu)}]]
+        $load setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  return $moved
+}

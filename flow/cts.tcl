@@ -64,6 +64,7 @@ set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf 
 delete_clock [get_clocks {line_clk spi_sclk}]
 set start [clock seconds]
 clock_tree_synthesis {*}$tree_options
+puts "cts: [pull_gate_roots] gated tree roots moved to their clock gates"
 read_sdc $::env(SDC)
 repair_clock_nets
 puts "cts: core_clk register trees took [expr {[clock seconds] - $start}] s"

@@ -104,6 +104,7 @@ line_trunk_sort
 set line_roots [line_trunk_build]
 set start [clock seconds]
 clock_tree_synthesis {*}$tree_options -clk_nets [join [concat spi_sclk $line_roots] " "]
+puts "cts: [pull_gate_roots] gated tree roots moved to their clock gates"
 puts "cts: line_clk and spi_sclk trees took [expr {[clock seconds] - $start}] s"
 global_connect
 detailed_placement

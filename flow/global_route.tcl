@@ -66,7 +66,18 @@ foreach scene $scenes {
 # Repair setup on the routed estimate
 set start [clock seconds]
 global_route -start_incremental
+
+# Repair the test pins' trees with their constants lifted
+# Case analysis holds scan_en and test_mode in both modes, and repair_design leaves a constant
+# net alone, so their trees kept the fanout buffers of placement (sg13g2_buf_1 on nets of up to
+# 2.4 mm) and reached 6.5 ns of slew at the slow corner. Lifting them in the functional mode is
+# enough. The first pass only splits test_mode's port net by fanout, so a second one follows.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 repair_timing -setup -repair_tns 100
 global_connect
 detailed_placement
