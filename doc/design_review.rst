@@ -92,7 +92,9 @@ the same way (A1 to A9).
        ``u_ingress_rotator.g_port[1].input_q[2]/SCD`` by 0.024 ns in shift at the slow corner, and
        no functional ``rx_`` or ``spi_`` path does; the chip (so-chip-1) meets hold at every pad.
        The partition still misses hold on 56 to 118 register paths from clock-branch skew
-       (signoff/pending)
+       (signoff/pending). With the gated-tree fix (run gate-1, sign-off on the partition only) hold
+       passes at the slow corner in both modes, and none of the 4 typical and 43 fast misses is on
+       an ``rx_``, ``spi_`` or scan-in path
    * - R10
      - The 1024x64 needs 1.05 ns of hold on its inputs and 0.85 ns on the address at the slow
        corner, more than a register at the pins gives, on about 760 pins
@@ -101,7 +103,7 @@ the same way (A1 to A9).
        path, and delay cells cover what remains; the sizing has a row for them
      - hold at the SRAM pins after the clock tree; cell count against the sizing table. The routed
        SRAMs lead their pin registers by 0.91 to 1.04 ns (run cts-7), and no SRAM input is among the
-       hold misses of so-core-2 at any corner
+       hold misses of so-core-2 at any corner, nor of gate-1 (partition only)
    * - R11
      - The core plus 320 um a side puts the pad row on the partition's edge, with no room for the
        chip's core ring

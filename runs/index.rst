@@ -218,6 +218,24 @@ tree. Area is that of standard cells and SRAMs together.
      - 0
      - not run
      - 4.03
+   * - `clean-3`_
+     - e3c8018 (flow 9c44fb5)
+     - ``make signoff``, clean checkout (stopped with the session)
+     - -0.208 (flow)
+     - -0.56 (flow)
+     - -0.806 (flow)
+     - 0
+     - see record
+     - 4.03
+   * - `gate-1`_
+     - e3c8018 (flow 28458aa)
+     - gated-tree roots, test-pin repair; routed, sign-off slack, clocks, electrical, antenna
+     - +0.025
+     - 0
+     - -0.126 (fast)
+     - 0
+     - not run
+     - 4.03
 
 synth-depth
 -----------
@@ -925,3 +943,106 @@ trunk-1's partition (``--only clocks,slack``)::
     clocks: every item passes, port skew at both corners included (the pending rows for it were then removed)
 
 No full sign-off run and no chip GDS have been made on trunk-1.
+
+clean-3
+-------
+
+The third complete ``make signoff``, on a fresh clone of commit 9c44fb5 (the flow of trunk-1, RTL
+of e3c8018) with an empty build folder, started at 01:38. It shared the machine with gate-1, the
+fill experiment and a mutant run, so its stages took longer than clean-1's::
+
+    signoff: core-final passed      01:38 to 05:05
+    signoff: chip-final passed      05:05 to 05:10
+    signoff: chip-gds passed        05:10 to 05:54
+    signoff: chip-pads passed, chip-picture passed (05:54)
+    signoff: signoff-core           05:05 to (running when this was written)
+
+The partition came out identical to trunk-1 (``flow/finish.tcl``: setup -0.208 ns on 15
+endpoints, hold -0.806 ns on 108 slow and -0.499 ns on 178 fast; 13 antenna nets counted by the
+flow), so the line-clock trunk now stands in a layout built from a clean checkout, and trunk-1's
+sign-off figures are those of this build.
+
+gate-1
+------
+
+Trunk-1's hold misses at the slow corner were nearly all at one group of registers. Of the 94
+failing endpoints, 80 were ``u_egress_rotator.g_output[1].output_q``, clocked at 7.4 to 7.7 ns
+while the registers feeding them were clocked at 4.0 to 4.4 ns. The capture clock path in
+sign-off's report showed the cause::
+
+    Fanout       Cap      Slew     Delay      Time   Description
+         2  459.0074    0.0741    0.2232    2.9442 ^ clkbuf_leaf_11_core_clk/X (sg13g2_buf_16)
+         1  471.1269    2.9693    2.7251    5.6693 ^ u_egress_rotator.g_output[1].u_output_gate.u_cell/GCLK (sg13g2_slgcp_1)
+         2  193.3935    0.1836    0.9633    6.6326 ^ clkbuf_0_u_egress_rotator.g_output[1].u_output_gate.gated_clk/X (sg13g2_buf_16)
+
+The clock gate, the kit's weak ``sg13g2_slgcp_1``, drove its tree's root buffer 634 um away. Three
+gates stood over 100 um from their root buffers in trunk-1's final database, and right after the
+tree builder 28 root buffers stood 63 to 346 um from their gates. The tree builder takes the gates
+on ``core_clk`` as macro sinks and moves them, and puts each gated tree's root in the middle of
+its registers, so gate and root can end far apart. Moving the gates to the middle of their
+registers before the tree was tried first, but the tree builder moved them again. Held there as
+``FIRM``, they stayed, but the roots still stood away from them and hold after the tree got worse
+(-2.353 ns slow on the placement estimate, against -0.537 ns). The fix kept (``pull_gate_roots``
+in ``flow/clocks.tcl``, called after each tree build) moves every buffer that a gate drives to the
+gate when it stands over 50 um away, so that a ``sg13g2_buf_16`` drives the distance. After it no
+gate stood over 43 um from its root.
+
+The same run lifts the case analysis on ``scan_en`` and ``test_mode`` in the functional mode for
+two ``repair_design`` passes at global route (``flow/global_route.tcl``). With the constants in
+place, repair skips those nets, so the test pins' trees had kept placement's fanout buffers
+(``sg13g2_buf_1`` on nets spanning up to 2.4 mm). On clean-2's final database with the placement
+estimate, the slew violations fell from 63 to 0.
+
+The run used the flow of commit 28458aa on clean-2's placement (the same ``detail_place.odb``),
+in the working build. Against trunk-1 (equal to clean-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage and figure
+     - trunk-1
+     - gate-1
+   * - Global route, hold slow / fast (flow)
+     - 150 / 587 endpoints
+     - -0.514 ns on 80 / -0.815 ns on 551
+   * - Detailed route extracted, before the ECO: setup
+     - -1.453 ns on 743
+     - -1.226 ns on 1,143
+   * - same, hold slow / fast
+     - -1.977 ns on 338 / -0.711 ns on 732
+     - -0.639 ns on 115 / -0.454 ns on 544
+   * - ``core_clk`` insertion, routed, slow
+     - up to 7.7 ns
+     - 3.080 to 5.535 ns, mean 4.473
+   * - Final (flow): setup slow
+     - -0.208 ns on 15
+     - -0.185 ns on 2
+   * - Final (flow): hold slow / fast
+     - -0.806 ns on 108 / -0.499 ns on 178
+     - +0.002 ns / -0.139 ns on 115
+   * - Sign-off: setup slow
+     - -0.059 ns on 1
+     - +0.025 ns (met)
+   * - Sign-off: hold slow / typical / fast
+     - -0.746 (94) / -0.526 (106) / -0.528 (163)
+     - +0.074 (met) / -0.078 (4) / -0.126 (43)
+   * - Sign-off: slew over, slow / typical / fast
+     - 228 / 40 / 4 pins
+     - 141 / 3 / 1 pins
+   * - Sign-off: capacitance over, slow
+     - 132 pins
+     - 123 pins
+   * - Sign-off: antenna nets
+     - 14 (clean-2)
+     - 16
+
+Sign-off ran with ``--only clocks,slack,electrical,antenna``. Its clocks group now fails at the
+typical corner on the clock-pin slew, 150.41 ps against 150 ps at 2 of 13,394 pins
+(``u_ingress_rotator.g_bank[5].data_q[44]/CLK``), new in this run. Port skew passes (0.444 ns). The own line-clock
+check at the partition passes at every corner (2.553 to 2.961 ns slow, port registers -0.327 to
++0.080 ns from the mean). The remaining slew misses are long nets that the timing ECO's full
+reroute made (placement, fanout and wire buffers, antenna diodes, register outputs) and a few
+scan-enable branches (3.23 ns at an ``output_q`` SCE pin). No full sign-off run, no chip and no
+GDS drc have been made on gate-1. The pending rows were moved to its figures, and the rows of the
+slow corner's setup and hold were removed.
+

@@ -23,11 +23,15 @@ and ran `signoff run` in full on each. `make signoff` then rebuilt everything fr
 checkout of commit 7b6944d (run clean-1) and again of commit c5ef3f9 (run clean-2), and the
 partition came out identical to run final-2 both times. The flow of commit 3082f46 adds the
 line-clock trunk and keeps hold delay off port-to-port paths; its first layout (run trunk-1) has
-had sign-off's slack and clocks groups and the own line-clock and flat-timing checks, with a chip
-routed on it but no chip GDS.
+had sign-off's slack and clocks groups and the own line-clock and flat-timing checks. A third
+clean build (run clean-3, commit 9c44fb5) reproduced trunk-1's partition exactly and built the
+chip's GDS on it; its sign-off runs had not ended when this was written. The flow of commit
+28458aa moves each gated clock tree's root buffer to its clock gate and repairs the test pins'
+trees; its layout (run gate-1, partition only) meets setup and slow-corner hold at sign-off.
 The design is **not signed off**: both levels end with SIGNOFF FAIL, and the failing items are
-listed with their figures and causes in `signoff/pending`. Figures below come from the runs named
-in the last column (runs/index.rst), on the flow of commit c4b2d78 or later.
+listed with their figures and causes in `signoff/pending`, which now carries gate-1's figures for
+the partition. Figures below come from the runs named in the last column (runs/index.rst), on
+the flow of commit c4b2d78 or later.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -35,20 +39,20 @@ in the last column (runs/index.rst), on the flow of commit c4b2d78 or later.
 | Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and 4 | `make latency` |
 | Size | about 31,000 cells, at most 62,000 | 37,616 logic cells, 48,321 with buffers and ties (synthesis); 64,789 after layout | synthesis of place-5; own utilization check |
 | Utilization | 52% | 53.12% (standard cells and SRAMs over the core) | `make check-utilization` on final-2 |
-| Core setup at 100 MHz, slow corner | no negative slack | -0.416 ns on 5 of 27,738 endpoints; with the line-clock trunk, -0.059 ns on 1 of 27,744 | so-core-2 and clean-2; trunk-1 (sign-off's slack group) |
-| Core hold, slow and fast | no negative slack | -0.716 ns (56 endpoints) slow, -0.409 ns (118) fast, in both modes; with the trunk, -0.746 ns (94) slow and -0.528 ns (163) fast | so-core-2 and clean-2; trunk-1 |
-| Clock-pin slew | 150 ps at typical | met | so-core-2, clocks |
-| Line-port registers | within 600 ps of the mean of all `line_clk` registers | 0.882 ns at g_rx[5].u_port.nibble_q[0] (2 of 69 over) with the earlier tree; with the line-clock trunk, -0.343 to +0.086 ns, and sign-off's clocks group passes | so-core-2 and clean-2; trunk-1 (line-clock check and sign-off's clocks group) |
+| Core setup at 100 MHz, slow corner | no negative slack | -0.416 ns on 5 of 27,738 endpoints (clean-2); with the line-clock trunk, -0.059 ns on 1 (trunk-1, equal to clean-3); with the gated-tree fix, +0.025 ns: met | clean-2; trunk-1; gate-1 (sign-off's slack group) |
+| Core hold, slow and fast | no negative slack | with the trunk, -0.746 ns (94 endpoints) slow and -0.528 ns (163) fast; with the gated-tree fix, +0.074 ns slow (met), -0.078 ns (4) typical and -0.126 ns (43) fast, in both modes | trunk-1; gate-1 |
+| Clock-pin slew | 150 ps at typical | met up to trunk-1; 150.41 ps at 2 of 13,394 pins in gate-1 | so-core-2, trunk-1, gate-1 (clocks) |
+| Line-port registers | within 600 ps of the mean of all `line_clk` registers | 0.882 ns at g_rx[5].u_port.nibble_q[0] (2 of 69 over) with the earlier tree; with the line-clock trunk, -0.343 to +0.086 ns (trunk-1) and -0.327 to +0.080 ns (gate-1), and sign-off's port skew passes | clean-2; trunk-1 and gate-1 (line-clock check and sign-off's clocks group) |
 | Line-clock insertion | at most 3.5 ns at the slow corner | 3.944 ns at the partition pin, 3.541 ns from the pad (same register); with the line-clock trunk, 2.794 to 3.223 ns from the pad (2.09 and 1.41 ns at most at typical and fast) and 2.966 ns at most from the partition pin: passes | `make check-line-clock` on final-2 and chip-1; on trunk-1 and its chip |
 | Scan | at most 32 chains, one clock each | 32 chains; shift check passed on the first routed netlist | `make scan-sim` |
 | Gate-level runs | every bench run on both netlists | core: 24 of 24; chip: 2 of 24 (random start 2, see pending) | clean-1, so-chip-1 |
 | Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions (99.5% and 98.4% before) | coverage at both levels |
-| Mutants | 85% of 30 | 25 of 30 (core), 23 of 30 (chip) | mutants at both levels |
+| Mutants | 85% of 30 | 25 of 30 (core, with the bench of commit 98c006a), 23 of 30 (chip) | mutants at both levels |
 | Static IR drop | 2% partition, 1% chip | both pass (chip without the partition's own current) | ir at both levels |
 | Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 18.0 times the limit (59.87 mA a supply pair) | `make check-power-pads`, clean-1 |
-| DRC, LVS | clean | core DRC and LVS clean (clean-1, clean-2); chip LVS clean (chip-2, clean-2); chip DRC fails 17 rules (fill width, coverage and density, bond-pad exits) and the bond-pad positions in clean-1; in clean-2, with 1.0 um fill squares, the density deck had not ended at the stop, and new minimum-area markers on Metal2 to Metal5 (1,614) are pending | clean-1, chip-2, clean-2 |
+| DRC, LVS | clean | core DRC and LVS clean (clean-1, clean-2); chip LVS clean (chip-2, clean-2); chip DRC in clean-2: no fill-width markers left, global Activ 34.82% and Metal2 33.75% (35% needed), Metal2 coverage under 25% in 7 windows over SRAMs, bond-pad exits, and 1,614 minimum-area markers on polygons that measure over the minimum (a 'tool:' row; `make check-min-area` stands in and passes). The fill of commit cfa70ca gives Activ 36.19% and Metal2 39.55% in an estimate on the same layout | clean-1, chip-2, clean-2, fill-3 |
 | Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at the partition, only on the record check (clean-2), the rest passing or pending; at the chip every group but drc passes or is pending (so-chip-2, clean-2) | clean-2, so-chip-2 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at the partition, only on the record check (clean-2), the rest passing or pending; at the chip every group but drc passes or is pending (so-chip-2, clean-2); clean-3's runs not ended | clean-2, so-chip-2 |
 
 ## RTL freeze
 
@@ -64,27 +68,24 @@ testbench (12 runs, 100% line and branch coverage), the whole RTL, constraints o
 both levels, synthesis, scan, floorplan, power grid, placement, clock trees, routing and GDS of the
 partition, its hand-off views (abstract and one timing view per corner, each in its own session),
 the chip's placement, routing, bond pads, seal ring and fill, the pad list and bond diagram, and
-the own checks of utilization, line-clock insertion, supply pads, flat timing and bank latency
-(`make own-checks`, each seen to fail on a bad input with `make own-checks-bad`). At the partition,
+the own checks of utilization, line-clock insertion, supply pads, flat timing, bank latency and
+minimum metal area (`make own-checks`, each seen to fail on a bad input with
+`make own-checks-bad`). At the partition,
 sign-off passes lock, design, bench, coverage, gatesim, size, equiv, structure, crossings,
 placement, macros, grid, routing, power, ir, lvs, corners, parasitics, constrained, sdc and
 exceptions.
 
 Open, each in `signoff/pending`:
 
-- Partition timing: setup -0.416 ns on 5 endpoints, hold misses at 56 to 118 endpoints, and
-  0.882 ns of line-port skew, with the line-clock insertion at 3.94 ns. The timing ECO routes every
-  net again, and its second round made setup worse (run eco-2), because long routed nets change
-  from route to route. The flow now places a line-clock trunk from the pin up the central street
-  to the bands (`flow/line_trunk.tcl`) and keeps hold delay off the paths between ports: in run
-  trunk-1 the line clock passes the own check at the partition (2.97 ns at most, port registers
-  -0.343 to +0.086 ns from the mean), setup reads -0.208 ns on the flow's extraction and hold
-  -0.806 ns slow and -0.499 ns fast. The line clock then passes from the pad too (3.223 ns
-  at most), and the SPI output path is no longer among the chip's failing endpoints. That layout
-  has had no full sign-off run; the fully signed figures above are still those of the earlier
-  tree (clean-2).
-- Partition electrical: slew on the scan-enable tree (under case analysis in both modes, so no
-  stage buffered it) and capacitance on long placement buffers; 14 antenna nets.
+- Partition timing: with the line-clock trunk and the gated-tree fix (run gate-1), setup and
+  slow-corner hold pass at sign-off; hold misses by -0.078 ns at 4 endpoints at the typical corner
+  and by -0.126 ns at 43 at the fast corner, and the clock-pin slew is 150.41 ps at 2 pins against
+  150 ps at the typical corner. The timing ECO routes every net again, which takes part of its
+  hold margin and lengthens some nets. gate-1 has had sign-off's clocks, slack, electrical and
+  antenna groups only, and no chip has been built on it.
+- Partition electrical: 141 pins over the slew limit and 123 over the capacitance limit at the
+  slow corner (gate-1), on nets that the ECO's reroute lengthened and a few scan-enable branches;
+  16 antenna nets.
 - Partition rtl check (rows starting 'tool:'): the check leaves registers that synthesis merged
   or renamed without partner, although its help says it handles them, and reports the registers,
   resets and SRAM mask inputs behind them as different. equiv (final against synthesised netlist)
@@ -92,17 +93,18 @@ Open, each in `signoff/pending`:
 - Partition record: clean-2's partition run failed only the record check, because
   runs/signoff.csv lacked two of its figures; they were added from clean-2's build. A full run
   with the complete row has not been made.
-- Chip: fill and density rules and the bond pads' recommended exits in the first complete chip
-  DRC (clean-1; the bond pads' GDS positions that it also found are fixed in chip-2, where LVS
-  passes), the bond-pad ports on TopMetal2 against the locked Metal5 top layer (the limit does not
+- Chip: global Activ and Metal2 density and Metal2 coverage over the SRAMs (clean-2; the denser
+  fill of commit cfa70ca is estimated to pass the global minima but has not been through the
+  kit's deck), the bond pads' recommended exits, the minimum-area markers that sign-off places on
+  polygons over the minimum ('tool:'), the bond-pad ports on TopMetal2 against the locked Metal5 top layer (the limit does not
   fit wire-bonded pads), one SPI output path (-0.151 ns, two of the partition's hold delay cells
   stand ahead of the enable gate), gatesim from one random start (the SPI frame reset in the
   partition's RTL has no edge there), mutants, and the levels check, which waits for the
   partition.
 - In clean-1 the chip's build wrote only the partition's slow timing view; in clean-2, with the
   chip's final stage depending on all three views, the chip's timing checks ran at every corner.
-- Flat timing fails with the partition's own misses (func setup -0.597 ns, hold -0.759 ns slow and
-  -0.386 ns fast); the line-clock insertion check fails at the slow corner.
+- Flat timing fails with the partition's own misses (trunk-1: setup -0.208 ns, hold -0.806 ns slow
+  and -0.499 ns fast); the line-clock insertion check passes from the pad (trunk-1's chip).
 - The queue manager is about 2.3 times its planned size, so the design is about 21% over the
   planned 31,000 logic cells.
 
