@@ -962,6 +962,19 @@ endpoints, hold -0.806 ns on 108 slow and -0.499 ns on 178 fast; 13 antenna nets
 flow), so the line-clock trunk now stands in a layout built from a clean checkout, and trunk-1's
 sign-off figures are those of this build.
 
+The partition's sign-off run had ended every group but drc at 06:40::
+
+    PASS lock, design, size, structure, crossings, equiv, placement, grid, parasitics, bench,
+         corners, exceptions, constrained, clocks, sdc, coverage, routing, gatesim, macros, power,
+         ir, lvs
+    OPEN antenna (13 nets), electrical, slack (trunk-1's figures: setup -0.059 ns on 1 endpoint,
+         hold -0.746 ns on 94 slow), mutants (24 of 30, the bench before commit 98c006a),
+         rtl (the 'tool:' rows, now 5,318 registers)
+
+So the clocks group, port skew included, passes in a clean build with the line-clock trunk. The
+partition's drc and the chip's sign-off run had not ended when the session stopped, so clean-3
+has no recorded verdict at either level.
+
 gate-1
 ------
 
