@@ -962,7 +962,7 @@ endpoints, hold -0.806 ns on 108 slow and -0.499 ns on 178 fast; 13 antenna nets
 flow), so the line-clock trunk now stands in a layout built from a clean checkout, and trunk-1's
 sign-off figures are those of this build.
 
-The partition's sign-off run had ended every group but drc at 06:40::
+The partition's sign-off run had ended every group but drc at 06:38::
 
     PASS lock, design, size, structure, crossings, equiv, placement, grid, parasitics, bench,
          corners, exceptions, constrained, clocks, sdc, coverage, routing, gatesim, macros, power,
