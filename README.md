@@ -27,7 +27,10 @@ had sign-off's slack and clocks groups and the own line-clock and flat-timing ch
 clean build (run clean-3, commit 9c44fb5) reproduced trunk-1's partition exactly and built the
 chip's GDS on it; its sign-off runs had not ended when this was written. The flow of commit
 28458aa moves each gated clock tree's root buffer to its clock gate and repairs the test pins'
-trees; its layout (run gate-1, partition only) meets setup and slow-corner hold at sign-off.
+trees; its layout (run gate-1, partition only) meets setup and slow-corner hold at sign-off. A
+fifth clean build (run clean-5, commit e7351b2) reproduced gate-1's partition exactly from a clean
+checkout, with the chip's GDS built on it; its partition sign-off run is in runs/index.rst, and
+its chip sign-off run had not ended when this was written.
 The design is **not signed off**: both levels end with SIGNOFF FAIL, and the failing items are
 listed with their figures and causes in `signoff/pending`, which now carries gate-1's figures for
 the partition. Figures below come from the runs named in the last column (runs/index.rst), on
@@ -80,9 +83,11 @@ Open, each in `signoff/pending`:
 - Partition timing: with the line-clock trunk and the gated-tree fix (run gate-1), setup and
   slow-corner hold pass at sign-off; hold misses by -0.078 ns at 4 endpoints at the typical corner
   and by -0.126 ns at 43 at the fast corner, and the clock-pin slew is 150.41 ps at 2 pins against
-  150 ps at the typical corner. The timing ECO routes every net again, which takes part of its
-  hold margin and lengthens some nets. gate-1 has had sign-off's clocks, slack, electrical and
-  antenna groups only, and no chip has been built on it.
+  150 ps at the typical corner (gate-1, equal to clean-5). The timing ECO routes every net again
+  from a new global route, which moves clock nets away from the routes that its repair timed
+  (the worst path's capture clock net went from 0.235 to 0.496 pF). An ECO that keeps every
+  unchanged net's global route (run eco-inc-2) left 3 fast hold endpoints in the flow's figures
+  instead of 115, but with 86 antenna nets; it is not yet part of the flow.
 - Partition electrical: 141 pins over the slew limit and 123 over the capacitance limit at the
   slow corner (gate-1), on nets that the ECO's reroute lengthened and a few scan-enable branches;
   16 antenna nets.
