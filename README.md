@@ -102,8 +102,7 @@ Open, each in `signoff/pending`:
   fill of commit cfa70ca is estimated to pass the global minima but has not been through the
   kit's deck), the bond pads' recommended exits, the minimum-area markers that sign-off places on
   polygons over the minimum ('tool:'), the bond-pad ports on TopMetal2 against the locked Metal5 top layer (the limit does not
-  fit wire-bonded pads), one SPI output path (-0.151 ns, two of the partition's hold delay cells
-  stand ahead of the enable gate), gatesim from one random start (the SPI frame reset in the
+  fit wire-bonded pads), gatesim from one random start (the SPI frame reset in the
   partition's RTL has no edge there), mutants, and the levels check, which waits for the
   partition.
 - In clean-1 the chip's build wrote only the partition's slow timing view; in clean-2, with the
