@@ -13,7 +13,7 @@ logic and the 12 SRAMs.
 *Left: the routed core partition (2,776.8 x 2,782.08 um), eight banks in two columns about the
 central street and the rotators and table SRAMs across the middle. Right: the chip (3,529 x
 3,535 um) with its pad ring, bond pads and core ring. Made by `flow/picture.tcl` (run final-2) and
-`flow/chip_picture.tcl` (run chip-1) of runs/index.rst, RTL of commit e3c8018. The pad list is in
+`flow/chip_picture.tcl` (run clean-5, commit e7351b2) of runs/index.rst, RTL of commit e3c8018. The pad list is in
 doc/pads.rst and the bond diagram in doc/images/bond_diagram.png.*
 
 ## Targets and results
