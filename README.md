@@ -55,7 +55,7 @@ the flow of commit c4b2d78 or later.
 | Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 18.0 times the limit (59.87 mA a supply pair) | `make check-power-pads`, clean-1 |
 | DRC, LVS | clean | core DRC and LVS clean (clean-1, clean-2); chip LVS clean (chip-2, clean-2); chip DRC in clean-2: no fill-width markers left, global Activ 34.82% and Metal2 33.75% (35% needed), Metal2 coverage under 25% in 7 windows over SRAMs, bond-pad exits, and 1,614 minimum-area markers on polygons that measure over the minimum (a 'tool:' row; `make check-min-area` stands in and passes). The fill of commit cfa70ca gives Activ 36.19% and Metal2 39.55% in an estimate on the same layout | clean-1, chip-2, clean-2, fill-3 |
 | Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at the partition, only on the record check (clean-2), the rest passing or pending; at the chip every group but drc passes or is pending (so-chip-2, clean-2); clean-3's runs not ended | clean-2, so-chip-2 |
+| Sign-off | SIGNOFF PASS at both levels | Partition (clean-5): SIGNOFF FAIL, failed only on the record check, whose figures were then recorded from the same build; every other failing item is pending. Chip (clean-5): 20 groups pass, routing open on a pending row, slack failed only on a pending row that the run showed fixed (removed since); drc, lvs, ir, gatesim, coverage, mutants, levels and record had not ended | clean-5 |
 
 ## RTL freeze
 
@@ -95,9 +95,9 @@ Open, each in `signoff/pending`:
   or renamed without partner, although its help says it handles them, and reports the registers,
   resets and SRAM mask inputs behind them as different. equiv (final against synthesised netlist)
   and gatesim on both netlists stand in for it, and both pass.
-- Partition record: clean-2's partition run failed only the record check, because
-  runs/signoff.csv lacked two of its figures; they were added from clean-2's build. A full run
-  with the complete row has not been made.
+- Partition record: clean-5's partition run failed only the record check, because
+  runs/signoff.csv held clean-2's figures; they were recorded from clean-5's build. No full run has
+  yet been compared against the new row.
 - Chip: global Activ and Metal2 density and Metal2 coverage over the SRAMs (clean-2; the denser
   fill of commit cfa70ca is estimated to pass the global minima but has not been through the
   kit's deck), the bond pads' recommended exits, the minimum-area markers that sign-off places on
