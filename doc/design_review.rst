@@ -4,7 +4,9 @@ Design review
 The architecture plan was reviewed against the requirements before design work began. Each
 finding below was shown by a concrete case, fixed in the specification, and is covered by the
 testbench run, own check or sign-off item named in its last column. Runs are those of the
-testbench (Serval-CSW testbench plan). A second reading of the plan gave cases S1 to S4. The fix of S1
+testbench (Serval-CSW testbench plan). Every run also passes on the partition's final netlist
+(sign-off's gatesim group, 24 of 24 items in run clean-5); at the chip, 2 of 24 pass, because from
+one random start the partition's SPI frame reset has no falling edge in simulation (signoff/pending). A second reading of the plan gave cases S1 to S4. The fix of S1
 changed the queue manager to per-port list positions, and the changed design was reviewed again in
 the same way (A1 to A9).
 
@@ -92,9 +94,10 @@ the same way (A1 to A9).
        ``u_ingress_rotator.g_port[1].input_q[2]/SCD`` by 0.024 ns in shift at the slow corner, and
        no functional ``rx_`` or ``spi_`` path does; the chip (so-chip-1) meets hold at every pad.
        The partition still misses hold on 56 to 118 register paths from clock-branch skew
-       (signoff/pending). With the gated-tree fix (run gate-1, sign-off on the partition only) hold
-       passes at the slow corner in both modes, and none of the 4 typical and 43 fast misses is on
-       an ``rx_``, ``spi_`` or scan-in path
+       (signoff/pending). With the gated-tree fix (run gate-1, and clean-5, a full ``make signoff``
+       with the same partition) hold passes at the slow corner in both modes, none of the 4
+       typical and 43 fast misses is on an ``rx_``, ``spi_`` or scan-in path, and the chip's slack
+       group passes at every corner in both modes
    * - R10
      - The 1024x64 needs 1.05 ns of hold on its inputs and 0.85 ns on the address at the slow
        corner, more than a register at the pins gives, on about 760 pins
@@ -103,7 +106,7 @@ the same way (A1 to A9).
        path, and delay cells cover what remains; the sizing has a row for them
      - hold at the SRAM pins after the clock tree; cell count against the sizing table. The routed
        SRAMs lead their pin registers by 0.91 to 1.04 ns (run cts-7), and no SRAM input is among the
-       hold misses of so-core-2 at any corner, nor of gate-1 (partition only)
+       hold misses of so-core-2 at any corner, nor of gate-1 and clean-5
    * - R11
      - The core plus 320 um a side puts the pad row on the partition's edge, with no room for the
        chip's core ring
@@ -111,9 +114,9 @@ the same way (A1 to A9).
      - The die adds the ring's widths, spacing and offset on each side, with the ring width
        derived from the 1% chip drop
      - the chip floorplan stage in CI, which builds the die from these terms and stops on a pad
-       or ring fault; the chip's grid and ir items pass (so-chip-1, without the partition's own
-       current in the chip's drop), and the supply pads' own check (``make check-power-pads``),
-       which passed in clean-1 with a worst margin of 18.0 times the pads' and ring's DC limits
+       or ring fault; the chip's grid and ir items pass (clean-5: 0.642% chip and 0.294%
+       partition drop), and the supply pads' own check (``make check-power-pads``) passes in
+       clean-5 with a worst margin of 17.8 times the pads' and ring's DC limits at 72.66 mW
    * - R12
      - Sign-off holds port registers within 600 ps of the mean arrival of all ``line_clk``
        registers, not of the port registers alone
@@ -124,7 +127,9 @@ the same way (A1 to A9).
        ``g_rx[5].u_port.nibble_q[0]`` (so-core-2, own-1, clean-2). With the line-clock trunk
        (trunk-1): sign-off's clocks group passes at the partition (port registers -0.343 to
        +0.086 ns from the mean at the slow corner) and the own check passes at both levels
-       (3.223 ns at most from the pad); no full sign-off run yet
+       (3.223 ns at most from the pad). In clean-5, a full sign-off run, the clocks group's port
+       skew passes at both levels (-0.327 to +0.080 ns) and the own check gives 2.810 to 3.217 ns
+       from the pad
    * - S1
      - A backlogged multicast connection on ports 0 and 1 with unicast traffic on each makes the
        slower port hold the connection's head. Both ports idle with cells queued, and the

@@ -12,50 +12,48 @@ logic and the 12 SRAMs.
 
 *Left: the routed core partition (2,776.8 x 2,782.08 um), eight banks in two columns about the
 central street and the rotators and table SRAMs across the middle. Right: the chip (3,529 x
-3,535 um) with its pad ring, bond pads and core ring. Made by `flow/picture.tcl` (run final-2) and
-`flow/chip_picture.tcl` (run clean-5, commit e7351b2) of runs/index.rst, RTL of commit e3c8018. The pad list is in
+3,535 um) with its pad ring, bond pads and core ring. Made by `flow/picture.tcl` and
+`flow/chip_picture.tcl` from run clean-5 (a clean checkout of commit e7351b2, RTL of commit e3c8018)
+of runs/index.rst. The pad list is in
 doc/pads.rst and the bond diagram in doc/images/bond_diagram.png.*
 
 ## Targets and results
 
-The first full pass took both levels from the RTL of commit e3c8018 to routed databases and GDS,
-and ran `signoff run` in full on each. `make signoff` then rebuilt everything from a clean
-checkout of commit 7b6944d (run clean-1) and again of commit c5ef3f9 (run clean-2), and the
-partition came out identical to run final-2 both times. The flow of commit 3082f46 adds the
-line-clock trunk and keeps hold delay off port-to-port paths; its first layout (run trunk-1) has
-had sign-off's slack and clocks groups and the own line-clock and flat-timing checks. A third
-clean build (run clean-3, commit 9c44fb5) reproduced trunk-1's partition exactly and built the
-chip's GDS on it; its sign-off runs had not ended when this was written. The flow of commit
-28458aa moves each gated clock tree's root buffer to its clock gate and repairs the test pins'
-trees; its layout (run gate-1, partition only) meets setup and slow-corner hold at sign-off. A
-fifth clean build (run clean-5, commit e7351b2) reproduced gate-1's partition exactly from a clean
-checkout, with the chip's GDS built on it; its partition sign-off run is in runs/index.rst, and
-its chip sign-off run had not ended when this was written.
-The design is **not signed off**: both levels end with SIGNOFF FAIL, and the failing items are
-listed with their figures and causes in `signoff/pending`, which now carries gate-1's figures for
-the partition. Figures below come from the runs named in the last column (runs/index.rst), on
-the flow of commit c4b2d78 or later.
+The first full pass took both levels from the RTL of commit e3c8018 to routed databases and GDS.
+The run of record is clean-5: `make signoff` on a clean checkout of commit e7351b2, which built
+both levels to GDS, ran `signoff run` in full at each level, and ran the own checks and the scan
+shift check. Its partition is identical to run gate-1's. The chip's sign-off run was cut off by
+the end of a session and was run again on the same build. Earlier clean builds (clean-1 to
+clean-3) and the flow's history are in runs/index.rst.
+
+The design is **not signed off**. In clean-5 the partition ended SIGNOFF FAIL only on the record
+check, because runs/signoff.csv still held an older build's figures. The chip ended SIGNOFF FAIL
+on its record check and on two drc rows that no longer fail (the global Activ and Metal2
+densities, which the fill of commit cfa70ca now meets). The figures have since been recorded and
+those rows removed, so every item that still fails at either level is on `signoff/pending`, with
+its figure and cause. Figures below come from the runs named in the last column
+(runs/index.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | bench run `throughput` |
 | Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and 4 | `make latency` |
 | Size | about 31,000 cells, at most 62,000 | 37,616 logic cells, 48,321 with buffers and ties (synthesis); 64,789 after layout | synthesis of place-5; own utilization check |
-| Utilization | 52% | 53.12% (standard cells and SRAMs over the core) | `make check-utilization` on final-2 |
-| Core setup at 100 MHz, slow corner | no negative slack | -0.416 ns on 5 of 27,738 endpoints (clean-2); with the line-clock trunk, -0.059 ns on 1 (trunk-1, equal to clean-3); with the gated-tree fix, +0.025 ns: met | clean-2; trunk-1; gate-1 (sign-off's slack group) |
-| Core hold, slow and fast | no negative slack | with the trunk, -0.746 ns (94 endpoints) slow and -0.528 ns (163) fast; with the gated-tree fix, +0.074 ns slow (met), -0.078 ns (4) typical and -0.126 ns (43) fast, in both modes | trunk-1; gate-1 |
-| Clock-pin slew | 150 ps at typical | met up to trunk-1; 150.41 ps at 2 of 13,394 pins in gate-1 | so-core-2, trunk-1, gate-1 (clocks) |
-| Line-port registers | within 600 ps of the mean of all `line_clk` registers | 0.882 ns at g_rx[5].u_port.nibble_q[0] (2 of 69 over) with the earlier tree; with the line-clock trunk, -0.343 to +0.086 ns (trunk-1) and -0.327 to +0.080 ns (gate-1), and sign-off's port skew passes | clean-2; trunk-1 and gate-1 (line-clock check and sign-off's clocks group) |
-| Line-clock insertion | at most 3.5 ns at the slow corner | 3.944 ns at the partition pin, 3.541 ns from the pad (same register); with the line-clock trunk, 2.794 to 3.223 ns from the pad (2.09 and 1.41 ns at most at typical and fast) and 2.966 ns at most from the partition pin: passes | `make check-line-clock` on final-2 and chip-1; on trunk-1 and its chip |
-| Scan | at most 32 chains, one clock each | 32 chains; shift check passed on the first routed netlist | `make scan-sim` |
-| Gate-level runs | every bench run on both netlists | core: 24 of 24; chip: 2 of 24 (random start 2, see pending) | clean-1, so-chip-1 |
+| Utilization | 52% | 52.94% (standard cells and SRAMs over the core) | `make check-utilization`, clean-5 |
+| Core setup at 100 MHz, slow corner | no negative slack | +0.025 ns: met (-0.416 ns on 5 endpoints in clean-2, before the line-clock trunk and the gated-tree fix) | clean-5 (sign-off's slack group) |
+| Core hold, slow and fast | no negative slack | +0.074 ns slow (met), -0.078 ns (4 endpoints) typical and -0.126 ns (43) fast, in both modes | clean-5 (slack group) |
+| Clock-pin slew | 150 ps at typical | 150.41 ps at 2 of 13,394 pins (met up to trunk-1) | clean-5 (clocks group) |
+| Line-port registers | within 600 ps of the mean of all `line_clk` registers | -0.327 to +0.080 ns at the slow corner; sign-off's port skew passes at both levels (0.882 ns with the tree before the line-clock trunk, clean-2) | clean-5 (`make check-line-clock`, clocks group) |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 2.810 to 3.217 ns from the pad (2.078 and 1.397 ns at most at typical and fast), 2.961 ns at most from the partition pin: passes | `make check-line-clock`, clean-5 |
+| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | `make scan-sim`, clean-5 |
+| Gate-level runs | every bench run on both netlists | core: 24 of 24; chip: 2 of 24 (random start 2, see pending) | clean-5 (gatesim) |
 | Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions (99.5% and 98.4% before) | coverage at both levels |
-| Mutants | 85% of 30 | 25 of 30 (core, with the bench of commit 98c006a), 23 of 30 (chip) | mutants at both levels |
-| Static IR drop | 2% partition, 1% chip | both pass (chip without the partition's own current) | ir at both levels |
-| Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 18.0 times the limit (59.87 mA a supply pair) | `make check-power-pads`, clean-1 |
-| DRC, LVS | clean | core DRC and LVS clean (clean-1, clean-2); chip LVS clean (chip-2, clean-2); chip DRC in clean-2: no fill-width markers left, global Activ 34.82% and Metal2 33.75% (35% needed), Metal2 coverage under 25% in 7 windows over SRAMs, bond-pad exits, and 1,614 minimum-area markers on polygons that measure over the minimum (a 'tool:' row; `make check-min-area` stands in and passes). The fill of commit cfa70ca gives Activ 36.19% and Metal2 39.55% in an estimate on the same layout | clean-1, chip-2, clean-2, fill-3 |
-| Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1 |
-| Sign-off | SIGNOFF PASS at both levels | Partition (clean-5): SIGNOFF FAIL, failed only on the record check, whose figures were then recorded from the same build; every other failing item is pending. Chip (clean-5): 20 groups pass, routing open on a pending row, slack failed only on a pending row that the run showed fixed (removed since); drc, lvs, ir, gatesim, coverage, mutants, levels and record had not ended | clean-5 |
+| Mutants | 85% of 30 | 25 of 30 (core), 23 of 30 (chip) | clean-5 (mutants at both levels) |
+| Static IR drop | 2% partition, 1% chip | 0.294% partition, 0.642% chip: both pass | clean-5 (ir at both levels) |
+| Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 17.8 times the limit (60.55 mA of core current at 72.66 mW) | `make check-power-pads`, clean-5 |
+| DRC, LVS | clean | core DRC and LVS clean; chip LVS clean; chip DRC: global densities met (Activ 36.19%, Metal2 39.77%), no minimum-area marker, and two open items: Metal2 coverage under 25% in 6 windows of 800 x 800 um over SRAMs (Metal3 in 1, Metal4 in 2; least 21.33%) and the bond pads' recommended exits (Pad.fR) | clean-5 (drc and lvs at both levels) |
+| Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1, unchanged in clean-5 |
+| Sign-off | SIGNOFF PASS at both levels | Partition: 22 groups pass; FAIL only on the record check (recorded since); open: antenna, electrical, slack, clocks, mutants, rtl. Chip: 25 groups pass; FAIL only on its record check (recorded since) and two drc rows that now pass (removed since); open: mutants, gatesim, routing, levels | clean-5 |
 
 ## RTL freeze
 
@@ -71,44 +69,38 @@ testbench (12 runs, 100% line and branch coverage), the whole RTL, constraints o
 both levels, synthesis, scan, floorplan, power grid, placement, clock trees, routing and GDS of the
 partition, its hand-off views (abstract and one timing view per corner, each in its own session),
 the chip's placement, routing, bond pads, seal ring and fill, the pad list and bond diagram, and
-the own checks of utilization, line-clock insertion, supply pads, flat timing, bank latency and
-minimum metal area (`make own-checks`, each seen to fail on a bad input with
-`make own-checks-bad`). At the partition,
-sign-off passes lock, design, bench, coverage, gatesim, size, equiv, structure, crossings,
-placement, macros, grid, routing, power, ir, lvs, corners, parasitics, constrained, sdc and
-exceptions.
+the own checks of utilization, line-clock insertion, supply pads, bank latency and minimum metal
+area, which pass in clean-5 (`make own-checks`, each seen to fail on a bad input with
+`make own-checks-bad`). In clean-5, sign-off passes lock, design, bench, coverage, gatesim, size,
+equiv, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, sdc, constrained and exceptions at the partition, and every group but mutants,
+gatesim, routing, levels and drc's window coverage and pad exits at the chip, including the
+chip's slack, clocks and electrical groups at every corner.
 
 Open, each in `signoff/pending`:
 
-- Partition timing: with the line-clock trunk and the gated-tree fix (run gate-1), setup and
-  slow-corner hold pass at sign-off; hold misses by -0.078 ns at 4 endpoints at the typical corner
-  and by -0.126 ns at 43 at the fast corner, and the clock-pin slew is 150.41 ps at 2 pins against
-  150 ps at the typical corner (gate-1, equal to clean-5). The timing ECO routes every net again
-  from a new global route, which moves clock nets away from the routes that its repair timed
-  (the worst path's capture clock net went from 0.235 to 0.496 pF). An ECO that keeps every
-  unchanged net's global route (run eco-inc-2) left 3 fast hold endpoints in the flow's figures
-  instead of 115, but with 86 antenna nets; it is not yet part of the flow.
+- Partition hold: -0.078 ns at 4 endpoints at the typical corner and -0.126 ns at 43 at the fast
+  corner, in both modes, and 150.41 ps of clock-pin slew at 2 pins against 150 ps at the typical
+  corner (clean-5). The timing ECO routes every net again from a new global route, which moves
+  clock nets away from the routes that its repair timed (the worst path's capture clock net went
+  from 0.235 to 0.496 pF). runs/index.rst has the experiments that keep the global routes
+  instead (eco-inc-1 to -3, grt-ant-1 and -2); none is part of the flow yet.
 - Partition electrical: 141 pins over the slew limit and 123 over the capacitance limit at the
-  slow corner (gate-1), on nets that the ECO's reroute lengthened and a few scan-enable branches;
-  16 antenna nets.
+  slow corner, on nets that the ECO's reroute lengthened and a few scan-enable branches; 16
+  antenna nets.
 - Partition rtl check (rows starting 'tool:'): the check leaves registers that synthesis merged
   or renamed without partner, although its help says it handles them, and reports the registers,
   resets and SRAM mask inputs behind them as different. equiv (final against synthesised netlist)
   and gatesim on both netlists stand in for it, and both pass.
-- Partition record: clean-5's partition run failed only the record check, because
-  runs/signoff.csv held clean-2's figures; they were recorded from clean-5's build. No full run has
-  yet been compared against the new row.
-- Chip: global Activ and Metal2 density and Metal2 coverage over the SRAMs (clean-2; the denser
-  fill of commit cfa70ca is estimated to pass the global minima but has not been through the
-  kit's deck), the bond pads' recommended exits, the minimum-area markers that sign-off places on
-  polygons over the minimum ('tool:'), the bond-pad ports on TopMetal2 against the locked Metal5 top layer (the limit does not
-  fit wire-bonded pads), gatesim from one random start (the SPI frame reset in the
-  partition's RTL has no edge there), mutants, and the levels check, which waits for the
+- Mutants: 25 of 30 caught at the partition and 23 of 30 at the chip, against 85%.
+- Chip: Metal2 coverage under 25% in 6 windows over SRAMs (Metal3 in 1, Metal4 in 2), the bond
+  pads' recommended exits, the bond-pad ports on TopMetal2 against the locked Metal5 top layer
+  (the limit does not fit wire-bonded pads), gatesim from one random start (the SPI frame reset
+  in the partition's RTL has no edge there), and the levels check, which waits for the
   partition.
-- In clean-1 the chip's build wrote only the partition's slow timing view; in clean-2, with the
-  chip's final stage depending on all three views, the chip's timing checks ran at every corner.
-- Flat timing fails with the partition's own misses (trunk-1: setup -0.208 ns, hold -0.806 ns slow
-  and -0.499 ns fast); the line-clock insertion check passes from the pad (trunk-1's chip).
+- Flat timing fails with the partition's own misses (clean-5: setup -0.185 ns on 2 endpoints at
+  the slow corner and hold -0.139 ns on 115 at the fast corner, from the flow's extraction);
+  sign-off's own extraction meets setup at the partition.
 - The queue manager is about 2.3 times its planned size, so the design is about 21% over the
   planned 31,000 logic cells.
 
@@ -134,9 +126,10 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 
 `build/` holds every result and is not part of the repository. Make it a link to a folder of
 your own (for example under `/var/cache`) before a long run. Each stage keeps an MD5 list of its
-inputs and runs again only when one of them changes. The core flow from the RTL to GDS
-takes about 80 minutes on 8 threads and `make signoff` about three and a half hours from a clean
-checkout (run clean-1).
+inputs and runs again only when one of them changes. From a clean checkout the core flow from the
+RTL to GDS took 3 hours 13 minutes on 8 threads in clean-5, the partition's sign-off run 2 hours
+43 minutes beside the chip's build, and the chip's sign-off run 2 hours 44 minutes, so
+`make signoff` needs about eight and a half hours.
 
 | Folder | Contents |
 |---|---|
