@@ -27,7 +27,9 @@ How the checks work
 -------------------
 
 The bench sends cells whose 60 bytes of payload are derived from a unique cell number, so that
-every egress cell identifies its ingress cell and any corrupted, cut or merged cell is found.
+every egress cell identifies its ingress cell and any corrupted, cut or merged cell is found. In
+every other cell one of chunks 1 to 7 holds zero in the 24 bits where chunk 0 carries the label,
+so a core that takes a later chunk for the chunk 0 of an idle cell cuts the cell and is found.
 Connection entries get a new label that differs from every other entry's in all three bytes. Most
 runs use a few fixed connections (unicast 0x10 to 0x17, multicast 0x40 to 0x45). The workload
 run adds 32 connections spread over every group of 16 indices and every low nibble, two in each

@@ -71,6 +71,7 @@ package serval_model;
   function automatic logic [511:0] cell_data(int unsigned id, logic [23:0] label, logic [7:0] low);
     logic [511:0] data;
     logic [31:0] x;
+    int unsigned chunk;
     data[511:488] = label;
     data[487:480] = low;
     data[479:448] = id;
@@ -81,6 +82,13 @@ package serval_model;
       x = x ^ (x >> 17);
       x = x ^ (x << 5);
       data[32*w +: 32] = x;
+    end
+
+    // Zero the label bits of one later chunk in every other cell, since only chunk 0 carries a
+    // header and the core must not take such a chunk for the start of an idle cell.
+    if (id % 2 == 1) begin
+      chunk = 1 + (id / 2) % 7;
+      data[511 - 64 * chunk -: 24] = '0;
     end
     return data;
   endfunction

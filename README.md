@@ -48,7 +48,7 @@ its figure and cause. Figures below come from the runs named in the last column
 | Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | `make scan-sim`, clean-5 |
 | Gate-level runs | every bench run on both netlists | core: 24 of 24; chip: 2 of 24 (random start 2, see pending) | clean-5 (gatesim) |
 | Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions (99.5% and 98.4% before) | coverage at both levels |
-| Mutants | 85% of 30 | 25 of 30 (core), 23 of 30 (chip) | clean-5 (mutants at both levels) |
+| Mutants | 85% of 30 | 25 of 30 (core), 23 of 30 (chip); with the payload of run bench-zero, 25 and 24 | clean-5; bench-zero (mutants at both levels) |
 | Static IR drop | 2% partition, 1% chip | 0.294% partition, 0.642% chip: both pass | clean-5 (ir at both levels) |
 | Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 17.8 times the limit (60.55 mA of core current at 72.66 mW) | `make check-power-pads`, clean-5 |
 | DRC, LVS | clean | core DRC and LVS clean; chip LVS clean; chip DRC: global densities met (Activ 36.19%, Metal2 39.77%), no minimum-area marker, and two open items: Metal2 coverage under 25% in 6 windows of 800 x 800 um over SRAMs (Metal3 in 1, Metal4 in 2; least 21.33%) and the bond pads' recommended exits (Pad.fR) | clean-5 (drc and lvs at both levels) |
@@ -92,7 +92,9 @@ Open, each in `signoff/pending`:
   or renamed without partner, although its help says it handles them, and reports the registers,
   resets and SRAM mask inputs behind them as different. equiv (final against synthesised netlist)
   and gatesim on both netlists stand in for it, and both pass.
-- Mutants: 25 of 30 caught at the partition and 23 of 30 at the chip, against 85%.
+- Mutants: 25 of 30 caught at the partition and 24 of 30 at the chip (run bench-zero), against
+  85%. Each survivor is argued in the pending list to be invisible at the ports or to change only
+  what the interface leaves free (such as the order of port slots in a cell time).
 - Chip: Metal2 coverage under 25% in 6 windows over SRAMs (Metal3 in 1, Metal4 in 2), the bond
   pads' recommended exits, the bond-pad ports on TopMetal2 against the locked Metal5 top layer
   (the limit does not fit wire-bonded pads), gatesim from one random start (the SPI frame reset
