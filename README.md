@@ -83,8 +83,11 @@ Open, each in `signoff/pending`:
   corner, in both modes, and 150.41 ps of clock-pin slew at 2 pins against 150 ps at the typical
   corner (clean-5). The timing ECO routes every net again from a new global route, which moves
   clock nets away from the routes that its repair timed (the worst path's capture clock net went
-  from 0.235 to 0.496 pF). runs/index.rst has the experiments that keep the global routes
-  instead (eco-inc-1 to -3, grt-ant-1 and -2); none is part of the flow yet.
+  from 0.235 to 0.496 pF). An ECO that keeps the global routes, with jumpers added in the global
+  routing stage (run grt-ant-3), met hold at the typical corner and clock-pin slew at sign-off,
+  left one fast hold miss (-0.019 ns) and cut the slow-corner slew and capacitance misses to 43
+  and 89 pins, but missed setup on one endpoint (-0.151 ns) and left 26 antenna nets. It is not
+  yet part of the flow (runs/index.rst, runs eco-inc-1 to grt-ant-3).
 - Partition electrical: 141 pins over the slew limit and 123 over the capacitance limit at the
   slow corner, on nets that the ECO's reroute lengthened and a few scan-enable branches; 16
   antenna nets.
