@@ -13,6 +13,7 @@ include flow/core.mk
 include flow/chip.mk
 include flow/route.mk
 -include formal/model.mk
+include formal/spi.mk
 include tests/scan/scan.mk
 include tests/gatesim/gatesim.mk
 include checks/checks.mk
@@ -37,7 +38,7 @@ latency:
 
 # Check that no control output is unknown after reset
 xcheck:
-	bash tests/xcheck/run.sh
+	bash tests/xcheck/run_xcheck.sh
 
 # Sign-off function checks on both levels
 function:

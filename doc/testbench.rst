@@ -351,3 +351,36 @@ names the broken chain alone. Flip-flops are counted from 0 at the scan input.
    * - ``skip``
      - Flip-flop 51 of chain 27 fed from the scan input of flip-flop 50, which leaves the chain
      - One scan flip-flop on no chain
+
+SPI reset in scan shift
+-----------------------
+
+In scan shift every asynchronous reset of the partition must follow the ``rst_n`` pin, so that
+shifting is never disturbed by a functional reset. The SPI frame logic has its own reset, which
+outside test mode also depends on ``spi_cs_n`` and on the core's arm bit. ``make spi-reset-proof``
+proves with SymbiYosys that this reset, and with it every register of ``serval_spi``, follows
+``rst_n`` alone while ``test_mode`` is high. The wrapper ``formal/serval_spi_shift_reset.sv``
+holds ``test_mode`` high, leaves every other input free and checks three properties by
+k-induction, with ``spi_sclk`` as a clock of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Meaning
+   * - Frame reset
+     - The frame logic's reset equals ``rst_n`` at every step
+   * - Reset by the pin
+     - Every register of the port is 0 while ``rst_n`` is low
+   * - No other reset
+     - A second port with its own ``spi_cs_n`` and arm bit, but the same clock, data and
+       ``rst_n``, holds the same register values at every step after the first reset
+
+A cover trace then shows the frame logic two edges into a read frame while ``spi_cs_n`` and the
+arm bit are high, a state that the functional reset would clear. The proof and the cover take
+about a second, and their results are written to ``build/formal``.
+
+``make spi-reset-proof-bad`` removes the test-mode bypass from a copy of ``rtl/serval_spi.sv``
+and passes only if the proof then fails on an assertion. The partition connects the port's
+``rst_n`` and ``test_mode`` directly to its pins of the same names.

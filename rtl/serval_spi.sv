@@ -37,10 +37,13 @@ module serval_spi (
 
   // Hold the frame logic in reset between frames and until the core has armed the port
   // The core raises spi_enable only after it has seen spi_cs_n high since rst_n, so a frame
-  // that spans the release of rst_n keeps this reset asserted to its end.
+  // that spans the release of rst_n keeps this reset asserted to its end. While the port is
+  // unarmed and spi_cs_n is high the reset is released, so that arming asserts it. This gives
+  // the reset a falling edge after every rst_n pulse, also when spi_cs_n has been high since
+  // power-on and a simulation starts this variable low.
   // It is written as always_comb so that simulation starts it after the flops below wait on it.
   always_comb begin
-    frame_rst_n = test_mode ? rst_n : (rst_n & spi_enable & !spi_cs_n);
+    frame_rst_n = test_mode ? rst_n : (rst_n & (spi_enable ^ spi_cs_n));
   end
 
   // Synchronize the acknowledge

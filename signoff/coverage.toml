@@ -22,7 +22,7 @@ reason = "test_mode is held low in operation, and its arm only hands rst_n to th
 
 [[coverage.exclude]]
 module = "serval_spi"
-text = ["frame_rst_n = test_mode ? rst_n : (rst_n & spi_enable & !spi_cs_n);"]
+text = ["frame_rst_n = test_mode ? rst_n : (rst_n & (spi_enable ^ spi_cs_n));"]
 reason = "test_mode is held low in operation, and its arm only hands rst_n to the flops for scan. The scan shift simulation on the netlist exercises it."
 
 [[coverage.exclude]]

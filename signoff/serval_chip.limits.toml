@@ -6,8 +6,10 @@ cells = 200                        # pads and the core partition; twice the plan
 [limits]
 ir_drop_pct = 1.0                  # 3% per rail in total, 1% from the pads to the core partition's pins
 
+# The chip's ports are the bond pads, whose openings are TopMetal2. Signal wires at the chip stay on
+# Metal1 to Metal5, which the partition's limit and the chip's own routing check hold.
 [routing]
-top_layer = "Metal5"               # signals on Metal1 to Metal5
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -80,3 +82,8 @@ load_ff = 6000.0
 [[goal]]
 figure = "bench_cell_cycles"
 max = 240
+
+# Die fixed at RTL freeze: 3,529 x 3,535 um, the pad ring around the core partition's outline
+[[goal]]
+figure = "die_area_um2"
+max = 12475015

@@ -39,3 +39,8 @@ uncertainty_ns = [0.05, 1.50]
 name = ["rx_*", "tx_*", "spi_*"]
 modes = ["func", "shift"]
 against = "pin"
+
+# Partition outline fixed at RTL freeze: 2,776.80 x 2,782.08 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7725280

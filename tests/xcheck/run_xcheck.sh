@@ -30,4 +30,4 @@ fi
 echo "running"
 vvp -n "$build/xcheck.vvp" > "$build/xcheck.log" 2>&1
 cat "$build/xcheck.log"
-tail -1 "$build/xcheck.log" | grep -q '^XCHECK PASS$'
+grep -q '^XCHECK PASS$' "$build/xcheck.log" && ! grep -q 'XCHECK FAIL' "$build/xcheck.log"
