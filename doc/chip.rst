@@ -98,7 +98,8 @@ North   25     2,889 um         115.56 um       35 um
 Pad positions are rounded to the 1 um IO site, so gaps differ by up to 1 um along an edge.
 
 No pad abuts another. This matters for the package order, which puts IOVDD directly beside IOVSS
-on every edge (pins 12 and 13, 36 and 37, 58 and 59, 82 and 83). Checked with the kit's main rule
+on every edge (pads 12 and 13, 36 and 37, 58 and 59, 82 and 83, at package pins 14 and 15, 40
+and 41, 62 and 63, 90 and 91). Checked with the kit's main rule
 deck, a row of abutting pads gives Cnt.b markers at every joint where the right edge of
 ``sg13g2_IOPadIOVdd`` meets ``sg13g2_IOPadIOVss``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadVdd``,
 ``sg13g2_IOPadIOVdd`` or ``sg13g2_IOPadIn``, and TV2.b markers where the right edge of
@@ -358,11 +359,11 @@ breaks the chip drop or a supply pad's limit.
 Pads
 ----
 
-The pad list, with every pad's pin, cell, side and bond pad position, is ``doc/pads.rst``, and
-the bond diagram is ``doc/images/bond_diagram.png``. Both are written by ``flow/pad_list.tcl`` and
-``flow/bond_diagram.py`` from the routed chip database. The diagram draws one lead for each of
-the 92 bonded pins, at an even pitch along each edge. The package's other eight leads are not
-drawn, and the package drawing fixes the real lead positions.
+The pad list, with every pad's package pin, cell, side and bond pad position, is
+``doc/pads.rst``, and the bond diagram is ``doc/images/bond_diagram.png``. Both are written by
+``flow/pad_list.tcl`` and ``flow/bond_diagram.py`` from the routed chip database. The diagram
+draws all 100 leads of the package at an even pitch, 25 a side, and marks the eight unbonded ones
+(pins 1, 2, 24, 25, 51, 52, 74 and 75). The package drawing fixes the real lead positions.
 
 .. image:: images/chip.png
    :width: 400px

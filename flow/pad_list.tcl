@@ -56,12 +56,27 @@ proc find_bond_pad {block pad net} {
   return [lindex $found 0]
 }
 
-# Collect the pads in pin order
+# Collect the pads in pad order with their package pins
+# The package has 25 leads a side, numbered counterclockwise from pin 1 at the top of the west
+# side. An edge with fewer pads leaves its spare leads unbonded, half at each corner, where the
+# bond wires would be longest.
+set leads_per_side 25
 set rows {}
-set pin 0
+set number 0
+set side_start 0
 foreach edge {west south east north} {
+  set spare [expr {$leads_per_side - [llength $pad_order($edge)]}]
+  if {$spare < 0} {
+    pad_error "the $edge edge has [llength $pad_order($edge)] pads for $leads_per_side leads"
+  }
+  set lead $side_start
+  while {$lead < $side_start + $spare / 2} {
+    incr lead
+    lappend rows [list $lead - NC - $edge - - unbonded]
+  }
   foreach name $pad_order($edge) {
-    incr pin
+    incr number
+    incr lead
     set pad [find_pad $block $name $edge]
     set kind [expr {$name in {VDD VSS IOVDD IOVSS} ? "supply" : "signal"}]
     set net [[$pad findITerm [expr {$kind eq "supply" ? [string tolower $name] : "pad"}]] getNet]
@@ -69,13 +84,27 @@ foreach edge {west south east north} {
       pad_error "pad [$pad getName] is not on net $name"
     }
     set bond [[find_bond_pad $block $pad $net] getBBox]
-    set x [expr {([$bond xMin] + [$bond xMax]) / 2.0 / $units}]
-    set y [expr {([$bond yMin] + [$bond yMax]) / 2.0 / $units}]
-    lappend rows [list $pin $name [[$pad getMaster] getName] $edge $x $y $kind]
+    set x [format %.3f [expr {([$bond xMin] + [$bond xMax]) / 2.0 / $units}]]
+    set y [format %.3f [expr {([$bond yMin] + [$bond yMax]) / 2.0 / $units}]]
+    lappend rows [list $lead $number $name [[$pad getMaster] getName] $edge $x $y $kind]
+  }
+  while {$lead < $side_start + $leads_per_side} {
+    incr lead
+    lappend rows [list $lead - NC - $edge - - unbonded]
+  }
+  incr side_start $leads_per_side
+}
+set unbonded {}
+foreach row $rows {
+  if {[lindex $row 7] eq "unbonded"} {
+    lappend unbonded [lindex $row 0]
   }
 }
-if {$pin != 92} {
-  pad_error "found $pin pads, not 92"
+if {$number != 92} {
+  pad_error "found $number pads, not 92"
+}
+if {$lead != 100 || [llength $unbonded] != 8} {
+  pad_error "assigned $lead leads with [llength $unbonded] unbonded, not 100 with 8"
 }
 
 # Write the table for the bond diagram
@@ -83,8 +112,7 @@ set die [$block getDieArea]
 set channel [open $::env(OUT_TSV) w]
 puts $channel [format "die\t%.3f\t%.3f" [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]
 foreach row $rows {
-  lassign $row pin name cell edge x y kind
-  puts $channel [format "%d\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $pin $name $cell $edge $x $y $kind]
+  puts $channel [join $row "\t"]
 }
 close $channel
 
@@ -95,20 +123,33 @@ puts $channel ""
 puts $channel "Pad list"
 puts $channel "========"
 puts $channel ""
-puts $channel [format "The chip has %d pads. Pin 1 is at the top of the west edge, and pins are numbered" $pin]
-puts $channel "counterclockwise. Positions are the centres of the bond pads, in micrometres from the lower left"
-puts $channel [format "corner of the %.0f x %.0f um die, as the layout places them." [expr {double([$die dx]) / $units}] \
+puts $channel [format "The chip has %d pads in a %d-pin ceramic quad flat package (CQFP) with %d leads a side." \
+  $number $lead $leads_per_side]
+puts $channel "Package pin 1 is at the top of the west side, and pins are numbered counterclockwise. The pad"
+puts $channel "numbers follow the earlier part's 92-pad pinout, which orders the pads on each edge but fixes no"
+puts $channel "package pins. A side whose edge holds fewer pads than leads leaves its spare leads unbonded,"
+puts $channel "half at each corner, where the bond wires would be longest."
+puts $channel ""
+puts $channel [format "Pins %s and %s are not bonded (NC)." [join [lrange $unbonded 0 end-1] ", "] [lindex $unbonded end]]
+puts $channel "They connect to nothing inside the package."
+puts $channel ""
+puts $channel "Positions are the centres of the bond pads, in micrometres from the lower left corner of the"
+puts $channel [format "%.0f x %.0f um die, as the layout places them." [expr {double([$die dx]) / $units}] \
   [expr {double([$die dy]) / $units}]]
 puts $channel ""
-set rule "=====  ===============  ==========================  =====  ==========  ==========  ======="
+set rule "=====  =====  ===============  ==========================  =====  ==========  ==========  ========="
 puts $channel $rule
-puts $channel [format "%-5s  %-15s  %-26s  %-5s  %-10s  %-10s  %s" Pin Name Cell Side "x (um)" "y (um)" Kind]
+puts $channel [format "%-5s  %-5s  %-15s  %-26s  %-5s  %-10s  %-10s  %s" Pin Pad Name Cell Side "x (um)" "y (um)" Kind]
 puts $channel $rule
 foreach row $rows {
-  lassign $row pin name cell edge x y kind
-  puts $channel [format "%-5d  %-15s  %-26s  %-5s  %10.3f  %10.3f  %s" $pin "``$name``" "``$cell``" \
-    [string totitle $edge] $x $y [string totitle $kind]]
+  lassign $row lead number name cell edge x y kind
+  if {$kind eq "unbonded"} {
+    puts $channel [format "%-5d  %-5s  %-15s  %-26s  %-5s  %10s  %10s  %s" $lead "" NC "" [string totitle $edge] "" "" Unbonded]
+  } else {
+    puts $channel [format "%-5d  %-5d  %-15s  %-26s  %-5s  %10s  %10s  %s" $lead $number "``$name``" "``$cell``" \
+      [string totitle $edge] $x $y [string totitle $kind]]
+  }
 }
 puts $channel $rule
 close $channel
-puts "pad_list: wrote $pin pads to $::env(OUT_RST) and $::env(OUT_TSV)"
+puts "pad_list: wrote $number pads on $lead package pins ([llength $unbonded] unbonded: [join $unbonded {, }]) to $::env(OUT_RST) and $::env(OUT_TSV)"

@@ -125,6 +125,7 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 | `make own-checks`, `make own-checks-bad` | The own checks, and each check on its bad input |
 | `make latency`, `make xcheck`, `make scan-sim`, `make gatesim` | Bank latency, four-state check after reset, scan shift on the final netlist, sign-off's gate-level check |
 | `make model` | The Murphi models of the queue manager (outside CI, about 7 minutes) |
+| `make spi-reset-proof`, `make spi-reset-proof-bad` | The proof that `rst_n` alone resets the SPI port in test mode, and the proof failing without the test-mode bypass |
 | `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-eco`, `core-final` | The core flow by stage |
 | `make core-patch` | A timing patch on the routed core that keeps every unchanged wire (not yet part of `core-final`, see runs/index.rst) |
 | `make core-abstract`, `chip-final`, `chip-gds`, `chip-pads` | The partition's views, the chip flow, its GDS and pad list |
@@ -143,7 +144,7 @@ RTL to GDS took 3 hours 13 minutes on 8 threads in clean-5, the partition's sign
 | `checks/` | Own checks of targets that sign-off does not measure |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, and their make rules |
-| `formal/` | Murphi models |
+| `formal/` | Murphi models, the SPI reset proof |
 | `signoff/`, `design.json`, `designs/` | Sign-off configurations, the specification's limits, open items |
-| `doc/` | Specification, interface, review table, floorplan, chip, pad list, checks, testbench plan, protocol models |
+| `doc/` | Specification, interface, review table, floorplan, chip, pad list, integration notes, checks, testbench plan, protocol models |
 | `runs/` | The run table and records |
