@@ -15,8 +15,11 @@ include flow/route.mk
 -include formal/model.mk
 include formal/spi.mk
 include tests/scan/scan.mk
+include tests/latency/latency.mk
 include tests/gatesim/gatesim.mk
 include checks/checks.mk
+include flow/bank_buses.mk
+include flow/handoff.mk
 
 # Lint the RTL of both levels
 lint:

@@ -17,9 +17,9 @@ CHIP_SIGNOFF_REPORT ?= build/signoff/serval_chip/report.json
 CHECK_SDC_FILES ?= $(wildcard constraints/*.sdc)
 OPENROAD ?= openroad
 
-CHECKS := check-utilization check-line-clock check-power-pads check-flat-timing check-min-area latency
+CHECKS := check-utilization check-line-clock check-power-pads check-flat-timing check-min-area latency latency-netlist
 CHECKS_BAD := check-utilization-bad check-line-clock-bad check-clock-slew-bad check-power-pads-bad check-flat-timing-bad \
-  check-flat-timing-unrouted-bad check-min-area-bad
+  check-flat-timing-unrouted-bad check-min-area-bad latency-bad
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS_CHIP_SDC := constraints/serval_chip.common.sdc constraints/serval_chip.func.sdc constraints/serval_chip.shift.sdc \
   constraints/serval_func_crossings.sdc constraints/serval_shift_crossings.sdc

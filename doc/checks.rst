@@ -66,9 +66,18 @@ Checks and bars
        ``signoff/pending``)
      - At least 0.144 um2 on each layer, the kit's rules M2.d to M5.d
    * - ``latency``
-     - Bank read and write latency under a sustained workload (``tests/latency/run.sh``)
+     - Bank read and write latency under a sustained workload (``tests/latency/run.sh``) on the
+       RTL. Every port sends 200 cells at line rate, unicast and multicast, and every bank must be
+       written from every ingress port and read to every egress port, which covers each slot of
+       the rotator frame. The run is made with the line clock 100 ppm fast and 100 ppm slow
      - Read at most 6 core cycles and write at most 4, the same for every bank (section Rotator
        frame)
+   * - ``latency-netlist``
+     - The same on the partition's final netlist (``CORE_FINAL_V``). The standard cells are
+       modelled from the kit's typical Liberty, as in the scan check, and the SRAMs by the kit's
+       behavioural models. The probes are the same SRAM pins and registers as in the RTL, found
+       by name in the netlist by ``tests/latency/netlist_probes.py``
+     - As ``latency``
 
 The output pads drive the board's 6 pF, beyond their own ``max_capacitance``. The chip's sign-off
 configuration holds those pad pins to their delay tables' range, which reach 15 pF, so
@@ -92,7 +101,7 @@ Every input is a make variable, so you can point the checks at another database:
 Variable                     Default                                     Used by
 ===========================  ==========================================  =================================
 ``CORE_FINAL_ODB``           ``build/core/final.odb``                    utilization
-``CORE_FINAL_V``             ``build/core/final.v``                      line clock, flat timing
+``CORE_FINAL_V``             ``build/core/final.v``                      line clock, flat timing, latency
 ``CORE_SPEF``                ``build/core/route/reports/final.spef``     line clock, flat timing
 ``CORE_SPEF_SLOW``           ``CORE_SPEF``                               line clock, flat timing (slow)
 ``CORE_SPEF_TYP``            ``CORE_SPEF``                               line clock (typical)
@@ -128,6 +137,8 @@ Target                     Bad input
 ``check-power-pads-bad``   A core report of a 2 W workload
 ``check-flat-timing-bad``  No chip SPEF
 ``check-min-area-bad``     A small layout with a 0.2 x 0.5 um Metal2 bar
+``latency-bad``            The RTL with every bank write delayed by two cycles at the bank's
+                           inputs, which must fail on a write latency of 6 cycles
 =========================  ===================================================================
 
 Results

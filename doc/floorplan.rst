@@ -112,6 +112,108 @@ east end, flush with the east column: the queue table under bank 3, and the desc
 memories above bank 5, 20 um apart. Positions are on the 5 nm manufacturing grid, and the west
 column and the spine also on the site and row grid.
 
+Bank buses
+----------
+
+.. This section is written by flow/bank_buses_note.py through make core-bank-buses.
+
+This section is the output of ``make core-bank-buses`` on the routed partition of run clean-5. You
+rewrite it by running that target again on another run's build.
+
+A bank bus joins the SRAM's pins to the two rotators through the bank's registers at the pins
+(``rtl/serval_bank.sv``). The write data run from the ingress rotator's output register (``data_q``)
+to the bank's ``write_data_q`` and on to ``A_DIN``. The address runs from the address register of
+either rotator to the bank's ``address_q`` and on to ``A_ADDR``. The read data run from ``A_DOUT``
+to the bank's ``capture_q`` and on to the egress rotator's input register (``input_q``).
+
+A bit's route is the routed wire of every net that carries it between those registers and pins,
+buffers included, each net counted whole with its branches to scan and antenna cells. An address bit
+counts the branches from both rotators. The slack is the worst of the bus's two register stages in
+the functional mode, with the parasitics that sign-off extracted for the corner, each corner timed
+in a session of its own: slow (1.08 V, 125 C) and fast (1.32 V, -40 C). Lengths are in um and slack
+in ns.
+
+====  ==========  =======  ====  ===========  ==========  =========  ==========  =========
+Bank  Bus         Longest  Mean  Longest net  Setup slow  Hold slow  Setup fast  Hold fast
+====  ==========  =======  ====  ===========  ==========  =========  ==========  =========
+0     write data  1521     767   1212         +7.563      +0.002     +8.713      +0.043
+0     address     2115     2074  1788         +5.991      +0.080     +8.367      +0.105
+0     read data   2675     1769  2615         +2.114      +1.366     +7.078      +0.479
+1     write data  2626     1895  1827         +5.026      +0.079     +8.044      +0.097
+1     address     1842     1729  1379         +6.254      +0.425     +8.563      +0.322
+1     read data   2493     1445  1734         +2.229      +1.252     +7.145      +0.460
+2     write data  1569     778   1088         +6.204      +0.025     +8.340      +0.046
+2     address     1233     1067  1013         +6.826      +0.156     +8.659      +0.138
+2     read data   1467     902   1439         +2.117      +0.733     +7.018      +0.207
+3     write data  2263     1250  1415         +7.012      +0.047     +8.437      -0.049
+3     address     1421     963   675          +7.348      +0.175     +8.668      +0.111
+3     read data   894      611   866          +2.292      +0.814     +7.121      +0.285
+4     write data  693      518   573          +7.803      +0.179     +8.815      +0.116
+4     address     452      354   195          +8.131      +0.243     +8.861      +0.053
+4     read data   817      144   794          +2.192      +0.515     +7.039      +0.040
+5     write data  1705     907   1478         +6.245      +0.086     +8.245      -0.064
+5     address     1981     1298  1119         +6.357      +0.319     +8.145      +0.008
+5     read data   434      254   400          +2.530      +0.224     +7.177      -0.029
+6     write data  1363     641   1197         +7.207      +0.254     +8.672      +0.056
+6     address     2344     2068  1835         +6.250      +0.725     +8.515      +0.139
+6     read data   977      355   918          +2.666      +0.491     +7.307      +0.146
+7     write data  1551     775   1375         +7.252      +0.304     +8.422      +0.073
+7     address     3635     2960  3222         +5.127      +0.884     +8.191      +0.130
+7     read data   715      206   691          +2.598      +0.318     +7.253      +0.020
+====  ==========  =======  ====  ===========  ==========  =========  ==========  =========
+
+Bank 1 has the farthest bus, with a mean route of 1674 um over its 138 bits. Its longest route is
+2626 um, on write data bit 22. Its worst slack is +2.229 ns for setup (read data, slow corner) and
++0.079 ns for hold (write data, slow corner). Bank 4 has the nearest, with a mean route of 333 um.
+The longest single route, 3635 um, is on the address of bank 7, bit 1. Over all eight banks the
+worst slack is +2.114 ns for setup and -0.064 ns for hold. Three figures are negative: bank 3 write
+data hold at the fast corner (-0.049 ns at ``g_bank[3].u_bank.write_data_q[45]/D``), bank 5 write
+data hold at the fast corner (-0.064 ns at ``g_bank[5].u_bank.write_data_q[54]/D``) and bank 5 read
+data hold at the fast corner (-0.029 ns at ``u_egress_rotator.g_bank[5].input_q[37]/D``).
+
+Every bank has the same register stages, so its distance from the rotators changes its slack but not
+its latency. The stages are generated once for each bank index by the ``g_bank`` loops of
+``rtl/serval_core.sv``, ``rtl/serval_ingress_rotator.sv`` and ``rtl/serval_egress_rotator.sv``, and
+no stage waits on a condition that depends on the bank. A long bus therefore has to meet one core
+cycle in each stage, and the setup slack above shows that every bus does. Edge n is the n-th core
+clock edge after the start.
+
+====  =====================================================  ================================================
+Edge  Write                                                  Read
+====  =====================================================  ================================================
+0     ingress FIFO pop (``pop``, ingress rotator)            ``address_q`` (egress rotator)
+1     ``input_q`` (ingress rotator)                          ``address_q`` at the pins (bank)
+2     ``data_q`` and ``address_q`` (ingress rotator)         SRAM read edge
+3     ``write_data_q`` and ``address_q`` at the pins (bank)  ``capture_q`` at the pins (bank)
+4     SRAM write edge                                        ``input_q`` (egress rotator)
+5                                                            ``output_q`` with the new label (egress rotator)
+6                                                            egress FIFO write
+====  =====================================================  ================================================
+
+The write starts in the cycle that pops the chunk and the read at the edge that loads the rotator's
+address register, which gives 4 and 6 cycles. ``make latency`` and ``make latency-netlist`` measure
+both in simulation, on the RTL and on the final netlist of run clean-5 (``final.v``, MD5
+``199e3dabb3626776a93096f5e2a02141``), whose cells are modelled from the kit's Liberty. Each port
+sent 200 cells at line rate, unicast with one multicast cell to all eight ports in every eighth cell
+of port 0, once with the line clock 100 ppm fast and once 100 ppm slow. Every bank was written from
+every ingress port and read to every egress port, so it was used in all eight slots of the rotator
+frame. Latencies are in core cycles, least to greatest, and the counts are of both runs.
+
+====  ======  =========  =============  =====  ========  ============
+Bank  Writes  Write RTL  Write netlist  Reads  Read RTL  Read netlist
+====  ======  =========  =============  =====  ========  ============
+0     3200    4          4              3550   6         6
+1     3200    4          4              3550   6         6
+2     3200    4          4              3550   6         6
+3     3200    4          4              3550   6         6
+4     3200    4          4              3550   6         6
+5     3200    4          4              3550   6         6
+6     3200    4          4              3550   6         6
+7     3200    4          4              3550   6         6
+====  ======  =========  =============  =====  ========  ============
+
+The farthest bank, 1, has the same latency as the nearest, 4, in the RTL and in the netlist.
+
 Keep-outs
 ---------
 

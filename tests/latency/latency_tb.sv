@@ -57,17 +57,37 @@ module latency_tb;
     end
   end
 
-  // Probe the SRAM pins of every bank
+  // Probe the SRAM pins and the registers at both ends of every bank path
+  // The netlist keeps the registers but not the nets between them, so every probe is a register
+  // output, an SRAM pin or the enable of the ingress rotator's input clock gate.
   logic [7:0]       sram_write;
   logic [7:0][9:0]  sram_address;
   logic [7:0][63:0] sram_data;
+  logic [7:0]       pop;
+  logic [7:0]       ingress_write;
+  logic [7:0][63:0] ingress_data;
+  logic [7:0]       read_valid;
+  logic [7:0][9:0]  read_address;
+  logic [7:0]       egress_write;
+  logic [7:0][63:0] egress_data;
 
+`ifdef NETLIST
+  `include "netlist_probes.svh"
+`else
   for (genvar k = 0; k < 8; k++) begin : g_probe
     assign sram_write[k] = dut.g_bank[k].u_bank.u_sram.u_macro.A_MEN
                          & dut.g_bank[k].u_bank.u_sram.u_macro.A_WEN;
     assign sram_address[k] = dut.g_bank[k].u_bank.u_sram.u_macro.A_ADDR;
     assign sram_data[k] = dut.g_bank[k].u_bank.u_sram.u_macro.A_DIN;
+    assign pop[k] = dut.ingress_pop[k];
+    assign ingress_write[k] = dut.ingress_write[k];
+    assign ingress_data[k] = dut.u_ingress_rotator.input_data[k];
+    assign read_valid[k] = dut.bank_read_valid[k];
+    assign read_address[k] = dut.bank_read_address[k];
+    assign egress_write[k] = dut.tx_fifo_write[k];
+    assign egress_data[k] = dut.tx_fifo_write_data[k][63:0];
   end
+`endif
 
   // Connection entries
   function automatic logic [23:0] new_label(input int connection);
@@ -148,10 +168,12 @@ module latency_tb;
   int lost = 0;
   int unmatched = 0;
 
+  // Ports that each bank was written from and read to, one for each slot of the rotator frame
+  bit write_seen [8][8];
+  bit read_seen [8][8];
+
   longint cycle = 0;
-  logic [7:0]       pop_previous = '0;
-  logic [7:0][2:0]  pop_bank_previous;
-  logic [7:0][63:0] pop_data_previous;
+  logic [7:0] pop_previous = '0;
 
   initial begin
     for (int k = 0; k < 8; k++) begin
@@ -165,31 +187,40 @@ module latency_tb;
   end
 
   // Sample every core edge
-  // Values read here are those of the cycle that ends at this edge. A start is the first
-  // cycle of stage 0 (FIFO read or rotator address register), and an end is the edge of the
-  // SRAM write or of the egress FIFO write, so the bounds are 4 and 6.
+  // Values read here are those of the cycle that ends at this edge. A write starts in the cycle
+  // that pops its chunk from the ingress FIFO (stage 0) and ends at the SRAM write edge. A read
+  // starts at the edge that loads the rotator's address register and ends at the egress FIFO
+  // write edge. The bounds are therefore 4 and 6.
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
 
-    // Record chunks that left an ingress FIFO in the cycle before and are being written
+    // Record chunks popped in the cycle before that the queue manager writes
+    // The chunk is then in the rotator's input register, and the bank follows from its data.
     for (int p = 0; p < 8; p++) begin
-      if (pop_previous[p] && dut.ingress_write[p]) begin
-        write_pending[pop_bank_previous[p]].push_back('{start: cycle - 2,
-                                                        data: pop_data_previous[p]});
+      if (ingress_write[p]) begin
+        if (!pop_previous[p]) begin
+          unmatched++;
+          $display("ERROR port %0d: ingress write at cycle %0d without a pop before it", p, cycle);
+        end else begin
+          write_pending[p].push_back('{start: cycle - 2, data: ingress_data[p]});
+        end
       end
-      pop_previous[p] = dut.ingress_pop[p];
-      pop_bank_previous[p] = dut.ingress_index[p];
-      pop_data_previous[p] = dut.rx_fifo_read_data[p][63:0];
+      pop_previous[p] = pop[p];
     end
 
     // Match SRAM write edges
     for (int k = 0; k < 8; k++) begin
       if (sram_write[k]) begin
+        int port;
         int found;
+        port = -1;
         found = -1;
-        foreach (write_pending[k][i]) begin
-          if (found < 0 && write_pending[k][i].data == sram_data[k]) begin
-            found = i;
+        for (int p = 0; p < 8; p++) begin
+          foreach (write_pending[p][i]) begin
+            if (found < 0 && write_pending[p][i].data == sram_data[k]) begin
+              port = p;
+              found = i;
+            end
           end
         end
         if (found < 0) begin
@@ -200,55 +231,58 @@ module latency_tb;
           end
         end else begin
           int latency;
-          latency = int'(cycle - write_pending[k][found].start);
+          latency = int'(cycle - write_pending[port][found].start);
           write_count[k]++;
+          write_seen[k][port] = 1'b1;
           if (latency < write_min[k]) write_min[k] = latency;
           if (latency > write_max[k]) write_max[k] = latency;
-          write_pending[k].delete(found);
+          write_pending[port].delete(found);
         end
         shadow[k][int'(sram_address[k])] = sram_data[k];
       end
     end
 
     // Match egress FIFO writes with reads in flight
+    // Chunk 0 leaves with a new label, so only its bits 39 to 0 are compared.
     for (int q = 0; q < 8; q++) begin
-      if (dut.tx_fifo_write[q]) begin
-        logic [2:0] k;
-        logic [63:0] data;
+      if (egress_write[q]) begin
+        int bank;
         int found;
-        k = dut.tx_fifo_write_data[q][66:64];
-        data = dut.tx_fifo_write_data[q][63:0];
+        bank = -1;
         found = -1;
-        // Chunk 0 leaves with a new label, so only its bits 39 to 0 are compared
-        foreach (read_pending[k][i]) begin
-          logic same;
-          same = (k == 0) ? (read_pending[k][i].data[39:0] == data[39:0]) : (read_pending[k][i].data == data);
-          if (found < 0 && same) begin
-            found = i;
+        for (int k = 0; k < 8; k++) begin
+          foreach (read_pending[k][i]) begin
+            logic same;
+            same = (k == 0) ? (read_pending[k][i].data[39:0] == egress_data[q][39:0])
+                            : (read_pending[k][i].data == egress_data[q]);
+            if (found < 0 && same) begin
+              bank = k;
+              found = i;
+            end
           end
         end
         if (found < 0) begin
           unmatched++;
           if (unmatched <= 10) begin
-            $display("ERROR port %0d: egress FIFO write of chunk %0d at cycle %0d matches no bank read",
-                     q, k, cycle);
+            $display("ERROR port %0d: egress FIFO write at cycle %0d matches no bank read", q, cycle);
           end
         end else begin
           int latency;
-          latency = int'(cycle - read_pending[k][found].start);
-          read_count[k]++;
-          if (latency < read_min[k]) read_min[k] = latency;
-          if (latency > read_max[k]) read_max[k] = latency;
-          read_pending[k].delete(found);
+          latency = int'(cycle - read_pending[bank][found].start);
+          read_count[bank]++;
+          read_seen[bank][q] = 1'b1;
+          if (latency < read_min[bank]) read_min[bank] = latency;
+          if (latency > read_max[bank]) read_max[bank] = latency;
+          read_pending[bank].delete(found);
         end
       end
     end
 
     // Record addresses that left the egress rotator in the cycle that just ended
     for (int k = 0; k < 8; k++) begin
-      if (dut.bank_read_valid[k]) begin
+      if (read_valid[k]) begin
         int address;
-        address = int'(dut.bank_read_address[k]);
+        address = int'(read_address[k]);
         if (!shadow[k].exists(address)) begin
           unmatched++;
           $display("ERROR bank %0d: read of unwritten address %0d at cycle %0d", k, address, cycle);
@@ -259,24 +293,24 @@ module latency_tb;
     end
 
     // Give up on records that are too old
-    for (int k = 0; k < 8; k++) begin
-      while (write_pending[k].size() > 0 && cycle - write_pending[k][0].start > TIMEOUT_CYCLES)
+    for (int i = 0; i < 8; i++) begin
+      while (write_pending[i].size() > 0 && cycle - write_pending[i][0].start > TIMEOUT_CYCLES)
       begin
         lost++;
         if (lost <= 10) begin
-          $display("ERROR bank %0d: chunk from cycle %0d never reached the SRAM", k,
-                   write_pending[k][0].start);
+          $display("ERROR port %0d: chunk from cycle %0d never reached an SRAM", i,
+                   write_pending[i][0].start);
         end
-        void'(write_pending[k].pop_front());
+        void'(write_pending[i].pop_front());
       end
-      while (read_pending[k].size() > 0 && cycle - read_pending[k][0].start > TIMEOUT_CYCLES)
+      while (read_pending[i].size() > 0 && cycle - read_pending[i][0].start > TIMEOUT_CYCLES)
       begin
         lost++;
         if (lost <= 10) begin
-          $display("ERROR bank %0d: read from cycle %0d never reached an egress FIFO", k,
-                   read_pending[k][0].start);
+          $display("ERROR bank %0d: read from cycle %0d never reached an egress FIFO", i,
+                   read_pending[i][0].start);
         end
-        void'(read_pending[k].pop_front());
+        void'(read_pending[i].pop_front());
       end
     end
   end
@@ -454,8 +488,22 @@ module latency_tb;
     end
     read_reference = -1;
     for (int k = 0; k < 8; k++) begin
-      $display("bank %0d: writes %0d min %0d max %0d, reads %0d min %0d max %0d", k,
-               write_count[k], write_min[k], write_max[k], read_count[k], read_min[k], read_max[k]);
+      int write_slots;
+      int read_slots;
+      write_slots = 0;
+      read_slots = 0;
+      for (int p = 0; p < 8; p++) begin
+        write_slots += int'(write_seen[k][p]);
+        read_slots += int'(read_seen[k][p]);
+      end
+      $display("bank %0d: writes %0d min %0d max %0d slots %0d, reads %0d min %0d max %0d slots %0d",
+               k, write_count[k], write_min[k], write_max[k], write_slots, read_count[k],
+               read_min[k], read_max[k], read_slots);
+      if (write_slots != 8 || read_slots != 8) begin
+        $display("LATENCY FAIL: bank %0d written in %0d and read in %0d of the 8 frame slots", k,
+                 write_slots, read_slots);
+        fail = 1'b1;
+      end
       if (write_count[k] == 0 || read_count[k] == 0) begin
         $display("LATENCY FAIL: bank %0d saw no write or no read", k);
         fail = 1'b1;
