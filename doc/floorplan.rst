@@ -296,6 +296,24 @@ chains are stitched by location in a session of their own right after placement.
 estimate by global routing. Both stages free ``scan_en``, which the functional constraints hold at
 0, so that repair buffers it like other nets.
 
+Synthesis
+---------
+
+``flow/synth.tcl`` synthesizes the partition flat, so Yosys merges any two registers with equal
+inputs, clock and reset, however far apart their modules are placed. A register that the RTL
+replicates on purpose therefore carries ``(* keep *)`` on its declaration, and synthesis keeps every
+bit of it in a flip-flop of its own. If you replicate a register for placement or fanout, mark its
+declaration the same way. These groups are kept:
+
+====================================  =====================================================  ==========
+Registers                             Declared in                                            Flip-flops
+====================================  =====================================================  ==========
+Reset synchronizer stages             ``serval_reset_sync``                                  70
+Data synchronizer stages              ``serval_sync``                                        138
+SRAM write masks (``*_mask_q``)       ``serval_queue_manager``                               80
+Rotator select copies (``source_q``)  ``serval_ingress_rotator``, ``serval_egress_rotator``  48
+====================================  =====================================================  ==========
+
 Running the flow
 ----------------
 

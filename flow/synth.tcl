@@ -33,6 +33,17 @@ yosys hierarchy -check -top $top
 # Mark every register's own wire, so that it outlives the aliases that ports and wires give it
 yosys setattr -set register 1 t:\$*dff* %co:+\[Q\] w:* %i
 
+# Keep the registers that the RTL replicates on purpose
+# Copy keep from each marked wire to the flip-flop that drives it, because read_slang sets it on the
+# wire and opt_merge spares only a marked cell. Split those flip-flops into single bits, because
+# wreduce trims equal top bits of a multi-bit flip-flop even when it is marked.
+step "keeping the replicated registers"
+yosys select -set kept w:* a:keep %i %ci1:+\[Q\] t:\$*dff* %i
+yosys select -assert-min 1 @kept
+yosys setattr -set keep 1 @kept
+yosys simplemap @kept
+yosys select -count t:\$_*DFF* a:keep %i
+
 # Optimize and map to generic gates
 step "optimizing generic logic"
 yosys synth -top $top -flatten -noabc

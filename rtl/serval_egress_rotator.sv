@@ -231,7 +231,8 @@ module serval_egress_rotator #(
 
     // Stage 5: rotator output register with the label rewrite of chunk 0
     // Each output keeps its own copy of the select, so that no select net spans the rotator.
-    logic [2:0]  source_q;
+    // The keep attribute stops synthesis from merging the equal bits of different copies.
+    (* keep *) logic [2:0] source_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -87,7 +87,8 @@ module serval_ingress_rotator (
     logic [63:0] data_q;
 
     // Each bank keeps its own copy of the select, so that no select net spans the rotator
-    logic [2:0]  source_q;
+    // The keep attribute stops synthesis from merging the equal bits of different copies.
+    (* keep *) logic [2:0] source_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -205,7 +205,8 @@ module serval_queue_manager (
     logic        queue_write_q;
     logic [7:0]  queue_address_q;
     logic [31:0] queue_data_q;
-    logic [31:0] queue_mask_q;
+    // Keep every mask bit in a flip-flop of its own, or synthesis merges the bits with equal next states
+    (* keep *) logic [31:0] queue_mask_q;
     logic [31:0] queue_word;
     logic        desc_read_next;
     logic        desc_write_next;
@@ -216,7 +217,7 @@ module serval_queue_manager (
     logic        desc_write_q;
     logic [9:0]  desc_address_q;
     logic [31:0] desc_data_q;
-    logic [31:0] desc_mask_q;
+    (* keep *) logic [31:0] desc_mask_q;
     logic [31:0] desc_word;
     logic        link_read_next;
     logic        link_write_next;
@@ -227,7 +228,7 @@ module serval_queue_manager (
     logic        link_write_q;
     logic [9:0]  link_address_q;
     logic [15:0] link_data_q;
-    logic [15:0] link_mask_q;
+    (* keep *) logic [15:0] link_mask_q;
     logic [15:0] link_word;
 
     // Note the switch running and the line hold

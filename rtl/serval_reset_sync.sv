@@ -7,8 +7,9 @@ module serval_reset_sync (
   output logic rst_n_out
 );
 
-  logic stage1_q;
-  logic stage2_q;
+  // Keep both stages, or synthesis merges the equal synchronizers of different ports into one
+  (* keep *) logic stage1_q;
+  (* keep *) logic stage2_q;
 
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_n) begin

@@ -9,8 +9,9 @@ module serval_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage1_q;
-  logic [WIDTH-1:0] stage2_q;
+  // Keep both stages, so that synthesis never merges or shares a synchronizer flip-flop
+  (* keep *) logic [WIDTH-1:0] stage1_q;
+  (* keep *) logic [WIDTH-1:0] stage2_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
