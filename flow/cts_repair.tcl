@@ -15,7 +15,7 @@ read_modes $::env(SDC) $::env(SHIFT_SDC)
 set block [ord::get_db_block]
 set reports [file join [file dirname $::env(OUT_ODB)] reports]
 file mkdir $reports
-set_kit_wire_rc
+set_kit_wire_rc $scenes
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 estimate_parasitics -placement
 

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 set stage $::env(STAGE)
 file mkdir $reports
-set_kit_wire_rc
+set_kit_wire_rc $scenes
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
@@ -28,7 +28,12 @@ set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 
-# Extract the routed wires
+# Estimate every net from placement, then read the extracted wires over the estimates
+# Nets that the repair adds or changes are then estimated again, while the others keep their
+# extracted wires. With the extraction alone, the repair timed new nets without wires: in run
+# grt-ant-3 it left a sg13g2_buf_1 of its own driving 575 um into an SRAM data pin (1.34 ns of
+# slew against 0.60) and a sg13g2_nand3_1 driving 801 um on the worst setup path.
+estimate_parasitics -placement
 extract_scenes $reports/${stage}_before
 foreach scene $scenes {
   foreach kind {max min} {
@@ -41,10 +46,16 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Start incremental global routing, so that only the nets that the repair touches get new routes
+# A full global route moved some clock nets far from the routes that the repair had timed: in run
+# gate-1, clknet_3_1_0_u_egress_rotator.g_port[6].read_clock went from 0.235 to 0.496 pF, and its
+# registers missed hold by 0.126 ns at the fast corner.
+global_route -start_incremental
+
 # Repair clock slew, slew and capacitance, setup, then hold, on the extracted wires
 # Sign-off allows 150 ps of clock-pin slew at the typical corner, about 190 ps at the slow one.
-# Setup keeps a margin for the wires of new and resized cells, which are timed without parasitics
-# until they are routed.
+# Setup keeps a margin for the wires of new and resized cells, which are timed on placement
+# estimates until they are routed.
 set start [clock seconds]
 set_mode func
 upsize_clock_drivers 0.17 $stage
@@ -89,24 +100,26 @@ foreach inst [$block getInsts] {
 set new_cells [llength [lmap inst [$block getInsts] {expr {[info exists before([$inst getName])] ? [continue] : 1}}]]
 puts "$stage: $new_cells new cells, $touched new, resized or moved"
 
-# Drop every signal wire, so that the router starts from new global routes
-# With only the touched nets' wires dropped, the router stopped at once on wires of the first
-# detailed route that it reads as non-orthogonal (DRT-1010, such as tx_data[23] at its pin).
+# Route the nets of new, resized and moved cells globally, keeping every other net's global route
+set start [clock seconds]
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+puts "$stage: global routing took [expr {[clock seconds] - $start}] s"
+
+# Drop every signal wire, so that the router routes every net again along its global route
+# Kept, the first detailed route's wires read wrongly to the router: at an off-grid port or SRAM
+# pin as non-orthogonal (DRT-1010, such as tx_data[23]), elsewhere as some 200,000 violations in
+# its first pass, and pins of unchanged cells beside a changed one lost their access points
+# (DRT-1231, such as u_egress_rotator.g_port[5].buffer_q[5]/SCD).
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 
-# Route globally again
-# An incremental global route took over 17 minutes to take up the new and moved cells, where a full
-# one takes 3 to 7, and every wire is dropped in any case.
-set start [clock seconds]
-global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
-puts "$stage: global routing took [expr {[clock seconds] - $start}] s"
-
-# Put diodes on the global routes that break the antenna rules, with every other cell locked
-# Diodes placed after detailed routing cost a second detailed route of the whole core.
+# Put jumpers and diodes on the new global routes that break the antenna rules, with every other
+# cell locked
+# In an incremental global route, the repair sees only the nets routed again; the others keep the
+# jumpers of the global routing stage.
 set start [clock seconds]
 set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
 foreach inst $locked {

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 set stage $::env(STAGE)
 file mkdir $reports
-set_kit_wire_rc
+set_kit_wire_rc $scenes
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 

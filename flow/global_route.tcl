@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
 
-set_kit_wire_rc
+set_kit_wire_rc $scenes
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Route signals on Metal2 to Metal5 and clocks on Metal4 and Metal5
@@ -84,9 +84,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 puts "global_route: setup repair took [expr {[clock seconds] - $start}] s"
 
-# Count antenna violations
-# Diodes are placed after detailed routing, because repair_antennas reroutes through the
-# incremental router here, which had not finished 1,381 nets after 10 minutes.
+# Put jumpers on the global routes that break the antenna rules
+# The detailed route saves its wires' paths as the global routes that the timing ECO keeps, so
+# jumpers added here reach the ECO. Without them, the first detailed route of gate-1 left 697
+# antenna nets, and an ECO keeping those routes left 692 after its own detailed route, where one
+# that routed globally again and repaired there left 165. Diodes wait for the ECO, after its timing
+# repair: placed here, they took 17 nets over the library's fanout limit of 8, and the ECO's
+# repair_design split them with sg13g2_buf_1 drivers on 1.4 mm nets (setup -2.7 ns). The repair
+# comes after the setup repair, because straight after the first global route it left the next
+# repair_design to stop with EST-0104 (inconsistent parasitics state).
+# A margin of 30% gives jumpers to nets just under the limit too, because detailed routes run
+# longer than global ones: grt-ant-3, with 10%, had 261 nets over on the global routes and 375 after
+# detailed routing.
+check_antennas -report_file $reports/global_route_antennas_before.rpt
+puts "global_route: [ant::antenna_violation_count] antenna violations on the global routes before repair"
+set start [clock seconds]
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30 -jumper_only
+puts "global_route: jumpers on the global routes took [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $reports/global_route_antennas.rpt
 puts "global_route: [ant::antenna_violation_count] antenna violations on the global routes"
 

@@ -17,7 +17,7 @@ set sram_libs(fast) [lmap macro $sram_masters {string cat $pdk_ref/sg13g2_sram/l
 set sram_libs(typ) [lmap macro $sram_masters {string cat $pdk_ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib}]
 
 # Wire parasitics from the kit's layer values, for estimates before extraction
-proc set_kit_wire_rc {} {
+proc set_kit_wire_rc {{scenes {}}} {
   set kit_config [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/config.tcl]
   foreach line [split [read $kit_config] \n] {
     if {[regexp {^dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $line -> layer kind value]} {
@@ -30,4 +30,17 @@ proc set_kit_wire_rc {} {
   }
   set_wire_rc -signal -layers {Metal2 Metal3}
   set_wire_rc -clock -layers {Metal4 Metal5}
+
+  # Scale each scene's wire capacitance as sign-off scales the extraction
+  # Unscaled, the global-route estimate of run grt-ant-3 read setup at -0.33 ns on 46 endpoints
+  # where the extracted first route read -1.20 ns on 1,156; scaled by 1.2 it read -1.70 ns on 1,441.
+  foreach scene $scenes {
+    set factor [expr {[string match *_slow $scene] ? 1.12 : ([string match *_fast $scene] ? 0.88 : 1.0)}]
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      set_layer_rc -corner $scene -layer $layer -resistance $layer_rc($layer,res) \
+        -capacitance [expr {$layer_rc($layer,cap) * $factor}]
+    }
+    set_wire_rc -corner $scene -signal -layers {Metal2 Metal3}
+    set_wire_rc -corner $scene -clock -layers {Metal4 Metal5}
+  }
 }
