@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 .PHONY: all lint bench latency xcheck function early-core early-chip floorplan-check ci signoff signoff-core signoff-chip
 
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 all: core-place chip-floorplan
 
@@ -65,7 +65,7 @@ ci-core-function:
 	signoff run signoff/serval_core.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_core_function
 
 ci-chip-function:
-	signoff run signoff/serval_chip.toml --only lock,design,bench -j 4 --out build/signoff/ci_chip_function
+	signoff run signoff/serval_chip.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_chip_function
 
 ci-core-gpl: core-gpl
 

@@ -119,7 +119,7 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench and mutants checks at the partition, lock, design and bench at the chip, the core flow through global placement, early sign-off at both levels, and the floorplan checks |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutants checks at the partition, lock, design, bench and coverage at the chip, the core flow through global placement, early sign-off at both levels, and the floorplan checks |
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` at each, the pad list, pictures, own checks and the scan shift check |
 | `make bench` | The twelve testbench runs on the RTL |
 | `make own-checks`, `make own-checks-bad` | The own checks, and each check on its bad input |
