@@ -17,9 +17,10 @@ CHIP_SIGNOFF_REPORT ?= build/signoff/serval_chip/report.json
 CHECK_SDC_FILES ?= $(wildcard constraints/*.sdc)
 OPENROAD ?= openroad
 
-CHECKS := check-utilization check-line-clock check-power-pads check-flat-timing check-min-area latency latency-netlist
+CHECKS := check-utilization check-line-clock check-power-pads check-flat-timing check-min-area check-signal-layers \
+  latency latency-netlist
 CHECKS_BAD := check-utilization-bad check-line-clock-bad check-clock-slew-bad check-power-pads-bad check-flat-timing-bad \
-  check-flat-timing-unrouted-bad check-min-area-bad latency-bad
+  check-flat-timing-unrouted-bad check-min-area-bad check-signal-layers-bad latency-bad
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS_CHIP_SDC := constraints/serval_chip.common.sdc constraints/serval_chip.func.sdc constraints/serval_chip.shift.sdc \
   constraints/serval_func_crossings.sdc constraints/serval_shift_crossings.sdc
@@ -122,6 +123,17 @@ $(CHECKS_BUILD)/min_area.md5: checks-stamp-force
 $(CHECKS_BUILD)/min_area.rpt: $(CHECKS_BUILD)/min_area.md5
 	@GDS=$(CHIP_FINAL_GDS) TOP=serval_chip REPORT=$@ klayout -zz -r checks/min_area.py || $(checks_keep_failed)
 
+# Signal wires of the routed chip on Metal1 to Metal5
+# The chip's limit allows TopMetal2 for the bond pads' ports, so sign-off's routing group no longer
+# holds the chip's own signal wiring to Metal5.
+check-signal-layers: $(CHECKS_BUILD)/signal_layers.rpt
+
+$(CHECKS_BUILD)/signal_layers.md5: checks-stamp-force
+	$(call checks_stamp,checks/signal_layers.tcl $(CHIP_FINAL_ODB))
+
+$(CHECKS_BUILD)/signal_layers.rpt: $(CHECKS_BUILD)/signal_layers.md5
+	@CHIP_ODB=$(CHIP_FINAL_ODB) REPORT=$@ $(OPENROAD) -no_init -exit checks/signal_layers.tcl || $(checks_keep_failed)
+
 # Bad inputs
 CHECKS_BAD_DIR := $(CHECKS_BUILD)/bad
 
@@ -130,6 +142,12 @@ $(CHECKS_BAD_DIR)/thin_core.md5: checks-stamp-force
 
 $(CHECKS_BAD_DIR)/thin_core.odb: $(CHECKS_BAD_DIR)/thin_core.md5
 	@IN_ODB=$(CORE_FINAL_ODB) OUT_ODB=$@ $(OPENROAD) -no_init -exit checks/thin_core.tcl || { rm -f $@; exit 1; }
+
+$(CHECKS_BAD_DIR)/raised_wire.md5: checks-stamp-force
+	$(call checks_stamp,checks/raise_wire.tcl $(CHIP_FINAL_ODB))
+
+$(CHECKS_BAD_DIR)/raised_wire.odb: $(CHECKS_BAD_DIR)/raised_wire.md5
+	@IN_ODB=$(CHIP_FINAL_ODB) OUT_ODB=$@ $(OPENROAD) -no_init -exit checks/raise_wire.tcl || { rm -f $@; exit 1; }
 
 $(CHECKS_BAD_DIR)/slow_line_clock.md5: checks-stamp-force
 	$(call checks_stamp,checks/bad_input.sh $(CORE_SPEF_SLOW))
@@ -185,3 +203,7 @@ check-flat-timing-unrouted-bad:
 	$(call checks_expect_failure,$@,$(CHECKS_BAD_DIR)/flat_timing_unrouted.log,^FAIL flat_timing func slow: chip parasitics .* are missing, \
 	  CHECKS_BUILD=$(CHECKS_BAD_DIR) MODES=func CORNERS=slow CORE_NETLIST=$(CORE_FINAL_V) CORE_SPEF=$(CORE_SPEF_SLOW) \
 	  CHIP_NETLIST=$(CHIP_FINAL_V) CHIP_SPEF=$(CHECKS_BAD_DIR)/no_such.spef bash checks/flat_timing.sh)
+
+check-signal-layers-bad: $(CHECKS_BAD_DIR)/raised_wire.odb
+	$(call checks_expect_failure,$@,$(CHECKS_BAD_DIR)/signal_layers.log,^signal_layers: FAIL 1 signal shape of 1 net above Metal5, \
+	  CHIP_ODB=$< REPORT=$(CHECKS_BAD_DIR)/signal_layers.rpt $(OPENROAD) -no_init -exit checks/signal_layers.tcl)

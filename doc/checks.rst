@@ -3,12 +3,12 @@ Project checks
 
 Sign-off judges most of the specification's targets. A few it does not measure: the core's
 utilization, the line-clock insertion at the port registers, the supply pads' DC current, flat
-timing across the chip and the core, and the bank latency. One more, the minimum metal area of the
-chip's GDS, stands in for a sign-off item that marks shapes the layout does not hold. The project checks these with short
-scripts of its own under ``checks/``, driven by ``checks/checks.mk``. Each check prints its
-figures as it runs, writes a report under ``build/checks/``, and exits non-zero on a miss. A
-missing input file, an empty set of registers or pads, or a session that ends without a verdict
-is a failure, never a pass.
+timing across the chip and the core, the chip's signal layers, and the bank latency. One more, the
+minimum metal area of the chip's GDS, stands in for a sign-off item that marks shapes the layout
+does not hold. The project checks these with short scripts of its own under ``checks/``, driven by
+``checks/checks.mk``. Each check prints its figures as it runs, writes a report under
+``build/checks/``, and exits non-zero on a miss. A missing input file, an empty set of registers or
+pads, or a session that ends without a verdict is a failure, never a pass.
 
 Checks and bars
 ---------------
@@ -65,6 +65,17 @@ Checks and bars
        whose markers fall on polygons that measure over the minimum in the merged layout (see
        ``signoff/pending``)
      - At least 0.144 um2 on each layer, the kit's rules M2.d to M5.d
+   * - ``check-signal-layers``
+     - The layers of every shape of every net that is not a supply net in the chip's final
+       database: routed wires, patches and vias, special wiring and port pins. A via is judged by
+       each layer it touches. Shapes inside a pad ring cell or a bond pad are exempt, which
+       leaves the ports on the bond pads' TopMetal2. The partition's own wiring is not in the
+       chip's database, and its own routing limit holds it to Metal5. Chip wiring over the
+       partition counts. The check prints the nets and shapes of each layer and fails while a net
+       outside the pad ring is left unrouted
+     - No shape on TopVia1, TopMetal1, TopVia2 or TopMetal2. The chip's limits allow
+       TopMetal2 for the bond pads' ports, while signal wires at the chip stay on Metal1 to Metal5
+       (``signoff/serval_chip.limits.toml``, section ``routing``)
    * - ``latency``
      - Bank read and write latency under a sustained workload (``tests/latency/run.sh``) on the
        RTL. Every port sends 200 cells at line rate, unicast and multicast, and every bank must be
@@ -108,7 +119,7 @@ Variable                     Default                                     Used by
 ``CORE_SPEF_FAST``           ``CORE_SPEF``                               line clock, flat timing (fast)
 ``CORE_CHECK_SDC``           ``constraints/serval_core.func.sdc``        line clock, core level
 ``CORE_SIGNOFF_REPORT``      ``build/signoff/serval_core/report.json``   power pads
-``CHIP_FINAL_ODB``           ``build/chip/final.odb``                    power pads
+``CHIP_FINAL_ODB``           ``build/chip/final.odb``                    power pads, signal layers
 ``CHIP_FINAL_V``             ``build/chip/final.v``                      line clock, flat timing
 ``CHIP_SPEF``                ``build/chip/final.spef``                   line clock, flat timing
 ``CHIP_SIGNOFF_REPORT``      ``build/signoff/serval_chip/report.json``   power pads (drop, printed only)
@@ -127,7 +138,6 @@ Bad inputs
 Each check has a target that builds a bad input, runs the check on it and passes only when the
 check fails with the expected verdict. ``make own-checks-bad`` runs them all.
 
-=========================  ===================================================================
 Target                     Bad input
 =========================  ===================================================================
 ``check-utilization-bad``  The final core database with every second standard cell removed
@@ -140,6 +150,23 @@ Target                     Bad input
 ``latency-bad``            The RTL with every bank write delayed by two cycles at the bank's
                            inputs, which must fail on a write latency of 6 cycles
 =========================  ===================================================================
+=======
+=============================  ===================================================================
+Target                         Bad input
+=============================  ===================================================================
+``check-utilization-bad``      The final core database with every second standard cell removed
+``check-line-clock-bad``       The core's SPEF with every resistance of the ``line_clk`` root net
+                               raised a thousandfold, at the slow corner
+``check-clock-slew-bad``       A copy of the SDCs with ``set_max_transition -clock_path`` added
+``check-power-pads-bad``       A core report of a 2 W workload
+``check-flat-timing-bad``      No chip SPEF
+``check-min-area-bad``         A small layout with a 0.2 x 0.5 um Metal2 bar
+``check-signal-layers-bad``    The final chip database with one straight Metal2 or Metal3 segment
+                               of a signal net moved to TopMetal1, written by
+                               ``checks/raise_wire.tcl`` (the first such segment in net name order)
+``latency-bad``                The RTL with every bank write delayed by two cycles at the bank's
+                               inputs, which must fail on a write latency of 6 cycles
+=============================  ===================================================================
 
 Results
 -------
@@ -191,6 +218,11 @@ chip, at the workload power of a sign-off run of the ``power`` and ``ir`` checks
 The workload power is 37% above the 51 mW of the chip's power estimate (Chip level, section Power
 estimate), and above the 53 mW at which the ring's derivation (section Ring width) reaches the
 chip's 1% drop. Every bad-input target failed its check with the expected verdict.
+
+The signal-layer check was run on clean-5's chip. Of its 153 signal nets, 77 are routed on Metal1
+to Metal3 (454 wire segments, 30 patches and 312 vias), and 76 join a pad to its bond pad by
+abutment alone. The only shapes above Metal5 are the 76 ports on the bond pads' TopMetal2, so the
+check passes.
 
 Limits of the flat timing
 -------------------------

@@ -108,16 +108,14 @@ deck, a row of abutting pads gives Cnt.b markers at every joint where the right 
 beside it, down to the 1 um ``sg13g2_Filler200``. The floorplan stops if a pad ends up
 closer than one filler to its neighbour.
 
-The IO library has no bond pad cell. The kit draws a bond pad only through its ``bondpad`` PCell
-and the generator script ``bondpad.py``. The floorplan therefore writes a LEF abstract of a
-70 x 70 um pad, ``bondpad_70x70``, under ``build/chip``, and places one outside every pad cell,
-abutting its outer edge and centred on its 70 um ``pad`` pin. The layout stage must generate the
-matching GDS at run time with ``bondpad.py`` (``diameter=70``, ``shape=square``). The PCell is
-centred on its origin, so the stream places it inside a run-time copy of the bond pad cell whose
-origin is the pad's lower left corner (``gds/bondpad_70x70_shifted.gds``). The abstract's
-``FOREIGN`` is then at (0, 0), and every GDS reference stands at its DEF location, as sign-off's
-comparison of the GDS with the database expects. ``place_bondpad`` also creates the chip's block pins on
-the bond pads' TopMetal2.
+The IO library has no bond pad cell. The flow's platform holds the kit's 70 x 70 um bond pad as
+``bondpad_70x70``, with its LEF and GDS under ``$FLOW_HOME/platforms/ihp-sg13g2``, and the chip
+reads both in place. The floorplan places one bond pad outside every pad cell, abutting its outer
+edge and centred on its 70 um ``pad`` pin, and stops unless the LEF is 70 um square. The pad's GDS
+has its origin at the lower left corner, as the LEF's ``FOREIGN`` has, so every GDS reference
+stands at its DEF location, and the stream stops unless the GDS spans the LEF's size from its
+origin. ``place_bondpad`` also creates the chip's block pins on the bond pads' TopMetal2. Sign-off's
+decks note the kit's bond pad against its IO cell and do not count it under the Pad.fR exit rules.
 
 Core ring
 ---------
@@ -300,8 +298,7 @@ Layout
 
 The GDS is assembled in three steps, each from the kit's or the flow's own generator:
 
-#. The kit's ``bondpad.py`` draws the 70 um square bond pad, and the kit's ``sealring.py`` draws
-   the seal ring to the die of the routed DEF.
+#. The kit's ``sealring.py`` draws the seal ring to the die of the routed DEF.
 #. ``flow/chip_stream.py`` merges the routed DEF with the layouts of the standard cells, the IO
    cells, the bond pad and the routed partition (``build/core/final.gds``), and adds the seal
    ring in the top cell. It fails unless the top cell holds 92 bond pads, the partition, the seal

@@ -17,6 +17,9 @@ CHIP_CORE_ABSTRACT := $(if $(wildcard $(CORE_FINAL_ODB)),$(CORE_ABSTRACT)/serval
 CHIP_CORE_LEF ?= $(CHIP_CORE_ABSTRACT)
 CHIP_CORE_DB ?= $(if $(wildcard $(CORE_FINAL_ODB)),$(CORE_FINAL_ODB),$(CORE_BUILD)/floorplan.odb)
 CHIP_THREADS ?= 4
+CHIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHIP_BOND_PAD_LEF := $(CHIP_PLATFORM)/lef/bondpad_70x70.lef
+CHIP_BOND_PAD_GDS := $(CHIP_PLATFORM)/gds/bondpad_70x70.gds
 CHIP_NETLIST := $(CHIP_BUILD)/synth/serval_chip.synth.v
 
 CHIP_SYNTH_INPUTS := rtl/serval_chip.sv $(CHIP_CORE_RTL) flow/chip_synth.tcl \
@@ -27,7 +30,7 @@ CHIP_SYNTH_INPUTS := rtl/serval_chip.sv $(CHIP_CORE_RTL) flow/chip_synth.tcl \
 CHIP_FLOORPLAN_INPUTS := $(CHIP_NETLIST) flow/chip_floorplan.tcl flow/chip_geometry.tcl \
   flow/pad_order.tcl $(wildcard $(CHIP_CORE_LEF) $(CHIP_CORE_DB)) \
   $(CHIP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHIP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(CHIP_KIT)/sg13g2_io/lef/sg13g2_io.lef $(CHIP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHIP_KIT)/sg13g2_io/lef/sg13g2_io.lef $(CHIP_BOND_PAD_LEF) $(CHIP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(CHIP_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
 .PHONY: chip-synth chip-floorplan chip-force core-abstract chip-place chip-grt chip-drt chip-final chip-gds chip-pads chip-picture
@@ -62,7 +65,7 @@ $(CHIP_BUILD)/floorplan.md5: $(CHIP_NETLIST) $(CHIP_CORE_ABSTRACT) chip-force
 
 $(CHIP_BUILD)/floorplan.odb: $(CHIP_BUILD)/floorplan.md5
 	CHIP_BUILD=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_NETLIST) CHIP_CORE_LEF=$(CHIP_CORE_LEF) CHIP_CORE_DB=$(CHIP_CORE_DB) \
-	  openroad -no_init -no_splash -threads $(CHIP_THREADS) -exit -log $(CHIP_BUILD)/floorplan.log \
+	  CHIP_BOND_PAD_LEF=$(CHIP_BOND_PAD_LEF) openroad -no_init -no_splash -threads $(CHIP_THREADS) -exit -log $(CHIP_BUILD)/floorplan.log \
 	  flow/chip_floorplan.tcl
 
 # Core partition abstract and timing views
@@ -143,21 +146,14 @@ $(CHIP_BUILD)/final.md5: $(CHIP_BUILD)/detail_route.odb $(if $(CHIP_CORE_ABSTRAC
 $(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/final.md5
 	$(call chip_openroad,flow/chip_finish.tcl,IN_ODB=$(CHIP_BUILD)/detail_route.odb OUT_ODB=$@,finish)
 
-# Chip layout: bond pads and seal ring from the kit's generators, the stream, then fill
-# The generators need the kit's KLayout setup and its PCell library.
+# Chip layout: seal ring from the kit's generator, the stream with the platform's bond pad, then fill
+# The generator needs the kit's KLayout setup and its PCell library.
 CHIP_KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 chip_kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT_KIT) klayout -n sg13g2 -zz
 chip_klayout_log = @mkdir -p $(CHIP_BUILD)/logs && echo "chip: $(1) -> $(CHIP_BUILD)/logs/$(2).log" && set -o pipefail
 CHIP_GDS := $(CHIP_BUILD)/gds
 
 chip-gds: $(CHIP_BUILD)/final.gds
-
-$(CHIP_GDS)/bondpad.md5: chip-force
-	$(call chip_stamp,$(CHIP_KLAYOUT_KIT)/tech/scripts/bondpad.py)
-
-$(CHIP_GDS)/bondpad_70x70.gds: $(CHIP_GDS)/bondpad.md5
-	$(call chip_klayout_log,bondpad.py,bondpad) && $(chip_kit_klayout) -r $(CHIP_KLAYOUT_KIT)/tech/scripts/bondpad.py \
-	  -rd diameter=70 -rd shape=square -rd output=$@ 2>&1 | tee $(CHIP_BUILD)/logs/bondpad.log > /dev/null || { rm -f $@; exit 1; }
 
 # Size the seal ring to the die of the routed DEF
 # The kit's sealring.py lays its width along y and its height along x, so the die's height is
@@ -173,14 +169,13 @@ $(CHIP_GDS)/sealring.gds: $(CHIP_GDS)/sealring.md5
 	  tee $(CHIP_BUILD)/logs/sealring.log > /dev/null && test -s $@ || { rm -f $@; exit 1; }
 
 # Merge the routed DEF with the cells, pads, bond pads, partition and seal ring
-$(CHIP_GDS)/merged.md5: $(CHIP_BUILD)/final.odb $(CHIP_GDS)/bondpad_70x70.gds $(CHIP_GDS)/sealring.gds $(CHIP_CORE_ABSTRACT) chip-force
-	$(call chip_stamp,flow/chip_stream.py $(CHIP_BUILD)/final.def $(CHIP_CORE_LEF) $(CORE_FINAL_GDS) $(CHIP_BUILD)/bondpad_70x70.lef $(CHIP_GDS)/bondpad_70x70.gds $(CHIP_GDS)/sealring.gds)
+$(CHIP_GDS)/merged.md5: $(CHIP_BUILD)/final.odb $(CHIP_GDS)/sealring.gds $(CHIP_CORE_ABSTRACT) chip-force
+	$(call chip_stamp,flow/chip_stream.py $(CHIP_BUILD)/final.def $(CHIP_CORE_LEF) $(CORE_FINAL_GDS) $(CHIP_BOND_PAD_LEF) $(CHIP_BOND_PAD_GDS) $(CHIP_GDS)/sealring.gds)
 
 $(CHIP_GDS)/merged.gds: $(CHIP_GDS)/merged.md5
 	$(call chip_klayout_log,flow/chip_stream.py,stream) && klayout -zz -rd def_file=$(CHIP_BUILD)/final.def -rd gds_file=$@ \
 	  -rd tech_dir=$(CHIP_BUILD) -rd core_lef=$(CHIP_CORE_LEF) -rd core_gds=$(CORE_FINAL_GDS) \
-	  -rd bond_pad_lef=$(CHIP_BUILD)/bondpad_70x70.lef -rd bond_pad_gds=$(CHIP_GDS)/bondpad_70x70.gds \
-	  -rd bond_pad_copy=$(CHIP_GDS)/bondpad_70x70_shifted.gds \
+	  -rd bond_pad_lef=$(CHIP_BOND_PAD_LEF) -rd bond_pad_gds=$(CHIP_BOND_PAD_GDS) \
 	  -rd seal_gds=$(CHIP_GDS)/sealring.gds -r flow/chip_stream.py 2>&1 | tee $(CHIP_BUILD)/logs/stream.log | \
 	  grep '^chip_stream' || { rm -f $@; exit 1; }
 

@@ -14,33 +14,6 @@ if {[catch {source $flow_dir/chip_geometry.tcl} message]} {
   floorplan_error $message
 }
 
-# Write the bond pad abstract
-# The kit has its bond pad only as a PCell (bondpad.py, square, 70 um), which is centred on its origin.
-# The stream moves it into a cell whose origin is its lower left corner, so FOREIGN is at 0 0 and
-# every GDS reference sits at its DEF location.
-set bond_pad_lef $build_dir/bondpad_70x70.lef
-set channel [open $bond_pad_lef w]
-puts $channel "VERSION 5.8 ;"
-puts $channel "MACRO bondpad_70x70"
-puts $channel "  CLASS COVER ;"
-puts $channel "  ORIGIN 0 0 ;"
-puts $channel "  FOREIGN bondpad_70x70 0 0 ;"
-puts $channel "  SIZE $bond_pad_size BY $bond_pad_size ;"
-puts $channel "  SYMMETRY X Y R90 ;"
-puts $channel "  PIN pad"
-puts $channel "    DIRECTION INOUT ;"
-puts $channel "    USE SIGNAL ;"
-puts $channel "    PORT"
-foreach layer {Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-  puts $channel "      LAYER $layer ;"
-  puts $channel "        RECT 0 0 $bond_pad_size $bond_pad_size ;"
-}
-puts $channel "    END"
-puts $channel "  END pad"
-puts $channel "END bondpad_70x70"
-puts $channel "END LIBRARY"
-close $channel
-
 # Use the core abstract, else write a placeholder of the core outline
 set core_lef [expr {[info exists ::env(CHIP_CORE_LEF)] ? $::env(CHIP_CORE_LEF) : ""}]
 if {$core_lef eq "" || ![file exists $core_lef]} {
@@ -124,7 +97,7 @@ if {$core_lef eq "" || ![file exists $core_lef]} {
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_lef $bond_pad_lef
+read_lef $::env(CHIP_BOND_PAD_LEF)
 read_lef $core_lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -132,6 +105,16 @@ read_verilog $::env(CHIP_NETLIST)
 link_design serval_chip
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# Check the platform's bond pad against the pad ring's depth
+set bond_master [[ord::get_db] findMaster bondpad_70x70]
+if {$bond_master eq "NULL"} {
+  floorplan_error "no bondpad_70x70 in $::env(CHIP_BOND_PAD_LEF)"
+}
+set bond_size [expr {round($bond_pad_size * $units)}]
+if {[$bond_master getWidth] != $bond_size || [$bond_master getHeight] != $bond_size} {
+  floorplan_error "bondpad_70x70 is not $bond_pad_size um square"
+}
 
 # Place the core at the die centre, on the Metal2 and Metal3 track grid, so that its pins lie on tracks
 set tech [ord::get_db_tech]
@@ -295,6 +278,8 @@ global_connect
 connect_by_abutment
 
 # Add a bond pad outside every pad, over its pad pin
+# The platform's bond pad has its origin at its lower left corner in the LEF and the GDS alike, so
+# the offset puts it against the pad's outer edge, centred on the 70 um pad pin of the 80 um pad.
 # Hand the pads over as objects, because a list of names loses the escapes of the generate brackets.
 set pad_cells [lmap name $placed {get_cells $name}]
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $pad_cells

@@ -14,11 +14,10 @@ import generate_klayout_tech  # noqa: E402
 platform = os.path.join(flow_home, "platforms", "ihp-sg13g2")
 library = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 
-# Move the bond pad's origin to its lower left corner
-# The kit's PCell is centred on its origin, while the merge puts every cell's origin at its DEF
-# location. The PCell is therefore shifted by half its size inside the bond pad cell of a run-time
-# copy, which the abstract's FOREIGN 0 0 matches. def_file, gds_file, tech_dir, core_lef, core_gds,
-# bond_pad_lef, bond_pad_gds, bond_pad_copy and seal_gds come from klayout's -rd options.
+# Check the platform's bond pad against its abstract
+# The merge puts every cell's origin at its DEF location, so the bond pad's GDS must span the LEF's
+# SIZE from its origin, as FOREIGN 0 0 states. def_file, gds_file, tech_dir, core_lef, core_gds,
+# bond_pad_lef, bond_pad_gds and seal_gds come from klayout's -rd options.
 with open(bond_pad_lef) as handle:  # noqa: F821
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", handle.read(), re.MULTILINE)
 pad_layout = pya.Layout()
@@ -27,14 +26,11 @@ pad_cell = pad_layout.cell("bondpad_70x70")
 if size is None or pad_cell is None:
     print(f"chip_stream: no bondpad_70x70 size in {bond_pad_lef} or cell in {bond_pad_gds}")  # noqa: F821
     sys.exit(1)
-pad_box = pad_cell.bbox()
 pad_size = [round(float(value) / pad_layout.dbu) for value in size.groups()]
-if [pad_box.width(), pad_box.height()] != pad_size or pad_box.center() != pya.Point(0, 0):
-    print(f"chip_stream: the kit's bond pad {pad_box} is not centred or not {size.group(1)} x {size.group(2)} um")
+if pad_cell.bbox() != pya.Box(0, 0, *pad_size):
+    print(f"chip_stream: the bond pad {pad_cell.bbox()} does not span {size.group(1)} x {size.group(2)} um from its origin")
     sys.exit(1)
-pad_cell.transform(pya.Trans(-pad_box.left, -pad_box.bottom))
-print(f"chip_stream: bond pad moved to {pad_cell.bbox()} in {bond_pad_copy}")  # noqa: F821
-pad_layout.write(bond_pad_copy)  # noqa: F821
+print(f"chip_stream: bond pad {pad_cell.dbbox()} from {bond_pad_gds}")  # noqa: F821
 
 # Write the technology file
 # Its LEF paths count from the DEF's folder, because KLayout reads them from there and would
@@ -72,7 +68,7 @@ with open(tech_file, "w") as handle:
 gds_files = [
     os.path.join(library, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
     os.path.join(library, "sg13g2_io", "gds", "sg13g2_io.gds"),
-    bond_pad_copy,  # noqa: F821
+    bond_pad_gds,  # noqa: F821
     core_gds,  # noqa: F821
 ]
 # Allow the SRAMs' empty cells
