@@ -150,10 +150,13 @@ or waiting to be judged. A port's spare buffer, which holds no cell, counts as f
 Egress
 ------
 
-``tx_sync`` is high every 128 ``line_clk`` cycles from the release of ``rst_n`` on, with the first
-nibble of an egress cell. The first ``tx_sync`` comes between 2 and 140 ``line_clk`` cycles after
-``rst_n`` rises. Every egress port sends a whole cell or an idle cell in every egress cell time. An
-idle cell is 128 zero nibbles.
+``tx_sync`` is high with the first nibble of every egress cell. The first ``tx_sync`` is launched
+by the 130th rising edge of ``line_clk`` after ``rst_n`` rises, the first edge after the rise
+being edge 1. From then on ``tx_sync`` is high every 128 ``line_clk`` cycles, through core holds
+and line holds, until the next ``rst_n``. The reset synchronizer may miss an edge that comes less
+than its recovery time after ``rst_n`` rises, and the first ``tx_sync`` then comes with edge 131.
+Every egress port sends a whole cell or an idle cell in every egress cell time. An idle cell is
+128 zero nibbles.
 
 A cell sent on port q has the header label replaced by the connection entry's ``NEW_LABEL``, read
 when the copy is scheduled (see Ordering). Header bits 7 to 0 and the other 60 bytes are unchanged.
@@ -168,6 +171,12 @@ Each egress port makes one scheduling decision per cell time of 240 ``core_clk``
 the connections that have cells for it in round-robin order of connection index, starting after
 the connection it served last. A copy starts at an egress cell boundary after its cell was
 received whole, and on a port that has no other copy waiting, within four line cell times of that.
+
+The ports decide in turn in the order 0, 1, ..., 7, one every 30 ``core_clk`` cycles. Through an
+idle switch the copies of one multicast cell therefore start on one egress cell boundary or on two
+successive ones. In the second case the ports on each boundary are consecutive in the cyclic order
+0, 1, ..., 7, 0 (such as ports 6, 7 and 0 on the later boundary and ports 1 to 5 on the earlier
+one).
 
 Throughput
 ----------
@@ -396,7 +405,10 @@ Queue manager tables
 These tables expose the queue manager's state for diagnosis and memory test. A write to them is
 carried out only while ``STATUS.CORE_HELD`` is 1 and is ignored otherwise. A read is always carried
 out. Their contents after a core hold are ignored by the queue manager, so writes while held have
-no effect on switching. Fields are given so that you can read a queue's length.
+no effect on switching. While ``STATUS.CORE_HELD`` stays 1, all 32 bits of a ``QUEUE`` or ``DESC``
+word and bits 15 to 0 of a ``LINK`` word read back as written, so that you can test every bit of
+the three memories. ``LINK`` bits 31 to 16 read as 0. Fields are given so that you can read a
+queue's length.
 
 .. list-table::
    :header-rows: 1

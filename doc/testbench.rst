@@ -21,7 +21,10 @@ time and ends with ``N passed, M failed``. Arguments select runs by part of thei
 A run ends with ``BENCH PASS`` when no check failed, and otherwise with ``BENCH FAIL`` after a
 summary of the errors by kind. The first three errors of each kind are printed in full. Every run
 has a watchdog (4 ms of simulated time, 6 ms for the resets run and 8 ms for the multicast run),
-and a run stops early after 300 errors. ``+seed=N`` seeds the traffic, the start states and the sampled positions.
+and a run stops early after 300 errors. A second watchdog ends a run that has completed no line
+command, SPI frame or checkpoint for 400 us of simulated time, so that a stalled run fails with a
+message in a few seconds, well inside the CPU time that sign-off gives a run. ``+seed=N`` seeds the
+traffic, the start states and the sampled positions.
 
 How the checks work
 -------------------
@@ -51,10 +54,11 @@ either order. At checkpoints, with the line idle and the chip drained, the bench
 counters over SPI and the model searches for an assignment of the open outcomes that gives
 exactly the counter increments seen. Every outcome adds one to a single drop counter or to none,
 so the drop counters are decided as a matching of cells to counter increments, by Hall's
-condition on each set of the six counters. A light checkpoint reads the six chip-wide drop
-counters, a full one every counter. Both read ``FREE_BUFFERS`` (which must be 1024 once drained)
-and ``IRQ_STATUS``, check the ``irq`` pin against ``IRQ_MASK`` 100 ns later, and clear the
-status. Both also read ``QUEUE[c]`` of every connection that has sent a copy since its entry was
+condition on each set of the six counters. A port's ``RX_CELLS`` or ``RX_DROPS`` that rose by
+more than the cells sent on the port fails at once, before the search. A light checkpoint reads
+the six chip-wide drop counters, a full one every counter. Both read ``FREE_BUFFERS`` (which
+must be 1024 once drained) and ``IRQ_STATUS``, check the ``irq`` pin against ``IRQ_MASK`` 100 ns
+later, and clear the status. Both also read ``QUEUE[c]`` of every connection that has sent a copy since its entry was
 last read, and its held-cell count (bits 20 to 10) must be 0. Only copies that start after the
 last core hold was cleared count, because the count is valid only once the connection has
 accepted a cell since that hold. A core hold or ``rst_n`` therefore clears the set of
@@ -62,10 +66,11 @@ connections to read.
 
 Further checks run all the time:
 
-- ``tx_sync`` comes every 128 line cycles, first 2 to 140 cycles after ``rst_n`` rises, and
-  ``tx_data`` and ``tx_sync`` are low while ``rst_n`` is low. ``tx_data`` stays low from the
-  release of ``rst_n`` to the first ``tx_sync``, since the switching logic is held then and the
-  egress ports send idle cells.
+- ``tx_sync`` comes first with the 130th rising edge of ``line_clk`` after ``rst_n`` rises, and
+  every 128 line cycles from then on. The 131st edge is also accepted when ``rst_n`` rose less than
+  1 ns before an edge. ``tx_data`` and ``tx_sync`` are low while ``rst_n`` is low. ``tx_data``
+  stays low from the release of ``rst_n`` to the first ``tx_sync``, since the switching logic is
+  held then and the egress ports send idle cells.
 - A copy starts at an egress cell boundary after its cell was received whole. Where the run
   enables it, a copy on a port that had no other copy waiting starts within four line cell
   times of that.
@@ -118,9 +123,10 @@ Runs
        (see below).
      - R2, R3
    * - ``+test=multicast``
-     - 100 cells from one port multicast to all eight ports at line rate, then every ingress port
-       on two connections to all eight ports with a limit of 4 for 238 line cells (2,004 cells in
-       all). Then idle, and ``FREE_BUFFERS`` must read 1024.
+     - 100 cells from one port multicast to all eight ports at line rate. Then the idle multicast
+       case (see below). Then every ingress port on two connections to all eight ports with a
+       limit of 4 for 238 line cells (2,004 cells in all). Then idle, and ``FREE_BUFFERS`` must
+       read 1024.
      - R1
    * - ``+test=ppm``
      - The workload mix on the fixed connections with back-to-back cells on every ingress port
@@ -138,10 +144,10 @@ Runs
      - R1
    * - ``+test=spi``
      - Reset values, unlisted addresses, read-only registers, ``IRQ_STATUS`` write one to clear,
-       connection entries with reserved bits, the word 0 staging register, the queue, descriptor
-       and link windows while ``CORE_HELD`` and a write ignored while not. Both holds, then each
-       alone: program and read back the tables, clear the hold over SPI, pass traffic. The
-       second SPI device is read between frames.
+       connection entries with reserved bits, the word 0 staging register, every bit of the queue,
+       descriptor and link windows while ``CORE_HELD`` and a write ignored while not. Both
+       holds, then each alone: program and read back the tables, clear the hold over SPI, pass
+       traffic. The second SPI device is read between frames.
      - R5
    * - ``+test=spi_reset``
      - ``rst_n`` released before each of the 56 edges of a read frame and each of the 48 edges of
@@ -176,15 +182,15 @@ Runs
        position of the ingress FIFO pointers.
      -
 
-The runs simulate about 19.0 ms together. On the RTL they take about 37 s of wall time in all on
-a build machine shared with other jobs (load about 11 on 15 cores), within the 40 s that sign-off
-allows. The ``resets`` run takes longest (about 6 s) because it simulates 4 ms, most of it SPI
+The runs simulate about 19.4 ms together. On the RTL they take about 35 s of wall time in all on
+a build machine shared with other jobs (load 13 to 19 on 15 cores), within the 40 s that sign-off
+allows. The ``resets`` run takes longest (about 8 s) because it simulates 4 ms, most of it SPI
 frames that program the table again after each ``rst_n``.
 
 Directed cases
 ~~~~~~~~~~~~~~
 
-Three directed cases run inside other runs.
+Four directed cases run inside other runs.
 
 The edge-group case ends the ``workload`` run. Connections 0 to 15 and 224 to 255 are written
 again as unicast, entry number i of the list going to port i mod 8. Only word 1 of each entry is
@@ -204,6 +210,16 @@ is loaded with exactly eight cells per window. The unicast cells put the two por
 different positions in 0x48, and neither port may wait for the other to catch up. From the second
 window on, ports 0 and 1 must send no idle cell (48 line cells), and every cell of the case must
 leave on every port of its map, so no cell may be dropped.
+
+The idle multicast case follows the first checkpoint of the ``multicast`` run. Ingress ports 0
+to 7 in turn send 24 single cells on connection 0x40 (all eight egress ports), each followed by 4
+to 5 idle line cells, so that the switch is empty before every cell and the cells meet the cell
+time and the egress cell boundary at many phases. The copies of each cell must start on all eight
+ports, on one boundary or on two successive ones, and the ports on each boundary must be
+consecutive in the cyclic order 0 to 7. Decisions in another order (such as 0, 5, 2, 7, 4, 1, 6,
+3) break this whenever a cell puts 2 to 6 ports on the earlier boundary, so the case fails if no
+cell did. It prints how many cells put 1 to 8 ports on the earlier boundary and the range of the
+time from the last nibble of a cell to the launch of its first copy.
 
 The staged-entry case follows the first checkpoint of the ``drops`` run. Ingress port 0 sends a
 cell on entry 5, which has never been written, and port 1 a cell on entry 6 (port 4) in every

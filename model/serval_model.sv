@@ -1184,6 +1184,16 @@ package serval_model;
         high.v[0] = 0;
         high.v[1] = 0;
         sent = 0;
+        foreach (checked[i]) if (checked[i].port == p) sent++;
+
+        // Fail a rise beyond the cells sent before building the map
+        // Each cell adds at most one to each counter, and the map of a wrong read (such as
+        // 0x53435357) would not fit in memory.
+        if (residual[RX_CELLS + p] > sent || residual[RX_DROPS + p] > sent) begin
+          fail($sformatf("%s: RX_CELLS[%0d] rose by %0d and RX_DROPS[%0d] by %0d, more than the %0d cells sent on port %0d",
+                         where, p, residual[RX_CELLS + p], p, residual[RX_DROPS + p], sent, p));
+          continue;
+        end
 
         // reachable (RX_CELLS, RX_DROPS) pairs up to the values read, as a bit map
         cells_limit = (residual[RX_CELLS + p] < 0) ? 0 : residual[RX_CELLS + p];
@@ -1195,7 +1205,6 @@ package serval_model;
           int steps[$];
           x = checked[i];
           if (x.port != p) continue;
-          sent++;
           observed_options(x, options);
           widen(options, p, low, high);
           if (options.size() == 0) continue;

@@ -119,6 +119,7 @@ module serval_tb;
   int          tx_phase = -1;
   longint      release_cycle = 0;
   realtime     release_time = 0.0;
+  realtime     release_gap = -1.0;
   logic [511:0] tx_cell[PORTS];
   longint      tx_start_cycle;
   realtime     tx_start_time;
@@ -153,6 +154,14 @@ module serval_tb;
     end
   endfunction
 
+  // First tx_sync, in line_clk edges after rst_n rises
+  localparam int FIRST_SYNC = 130;
+
+  // Measure the release against the next line_clk edge
+  // A release less than 1 ns before the edge may be seen only at the edge after it.
+  always @(posedge line_clk)
+    if (rst_n && release_gap < 0.0) release_gap = $realtime - release_time;
+
   always @(negedge line_clk) begin
     if (!rst_n) begin
       if ((tx_data !== 32'h0 || tx_sync !== 1'b0) && !reset_reported) begin
@@ -163,10 +172,10 @@ module serval_tb;
     end else begin
       if (tx_phase < 0) begin
         if (tx_sync === 1'b1) begin
-          if (line_cycles - release_cycle < 2 || line_cycles - release_cycle > 140)
-            fail($sformatf("first tx_sync %0d line cycles after rst_n rose", line_cycles - release_cycle));
+          if (line_cycles - release_cycle != FIRST_SYNC && !(line_cycles - release_cycle == FIRST_SYNC + 1 && release_gap < 1.0))
+            fail($sformatf("first tx_sync with line_clk edge %0d after rst_n rose, expected edge %0d", line_cycles - release_cycle, FIRST_SYNC));
           else
-            $display("[%0t] first tx_sync %0d line cycles after rst_n rose", $realtime, line_cycles - release_cycle);
+            $display("[%0t] first tx_sync with line_clk edge %0d after rst_n rose", $realtime, line_cycles - release_cycle);
           tx_phase = 0;
         end else if (tx_data !== 32'h0 && !reset_reported) begin
           // Check the held egress ports stay idle until the first cell boundary
@@ -650,6 +659,7 @@ module serval_tb;
   task automatic note_release();
     release_cycle = line_cycles;
     release_time = $realtime;
+    release_gap = -1.0;
     reset_reported = 0;
     if (cs_rise_time < $realtime) cs_rise_time = $realtime;
     model.reset($realtime);
@@ -1092,6 +1102,7 @@ module serval_tb;
     expect_busy = 0;
     stop_traffic();
     checkpoint("multicast");
+    idle_multicast();
 
     model.check_latency = 0;
     conn_write(MULTICAST, 8'hFF, 4);
@@ -1103,6 +1114,89 @@ module serval_tb;
     expect_busy = 0;
     stop_traffic();
     checkpoint("multicast overload", 1);
+  endtask
+
+  // Single multicast cells through an idle switch, each at another phase against the cell time
+  // and the egress cell boundary. The egress ports decide in turn from 0 to 7, so the copies of
+  // one cell start on at most two successive boundaries, each taken by a run of ports that wraps
+  // from 7 to 0.
+  task automatic idle_multicast();
+    localparam int STEPS = 24;
+    int unsigned first_id;
+    int splits[PORTS + 1];
+    string text;
+    realtime first_start[int unsigned];
+    logic [7:0] late[int unsigned];
+    logic [7:0] seen[int unsigned];
+    realtime start_of[int unsigned][PORTS];
+    realtime latency_low = 1.0e18;
+    realtime latency_high = 0.0;
+    pattern = CUSTOM;
+    first_id = next_id;
+    copy_log.delete();
+    copy_log_on = 1;
+
+    // one cell per step, from each ingress port in turn, with the switch empty before it
+    for (int step = 0; step < STEPS; step++) begin
+      for (int p = 0; p < PORTS; p++) custom_conn[p] = (p == step % PORTS) ? MULTICAST : -1;
+      plan_next();
+      send_line_cell();
+      line_idle(4 * CELL_NIBBLES + $urandom_range(0, CELL_NIBBLES - 1));
+    end
+    stop_traffic();
+    checkpoint("multicast: idle switch");
+
+    // sort the copies of each cell into its earlier and later boundary
+    foreach (copy_log[i]) begin
+      copy_record_t r;
+      r = copy_log[i];
+      if (r.id < first_id || r.id >= next_id) continue;
+      if (!seen.exists(r.id)) seen[r.id] = 0;
+      seen[r.id][r.port] = 1;
+      start_of[r.id][r.port] = r.start;
+      if (!first_start.exists(r.id) || r.start < first_start[r.id]) first_start[r.id] = r.start;
+    end
+    copy_log_on = 0;
+    copy_log.delete();
+    for (int k = 0; k <= PORTS; k++) splits[k] = 0;
+    for (int unsigned id = first_id; id < next_id; id++) begin
+      int changes;
+      if (!seen.exists(id) || seen[id] != 8'hFF) begin
+        fail($sformatf("multicast: idle switch: cell %0d left on ports %b, expected every port", id, seen.exists(id) ? seen[id] : 8'h00));
+        continue;
+      end
+      late[id] = 0;
+      for (int q = 0; q < PORTS; q++) begin
+        realtime offset;
+        offset = start_of[id][q] - first_start[id];
+        if (offset > 0.5 * CELL_NIBBLES * line_period) late[id][q] = 1;
+        if (offset > 0.5 && (offset < CELL_NIBBLES * line_period - 0.5 || offset > CELL_NIBBLES * line_period + 0.5))
+          fail($sformatf("multicast: idle switch: cell %0d started on port %0d %.1f ns after its first copy, expected 0 or one egress cell time",
+                         id, q, offset));
+      end
+
+      // the later ports follow the earlier ones in port order, so the map changes twice at most
+      changes = 0;
+      for (int q = 0; q < PORTS; q++) if (late[id][q] != late[id][(q + 1) % PORTS]) changes++;
+      if (changes > 2)
+        fail($sformatf("multicast: idle switch: cell %0d started on ports %b one egress cell time after ports %b, not a run of ports in decision order",
+                       id, late[id], ~late[id]));
+      splits[PORTS - $countones(late[id])]++;
+    end
+    text = "";
+    for (int k = 1; k <= PORTS; k++) text = {text, $sformatf(" %0d", splits[k])};
+    foreach (first_start[id])
+      if (model.cells.exists(id)) begin
+        realtime latency;
+        latency = first_start[id] - 0.5 * line_period - model.cells[id].end_time;
+        if (latency < latency_low) latency_low = latency;
+        if (latency > latency_high) latency_high = latency;
+      end
+    $display("[%0t] multicast: idle switch: first copy launched %.0f to %.0f ns after the last nibble was sampled", $realtime, latency_low, latency_high);
+    $display("[%0t] multicast: idle switch: %0d cells, with 1 to 8 ports on the earlier boundary:%s", $realtime, next_id - first_id, text);
+    if (splits[2] + splits[3] + splits[4] + splits[5] + splits[6] == 0)
+      fail("multicast: idle switch: no cell split its copies between 2 to 6 ports and the rest, so the order went untested");
+    if (next_id - first_id != STEPS) fail($sformatf("multicast: idle switch: recorded %0d cells, expected %0d", next_id - first_id, STEPS));
   endtask
 
   // Back-to-back cells with line_clk 100 ppm fast, then 100 ppm slow
@@ -1362,7 +1456,7 @@ module serval_tb;
       written.push_back(value);
       spi_write(ADDR_QUEUE + 15'(index[i]), value);
     end
-    foreach (index[i]) expect_read(ADDR_QUEUE + 15'(index[i]), written[i], 32'h1FFF_FFFF, "QUEUE while held");
+    foreach (index[i]) expect_read(ADDR_QUEUE + 15'(index[i]), written[i], 32'hFFFF_FFFF, "QUEUE while held");
     written.delete();
     index = '{0, 3, 'h200, 'h3FF};
     foreach (index[i]) begin
@@ -1372,8 +1466,8 @@ module serval_tb;
       spi_write(ADDR_LINK + 15'(index[i]), ~value);
     end
     foreach (index[i]) begin
-      expect_read(ADDR_DESC + 15'(index[i]), written[i], 32'h000F_FFFF, "DESC while held");
-      expect_read(ADDR_LINK + 15'(index[i]), ~written[i], 32'h0000_3FFF, "LINK while held");
+      expect_read(ADDR_DESC + 15'(index[i]), written[i], 32'hFFFF_FFFF, "DESC while held");
+      expect_read(ADDR_LINK + 15'(index[i]), {16'h0000, ~written[i][15:0]}, 32'hFFFF_FFFF, "LINK while held");
     end
     peer_read(32'h5A5A_A5A5, 32'hFFFF_0000);
 
@@ -1689,6 +1783,15 @@ module serval_tb;
   // ---------------------------------------------------------------------------------------------
   // Run control
 
+  // Time of the last line command, SPI frame or checkpoint
+  // The longest quiet stretch of a passing run is a drain of 64 egress cell times (164 us).
+  localparam realtime STALL_NS = 400.0e3;
+  realtime last_progress = 0.0;
+
+  always @(line_progress) last_progress = $realtime;
+  always @(spi_progress) last_progress = $realtime;
+  always @(checkpoint_progress) last_progress = $realtime;
+
   initial begin
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1735,6 +1838,17 @@ module serval_tb;
         #(watchdog_ns);
         fail($sformatf("watchdog: run %s did not finish within %.0f ns", test_name, watchdog_ns));
         finish_run();
+      end
+    join_none
+
+    // stop a run that stalls well before its watchdog, which sign-off's time limit may come first
+    fork
+      forever begin
+        #(STALL_NS / 4);
+        if ($realtime - last_progress > STALL_NS) begin
+          fail($sformatf("watchdog: run %s made no progress (line command, SPI frame or checkpoint) for %.0f ns", test_name, $realtime - last_progress));
+          finish_run();
+        end
       end
     join_none
 
