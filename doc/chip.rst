@@ -303,14 +303,19 @@ The GDS is assembled in three steps, each from the kit's or the flow's own gener
    cells, the bond pad and the routed partition (``build/core/final.gds``), and adds the seal
    ring in the top cell. It fails unless the top cell holds 92 bond pads, the partition, the seal
    ring and the signal vias.
-#. ``flow/chip_fill.py`` fills inside the seal ring with the patterns of the kit's own fill
-   scripts, in tiles of 125 um, so that each step reads only the shapes near it. Metal1 to Metal5
-   get 3.5 or 4 um squares and then 1 um squares in what is left, kept 0.42 um from drawn metal,
-   and TopMetal1 and TopMetal2 get 5 x 10 um bars kept 3 um from drawn metal. Metal1 to Metal4
-   are not filled over the partition's SRAMs, which are nearly solid on those layers, so that
-   their shapes need not be read. Activ gets 3.4 um
-   squares at a 5 um pitch outside every cell, widened by 1.5 um, since no device layer may lie
-   over a cell. The fill is drawn on each layer's filler datatype (22).
+#. ``flow/chip_fill.py`` fills inside the seal ring in tiles of 125 um, so that each step reads
+   only the shapes near it. Metal1 to Metal5 get 5 um squares, the widest fill the kit allows,
+   and then pieces cut from the space the squares leave. The pieces follow the gaps between
+   wires in the routed logic, where squares on a fixed grid rarely fit, and are cut on a grid
+   fixed to the die so that none exceeds 5 x 5 um. The squares are 2 um apart on Metal2 and
+   2.5 um apart on the other metals, and the pieces are cut on the squares' pitch. Every fill
+   shape is at least 1 um wide and at least 0.42 um from drawn metal and from other fill. Within
+   400 um of an SRAM every piece is kept, and elsewhere only pieces of 4 um2 or more. TopMetal1
+   and TopMetal2 get 5 x 10 um bars kept 3 um from drawn metal. Metal1 to Metal4 are not filled
+   over the partition's SRAMs, which are nearly solid on those layers, so that their shapes need
+   not be read. Activ gets 4 um squares at a 5 um pitch outside every cell, widened by 1.5 um,
+   since no device layer may lie over a cell. The fill is drawn on each layer's filler datatype
+   (22).
 
 The kit's ``filler.py`` was not used, because on this die it took about 20 minutes for Metal1 to
 Metal5 alone, and its Activ step runs longer still.

@@ -179,7 +179,7 @@ $(CHIP_GDS)/merged.gds: $(CHIP_GDS)/merged.md5
 	  -rd seal_gds=$(CHIP_GDS)/sealring.gds -r flow/chip_stream.py 2>&1 | tee $(CHIP_BUILD)/logs/stream.log | \
 	  grep '^chip_stream' || { rm -f $@; exit 1; }
 
-# Fill every metal and Activ inside the seal ring, in tiles, with the kit's fill patterns
+# Fill every metal and Activ inside the seal ring, in tiles
 # The kit's filler.py took about 20 minutes for Metal1 to Metal5 alone on this die, and its Activ step longer.
 $(CHIP_BUILD)/gds.md5: $(CHIP_GDS)/merged.gds chip-force
 	$(call chip_stamp,flow/chip_fill.py $(CHIP_GDS)/merged.gds)

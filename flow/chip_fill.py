@@ -41,19 +41,21 @@ for inst in top.each_inst():
         outlines.insert(inst.bbox())
 activ_keep_out = outlines.merged().sized(um(1.5))
 
-# Fill patterns of the kit's own fill scripts: layer, square sizes, space between squares,
-# and space to drawn shapes of the layer
-# The kit's own patterns left Metal2 at 34% against the global minimum of 35%, so Metal1 to Metal5
-# get a third pass of 1.0 um squares, the kit's minimum fill width, 0.6 um apart (the minimum fill
-# space is 0.42 um), in the gaps between the partition's wires. Metal2 still read 33.75% in run
-# clean-2, so its large squares are 4 um wide and 1 um apart (64% where they fit, against 49%).
-metals = [
-    ("Metal1", 8, ((3.5, 1.5), (1.0, 1.5), (1.0, 0.6)), 0.42),
-    ("Metal2", 10, ((4.0, 1.0), (1.0, 1.5), (1.0, 0.6)), 0.42),
-    ("Metal3", 30, ((4.0, 2.0), (1.0, 2.0), (1.0, 0.6)), 0.42),
-    ("Metal4", 50, ((4.0, 2.0), (1.0, 2.0), (1.0, 0.6)), 0.42),
-    ("Metal5", 67, ((4.0, 2.0), (1.0, 2.0), (1.0, 0.6)), 0.42),
-]
+# Metal1 to Metal5 get 5 um squares, the widest fill of MFil.a2, then pieces cut from the space the
+# squares leave, on a grid fixed to the die with the squares' pitch (MFil.a1 1.0 um, MFil.b and
+# MFil.c 0.42 um)
+# Pieces follow the gaps between wires, where squares of a fixed grid rarely fit. In clean-5's chip
+# the routed logic beside the SRAMs got 2% of Metal2 as fill, so its windows fell under 25%. Squares
+# and pieces 1 um apart raise Metal5 to 69%, over the global maximum of 60%, so they are 2.5 um
+# apart, and 2 um on Metal2, which has the least drawn metal.
+metals = [("Metal1", 8, 2.5), ("Metal2", 10, 2.0), ("Metal3", 30, 2.5), ("Metal4", 50, 2.5), ("Metal5", 67, 2.5)]
+square = 5.0
+piece_width = 1.0
+piece_space = 0.42
+keep = 0.42
+
+# TopMetal1 and TopMetal2 keep the kit's pattern: layer, width, height, space between shapes, and
+# space to drawn shapes
 top_metals = [
     ("TopMetal1", 126, ((5.0, 10.0, 3.05),), 3.0),
     ("TopMetal2", 134, ((5.0, 10.0, 3.05),), 3.0),
@@ -81,20 +83,76 @@ sram_outlines.merge()
 print(f"chip_fill: {sram_outlines.count()} SRAM outlines kept free of fill on Metal1 to Metal4")
 sram_layers = {"Metal1", "Metal2", "Metal3", "Metal4"}
 
+# Keep every piece within half a density window (400 um) of an SRAM, and elsewhere only pieces of
+# 4 um2 or more, which saves shapes where the windows have coverage to spare
+near_sram = sram_outlines.sized(um(400.0))
+least_near = um(1.0) * um(1.0)
+least_far = um(2.0) * um(2.0)
+
+
+# Open a region to the fill's minimum width
+# Sizing drops short slanted edges, as at the IO corner cells, so the result is clipped to the region.
+def opened(region):
+    return region.sized(-um(piece_width / 2)).sized(um(piece_width / 2)) & region
+
+
+def cut_pieces(free, box, space, least):
+    # Cut the free area on a grid fixed to the die, so that no piece exceeds 5 x 5 um
+    lines = pya.Region()
+    pitch = um(square + space)
+    gap = um(space)
+    first_x = box.left - box.left % pitch - pitch
+    for x in range(first_x, box.right + pitch, pitch):
+        lines.insert(pya.Box(x, box.bottom - pitch, x + gap, box.top + pitch))
+    first_y = box.bottom - box.bottom % pitch - pitch
+    for y in range(first_y, box.top + pitch, pitch):
+        lines.insert(pya.Box(box.left - pitch, y, box.right + pitch, y + gap))
+    pieces = opened(free - lines)
+
+    # Pull apart pieces that the opening left closer than MFil.b
+    # Two parts joined by a short neck under 1 um wide come apart with only the neck's length between them.
+    for _ in range(2):
+        gaps = pieces.space_check(um(piece_space)).polygons(1)
+        if gaps.is_empty():
+            break
+        pieces = opened(pieces - gaps.sized(um(piece_space / 2)))
+
+    # Drop pieces that still break a fill rule, have slanted edges, or are too small
+    faults = pieces.space_check(um(piece_space)).polygons(1) + pieces.width_check(um(piece_width)).polygons(1)
+    pieces = pieces.not_interacting(faults).rectilinear()
+    pieces = pieces.with_bbox_max(0, um(square) + 1, False)
+    return pieces.with_area(least, None, False)
+
+
 # Work in tiles, so that each step sees only the shapes near it
 tile = um(125.0)
 bounds = inside.bbox()
 halo = um(5.0)
 no_fill = pya.Region(top.begin_shapes_rec(layer(160)))
 patterns = {}
-for name, number, passes, keep in metals:
-    patterns[name] = [fill_cell(f"serval_chip_{name}_fill_{k}", number, size, size, space) for k, (size, space) in enumerate(passes)]
-for name, number, passes, keep in top_metals:
+for name, number, space in metals:
+    patterns[name] = [fill_cell(f"serval_chip_{name}_fill", number, square, square, space)]
+for name, number, passes, _ in top_metals:
     patterns[name] = [fill_cell(f"serval_chip_{name}_fill", number, width, height, space) for width, height, space in passes]
+piece_cells = {}
+for name, number, _ in metals:
+    piece_cells[name] = layout.create_cell(f"serval_chip_{name}_fill_pieces")
+    top.insert(pya.CellInstArray(piece_cells[name].cell_index(), pya.Trans()))
 # Activ fill is 4 um wide and 1 um apart, the kit's minimum fill space, because its own pattern
 # (3.4 um, 1.6 um apart) left Activ at 34.82% against the global minimum of 35% in run clean-2.
 activ_cell, activ_box = fill_cell("serval_chip_Activ_fill", 1, 4.0, 4.0, 1.0)
 patterns["Activ"] = [(activ_cell, activ_box)]
+
+
+def drawn_near(name, number, search):
+    drawn = pya.Region()
+    for datatype in (0, 23, 24):
+        shapes = top.begin_shapes_rec_overlapping(layer(number, datatype), search)
+        if name in sram_layers:
+            shapes.unselect_cells(sram_cells)
+        drawn += pya.Region(shapes)
+    return drawn
+
 
 for y in range(bounds.bottom, bounds.top, tile):
     for x in range(bounds.left, bounds.right, tile):
@@ -103,17 +161,25 @@ for y in range(bounds.bottom, bounds.top, tile):
         if area.is_empty():
             continue
         search = box.enlarged(halo, halo)
-        for name, number, _, keep in metals + top_metals:
-            drawn = pya.Region()
-            for datatype in (0, 23, 24):
-                shapes = top.begin_shapes_rec_overlapping(layer(number, datatype), search)
-                if name in sram_layers:
-                    shapes.unselect_cells(sram_cells)
-                drawn += pya.Region(shapes)
-            free = area - drawn.sized(um(keep)) - no_fill
+        least = least_far if (near_sram & pya.Region(box)).is_empty() else least_near
+
+        # Fill the metals with squares, then pieces
+        # Pieces stay 0.21 um inside the tile, so that those of neighbouring tiles keep MFil.b apart.
+        for name, number, space in metals:
+            free = area - drawn_near(name, number, search).sized(um(keep)) - no_fill
             if name in sram_layers:
                 free -= sram_outlines.sized(um(keep))
-            # Fill with the large squares, then what they leave with the smaller ones
+            cell, footprint = patterns[name][0]
+            parts = pya.Region()
+            untouched = pya.Region()
+            top.fill_region(free, cell.cell_index(), footprint, pya.Point(x, y), parts, pya.Vector(), untouched)
+            inner = pya.Region(box.enlarged(-um(piece_space / 2), -um(piece_space / 2)))
+            pieces = cut_pieces((parts + untouched) & inner, box, space, least)
+            piece_cells[name].shapes(layer(number, 22)).insert(pieces)
+
+        # Fill the top metals with the large shapes, then what they leave with the smaller ones
+        for name, number, _, spacing in top_metals:
+            free = area - drawn_near(name, number, search).sized(um(spacing)) - no_fill
             for cell, footprint in patterns[name]:
                 if free.is_empty():
                     break
@@ -128,15 +194,21 @@ for y in range(bounds.bottom, bounds.top, tile):
 top.fill_region(inside.sized(-um(5.0)) - activ_keep_out, activ_cell.cell_index(), activ_box, pya.Point(0, 0))
 
 # Report the fill of each layer
+placed = {}
+for inst in top.each_inst():
+    placed[inst.cell_index] = placed.get(inst.cell_index, 0) + inst.size()
 failed = False
 die_area = inside.area() * dbu * dbu
-for name, cells in patterns.items():
+for name in [name for name, *_ in metals] + [name for name, *_ in top_metals] + ["Activ"]:
+    cells = [cell for cell, _ in patterns[name]] + ([piece_cells[name]] if name in piece_cells else [])
     filled = 0.0
-    for cell, _ in cells:
-        shape_area = sum(pya.Region(cell.begin_shapes_rec(index)).area() for index in layout.layer_indexes()) * dbu * dbu
-        count = sum(inst.size() for inst in top.each_inst() if inst.cell_index == cell.cell_index())
-        filled += count * shape_area
-    print(f"chip_fill: {name} fill {filled / 1e6:.3f} mm2, {100 * filled / die_area:.1f}% of the area inside the seal ring")
+    count = 0
+    for cell in cells:
+        shapes = sum(cell.shapes(index).size() for index in layout.layer_indexes())
+        shape_area = sum(pya.Region(cell.shapes(index)).area() for index in layout.layer_indexes()) * dbu * dbu
+        filled += placed.get(cell.cell_index(), 0) * shape_area
+        count += placed.get(cell.cell_index(), 0) * shapes
+    print(f"chip_fill: {name} fill {filled / 1e6:.3f} mm2, {100 * filled / die_area:.1f}% of the area inside the seal ring, {count} shapes")
     if filled == 0.0:
         failed = True
 if failed:
