@@ -5,8 +5,9 @@ The architecture plan was reviewed against the requirements before design work b
 finding below was shown by a concrete case, fixed in the specification, and is covered by the
 testbench run, own check or sign-off item named in its last column. Runs are those of the
 testbench (Serval-CSW testbench plan). Every run also passes on the partition's final netlist
-(sign-off's gatesim group, 24 of 24 items in run clean-5); at the chip, 2 of 24 pass, because from
-one random start the partition's SPI frame reset has no falling edge in simulation (signoff/pending). A second reading of the plan gave cases S1 to S4. The fix of S1
+(sign-off's gatesim group, 24 of 24 items in run clean-5). At the chip, 24 of 24 pass with the SPI
+frame reset of commit 03c52e9 on clean-5's chip netlist; before it, 2 of 24 passed, because from one
+random start the frame reset had no falling edge in simulation. A second reading of the plan gave cases S1 to S4. The fix of S1
 changed the queue manager to per-port list positions, and the changed design was reviewed again in
 the same way (A1 to A9).
 
