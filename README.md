@@ -123,12 +123,30 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` at each, the pad list, pictures, own checks and the scan shift check |
 | `make bench` | The twelve testbench runs on the RTL |
 | `make own-checks`, `make own-checks-bad` | The own checks, and each check on its bad input |
-| `make latency`, `make xcheck`, `make scan-sim`, `make gatesim` | Bank latency, four-state check after reset, scan shift on the final netlist, sign-off's gate-level check |
+| `make latency`, `make latency-netlist`, `make xcheck`, `make scan-sim`, `make gatesim` | Bank latency on the RTL and on the final netlist, four-state check after reset, scan shift on the final netlist, sign-off's gate-level check |
+| `make core-bank-buses` | The bank-bus table of doc/floorplan.rst, from the routed partition |
+| `make handoff` | The hand-off views of both levels, collected under `build/handoff` |
 | `make model` | The Murphi models of the queue manager (outside CI, about 7 minutes) |
 | `make spi-reset-proof`, `make spi-reset-proof-bad` | The proof that `rst_n` alone resets the SPI port in test mode, and the proof failing without the test-mode bypass |
 | `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-eco`, `core-final` | The core flow by stage |
 | `make core-patch` | A timing patch on the routed core that keeps every unchanged wire (not yet part of `core-final`, see runs/index.rst) |
 | `make core-abstract`, `chip-final`, `chip-gds`, `chip-pads` | The partition's views, the chip flow, its GDS and pad list |
+
+## Hand-off views
+
+`make handoff` copies each level's views from the build into `build/handoff/serval_core` and
+`build/handoff/serval_chip`, with a `MANIFEST.tsv` that gives each file's size, MD5 and source,
+and fails if any view is missing. The chip is the top level, so it has no LEF or Liberty of its
+own.
+
+| View | File | For | Made by |
+|---|---|---|---|
+| GDS | `serval_core.gds`, `serval_chip.gds` | layout merge and tape-out | `core-final` (`flow/stream_gds.py`), `chip-gds` (`flow/chip_fill.py`) |
+| LEF | `serval_core.lef` | placing and routing the partition at the chip | `core-abstract` (`flow/core_abstract.tcl`) |
+| Liberty, slow, typical and fast | `serval_core_<corner>.lib` | timing the partition at the chip | `core-abstract`, one session a corner |
+| Verilog netlist | `serval_core.v`, `serval_chip.v` | LVS, gate-level simulation, timing | `flow/finish.tcl`, `flow/chip_finish.tcl` |
+| SPEF, slow, typical and fast | `<level>_<corner>.spef` | timing at sign-off's corners | `signoff run`, under `build/signoff/<level>/parasitics` |
+| SDC, func and shift | `<level>.func.sdc`, `<level>.shift.sdc` and the files they read | constraints of each mode | `constraints/` |
 
 `build/` holds every result and is not part of the repository. Make it a link to a folder of
 your own (for example under `/var/cache`) before a long run. Each stage keeps an MD5 list of its
