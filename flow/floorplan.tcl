@@ -101,13 +101,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 52% utilization after scan, clock tree and repair
-# Scan growth is counted flop by flop from each flop's scan twin. The clock tree, hold buffers
-# and repair have added 15 to 20% of cell area on this kit, so the upper figure is allowed.
-set target_utilization 0.52
+# Keep the core rows of the outline frozen at RTL freeze
+# The rows were sized once for 52% utilization after scan, clock tree and repair, and both levels'
+# limits hold the outlines as goals. Sizing them again from each synthesis grew the partition to
+# 2,798.4 x 2,801.0 um (and the die to 3,551 x 3,553 um) once synthesis kept its replicated
+# registers. The planned area is still printed, for the utilization it gives.
 set tree_repair_share 0.20
 set planned_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $tree_repair_share)}]
-set core_area [expr {($planned_cell_area + $macro_area) / $target_utilization}]
 foreach lib [$db getLibs] {
   if {[$lib findSite CoreSite] ne "NULL"} {
     set site [$lib findSite CoreSite]
@@ -115,11 +115,10 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_width [snap_up [expr {sqrt($core_area)}] $site_width]
-set core_height [snap_up [expr {sqrt($core_area)}] $row_height]
-puts [format "Cells %.0f um2 (%d flops, scan growth %.0f um2), planned %.0f um2, macros %.0f um2" \
-  $cell_area $flop_count $scan_growth $planned_cell_area $macro_area]
-puts [format "Core %.2f x %.2f um for %.0f um2" $core_width $core_height $core_area]
+set core_width 2756.64
+set core_height 2759.40
+puts [format "Core %.2f x %.2f um, planned utilization %.1f%%" $core_width $core_height \
+  [expr {100.0 * ($planned_cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Place the core inside the partition
 # The margins are whole sites and rows, because initialize_floorplan snaps the core to the rows.
