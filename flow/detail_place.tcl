@@ -29,9 +29,12 @@ set_kit_wire_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Repair slew, capacitance, fanout and long wires
+# Wires over 1 mm get repeaters, whatever their load. In run full-1 the nets left over the
+# capacitance limit after routing were single wires of 1.1 to 2.1 mm between the rotators and the
+# banks, driven by sg13g2_buf_1, sg13g2_mux2_1 and register outputs.
 set start [clock seconds]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 1000
 global_connect
 
 # Repair setup at the slow corner

@@ -72,10 +72,13 @@ global_route -start_incremental
 # net alone, so their trees kept the fanout buffers of placement (sg13g2_buf_1 on nets of up to
 # 2.4 mm) and reached 6.5 ns of slew at the slow corner. Lifting them in the functional mode is
 # enough. The first pass only splits test_mode's port net by fanout, so a second one follows.
+# Slew and capacitance keep a margin of 20%, because the detailed routes of long nets carry 10 to
+# 25% more capacitance than even the scaled estimate (run rc-cal), and run full-1 ended with 102
+# pins over the capacitance limit after passing it here.
 set_mode func
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-repair_design
+repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -repair_tns 100
