@@ -121,6 +121,12 @@ def cut_pieces(free, box, space, least):
     faults = pieces.space_check(um(piece_space)).polygons(1) + pieces.width_check(um(piece_width)).polygons(1)
     pieces = pieces.not_interacting(faults).rectilinear()
     pieces = pieces.with_bbox_max(0, um(square) + 1, False)
+
+    # Drop pieces with a corner off the 5 nm drawing grid
+    # Pieces cut beside slanted or sized shapes can end between grid points, which the deck's
+    # metal filler grid rules reject (1,106 markers in run fill-4's chip).
+    off_grid = pieces.grid_check(um(0.005), um(0.005)).polygons(1)
+    pieces = pieces.not_interacting(off_grid)
     return pieces.with_area(least, None, False)
 
 
