@@ -19,94 +19,87 @@ doc/pads.rst and the bond diagram in doc/images/bond_diagram.png.*
 
 ## Targets and results
 
-The first full pass took both levels from the RTL of commit e3c8018 to routed databases and GDS.
-The run of record is clean-5: `make signoff` on a clean checkout of commit e7351b2, which built
-both levels to GDS, ran `signoff run` in full at each level, and ran the own checks and the scan
-shift check. Its partition is identical to run gate-1's. The chip's sign-off run was cut off by
-the end of a session and was run again on the same build. Earlier clean builds (clean-1 to
-clean-3) and the flow's history are in runs/index.rst.
+The last full sign-off of both levels is run clean-5: `make signoff` on a clean checkout of commit
+e7351b2 (RTL of commit e3c8018), which built both levels to GDS, ran `signoff run` in full at each
+level, and ran the own checks and the scan shift check. Since then the RTL keeps its replicated
+registers and has a new SPI frame reset, the bench checks more of the interface, and the flow
+estimates wires as sign-off extracts them. Run full-2 took the partition of commit ca2c992 from
+the RTL to GDS and ran sign-off's timing, electrical, antenna and placement groups on it. The chip
+has not been built from that partition, and no full `make signoff` has run on this commit, so the
+column Source names the run behind each figure (runs/index.rst).
 
-The design is **not signed off**. In clean-5 the partition ended SIGNOFF FAIL only on the record
-check, because runs/signoff.csv still held an older build's figures. The chip ended SIGNOFF FAIL
-on its record check and on two drc rows that no longer fail (the global Activ and Metal2
-densities, which the fill of commit cfa70ca now meets). The figures have since been recorded and
-those rows removed, so every item that still fails at either level is on `signoff/pending`, with
-its figure and cause. Figures below come from the runs named in the last column
-(runs/index.rst).
+The design is **not signed off**. Every item that failed in the last run of its check is on
+`signoff/pending`, with its figure and cause.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | bench run `throughput` |
-| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and 4 | `make latency` |
-| Size | about 31,000 cells, at most 62,000 | 37,616 logic cells, 48,321 with buffers and ties (synthesis); 64,789 after layout | synthesis of place-5; own utilization check |
-| Utilization | 52% | 52.94% (standard cells and SRAMs over the core) | `make check-utilization`, clean-5 |
-| Core setup at 100 MHz, slow corner | no negative slack | +0.025 ns: met (-0.416 ns on 5 endpoints in clean-2, before the line-clock trunk and the gated-tree fix) | clean-5 (sign-off's slack group) |
-| Core hold, slow and fast | no negative slack | +0.074 ns slow (met), -0.078 ns (4 endpoints) typical and -0.126 ns (43) fast, in both modes | clean-5 (slack group) |
-| Clock-pin slew | 150 ps at typical | 150.41 ps at 2 of 13,394 pins (met up to trunk-1) | clean-5 (clocks group) |
-| Line-port registers | within 600 ps of the mean of all `line_clk` registers | -0.327 to +0.080 ns at the slow corner; sign-off's port skew passes at both levels (0.882 ns with the tree before the line-clock trunk, clean-2) | clean-5 (`make check-line-clock`, clocks group) |
-| Line-clock insertion | at most 3.5 ns at the slow corner | 2.810 to 3.217 ns from the pad (2.078 and 1.397 ns at most at typical and fast), 2.961 ns at most from the partition pin: passes | `make check-line-clock`, clean-5 |
+| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and 4 for every bank, on the RTL and on clean-5's final netlist | `make latency`, `make latency-netlist` |
+| Size | about 31,000 cells, at most 62,000 | 38,492 logic cells, 49,410 with buffers and ties (synthesis of commit 2fdc1c8) | synthesis |
+| Utilization | 52% | 53.89% (standard cells and SRAMs over the core rows of the frozen outline) | full-2 (sign-off's placement group) |
+| Core setup at 100 MHz, slow corner | no negative slack | +0.405 ns: met (clean-5: +0.025 ns) | full-2 (slack group) |
+| Core hold, every corner | no negative slack | +0.030 ns typical and +0.037 ns fast (met); -0.041 ns at 1 endpoint at the slow corner (clean-5: -0.078 ns on 4 typical, -0.126 ns on 43 fast) | full-2 (slack group) |
+| Clock-pin slew | 150 ps at typical | 97.5 ps: met (clean-5: 150.41 ps) | full-2 (clocks group) |
+| Slew, capacitance, antennas | the kit's limits | slew met at every corner; capacitance over at 2 pins at the slow corner; 18 antenna nets (clean-5: 141 slew, 123 capacitance, 16 antenna) | full-2 (electrical, antenna) |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 2.810 to 3.217 ns from the pad | `make check-line-clock`, clean-5 |
 | Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | `make scan-sim`, clean-5 |
-| Gate-level runs | every bench run on both netlists | core: 24 of 24; chip: 2 of 24 (random start 2, see pending) | clean-5 (gatesim) |
-| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions (99.5% and 98.4% before) | coverage at both levels |
-| Mutants | 85% of 30 | 25 of 30 (core), 23 of 30 (chip); with the payload of run bench-zero, 25 and 24 | clean-5; bench-zero (mutants at both levels) |
-| Static IR drop | 2% partition, 1% chip | 0.294% partition, 0.642% chip: both pass | clean-5 (ir at both levels) |
-| Supply pads' DC current | within the kit's limits at the workload's power | worst pad and ring margin 17.8 times the limit (60.55 mA of core current at 72.66 mW) | `make check-power-pads`, clean-5 |
-| DRC, LVS | clean | core DRC and LVS clean; chip LVS clean; chip DRC: global densities met (Activ 36.19%, Metal2 39.77%), no minimum-area marker, and two open items: Metal2 coverage under 25% in 6 windows of 800 x 800 um over SRAMs (Metal3 in 1, Metal4 in 2; least 21.33%) and the bond pads' recommended exits (Pad.fR) | clean-5 (drc and lvs at both levels) |
-| Die | from the core partition and the pad ring | 3,529 x 3,535 um (core-limited) | chip-1, unchanged in clean-5 |
-| Sign-off | SIGNOFF PASS at both levels | Partition: 22 groups pass; FAIL only on the record check (recorded since); open: antenna, electrical, slack, clocks, mutants, rtl. Chip: 25 groups pass; FAIL only on its record check (recorded since) and two drc rows that now pass (removed since); open: mutants, gatesim, routing, levels | clean-5 |
+| Gate-level runs | every bench run on both netlists | partition 24 of 24 (clean-5); chip 24 of 24 with the new SPI frame reset on clean-5's chip netlist | gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | coverage at both levels, CI of 4586a86 |
+| Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip | run mut-2 on commit 0375120 |
+| Static IR drop | 2% partition, 1% chip | 0.294% partition, 0.642% chip | clean-5 (ir) |
+| Supply pads' DC current | within the kit's limits at the workload's power | 17.8 times the limit at the worst pad and ring | `make check-power-pads`, clean-5 |
+| DRC, LVS | clean | core DRC and LVS clean, chip LVS clean (clean-5); chip window coverage and bond-pad exits open, see below | clean-5 |
+| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | full-2 (partition), clean-5 (chip) |
+| Sign-off | SIGNOFF PASS at both levels | not reached, see the open items | |
 
 ## RTL freeze
 
-The RTL is frozen at commit e3c8018. Every later change to `rtl/` names the report, review
-finding or failing test that requires it. The outlines of this pass, which can join the limits as
-goals: die 3,529 x 3,535 um (12.475 mm2), partition 2,776.80 x 2,782.08 um (7.725 mm2), partition
-rows 2,756.64 x 2,759.40 um (7.607 mm2). doc/plan.rst gives them with the runs that set them.
+The RTL was frozen at commit e3c8018. Every later change to `rtl/` names the report or failing
+test that requires it: commit 03c52e9 changed the SPI frame reset (chip gatesim failed 22 of 24
+items from one random start), and commit 2fdc1c8 keeps the registers that the RTL replicates from
+merging in synthesis (the rtl check failed on 5,315 registers, 84 resets and 72 mask inputs). The
+outlines, which both levels' limits now hold as goals: die 3,529 x 3,535 um (12.475 mm2),
+partition 2,776.80 x 2,782.08 um (7.725 mm2), partition rows 2,756.64 x 2,759.40 um (7.607 mm2).
+doc/plan.rst gives them with the runs that set them.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table, the Murphi models, the reference model and
-testbench (12 runs, 100% line and branch coverage), the whole RTL, constraints of both modes at
-both levels, synthesis, scan, floorplan, power grid, placement, clock trees, routing and GDS of the
-partition, its hand-off views (abstract and one timing view per corner, each in its own session),
-the chip's placement, routing, bond pads, seal ring and fill, the pad list and bond diagram, and
-the own checks of utilization, line-clock insertion, supply pads, bank latency and minimum metal
-area, which pass in clean-5 (`make own-checks`, each seen to fail on a bad input with
-`make own-checks-bad`). In clean-5, sign-off passes lock, design, bench, coverage, gatesim, size,
-equiv, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
-parasitics, sdc, constrained and exceptions at the partition, and every group but mutants,
-gatesim, routing, levels and drc's window coverage and pad exits at the chip, including the
-chip's slack, clocks and electrical groups at every corner.
+testbench (12 runs, 100% line and branch coverage, mutants over the bar at both levels), the whole
+RTL, constraints of both modes at both levels, synthesis with every replicated register kept, scan,
+floorplan, power grid, placement, clock trees, routing and GDS of the partition, its hand-off
+views, the chip's placement, routing, bond pads (the kit's, read from the flow's platform), seal
+ring and fill, the pad list on the 100-lead package and the bond diagram, the integration notes,
+the bank-bus note, and the own checks of utilization, line-clock insertion, supply pads, bank
+latency on the RTL and the final netlist, minimum metal area and the chip's signal layers, each
+seen to fail on a bad input with `make own-checks-bad`. The partition's rtl and equiv groups pass
+on the new synthesis (full-1), as does its die-area goal (full-2), and its slack and clocks groups pass at every corner in both modes
+(full-1; in full-2 setup and clock slew pass everywhere and hold at the typical and fast corners).
 
-Open, each in `signoff/pending`:
+Open, each in `signoff/pending` unless noted:
 
-- Partition hold: -0.078 ns at 4 endpoints at the typical corner and -0.126 ns at 43 at the fast
-  corner, in both modes, and 150.41 ps of clock-pin slew at 2 pins against 150 ps at the typical
-  corner (clean-5). The timing ECO routes every net again from a new global route, which moves
-  clock nets away from the routes that its repair timed (the worst path's capture clock net went
-  from 0.235 to 0.496 pF). An ECO that keeps the global routes, with jumpers added in the global
-  routing stage (run grt-ant-3), met hold at the typical corner and clock-pin slew at sign-off,
-  left one fast hold miss (-0.019 ns) and cut the slow-corner slew and capacitance misses to 43
-  and 89 pins, but missed setup on one endpoint (-0.151 ns) and left 26 antenna nets. It is not
-  yet part of the flow (runs/index.rst, runs eco-inc-1 to grt-ant-3).
-- Partition electrical: 141 pins over the slew limit and 123 over the capacitance limit at the
-  slow corner, on nets that the ECO's reroute lengthened and a few scan-enable branches; 16
-  antenna nets.
-- Partition rtl check (rows starting 'tool:'): the check leaves registers that synthesis merged
-  or renamed without partner, although its help says it handles them, and reports the registers,
-  resets and SRAM mask inputs behind them as different. equiv (final against synthesised netlist)
-  and gatesim on both netlists stand in for it, and both pass.
-- Mutants: 25 of 30 caught at the partition and 24 of 30 at the chip (run bench-zero), against
-  85%. Each survivor is argued in the pending list to be invisible at the ports or to change only
-  what the interface leaves free (such as the order of port slots in a cell time).
-- Chip: Metal2 coverage under 25% in 6 windows over SRAMs (Metal3 in 1, Metal4 in 2), the bond
-  pads' recommended exits, the bond-pad ports on TopMetal2 against the locked Metal5 top layer
-  (the limit does not fit wire-bonded pads), gatesim from one random start (the SPI frame reset
-  in the partition's RTL has no edge there), and the levels check, which waits for the
-  partition.
-- Flat timing fails with the partition's own misses (clean-5: setup -0.185 ns on 2 endpoints at
-  the slow corner and hold -0.139 ns on 115 at the fast corner, from the flow's extraction);
-  sign-off's own extraction meets setup at the partition.
-- The queue manager is about 2.3 times its planned size, so the design is about 21% over the
+- Partition hold at the slow corner: -0.041 ns at one endpoint, `g_bank[0].u_bank.write_data_q[40]`
+  to its SRAM pin (full-2). The ECO ends with a detailed route of every net along the kept global
+  routes and no repair after it; keeping the first route's wires stopped the router on wires it
+  read back (runs eco-inc-1, eco-inc-4), so the repair after the last route is still open.
+- Partition electrical: 2 pins over the capacitance limit at the slow corner (a register output at
+  316.5 fF and an SRAM output at 66.5 fF), and 18 antenna nets (full-2).
+- Flat timing (`make check-flat-timing`) has not run on full-2; in clean-5 it failed with the
+  partition's own misses of that run.
+- The chip has not been built from the partition of this commit, so its levels check, and the
+  chip's drc on the fill that drops off-grid pieces, are still to run. On clean-5's chip with the
+  kit's bond pad and the new fill, drc passed the window coverage and bond-pad exits and failed
+  only on 1,106 fill pieces off the 5 nm grid, which the fill now drops (run drc-5).
+- No `make signoff` has run on this commit. clean-5's took 8 h 48 min (runs/index.rst, profile-1),
+  against the target of six hours: the two drc runs of about 2 h 45 min each run one after the
+  other, and detailed routing ran three times in a shared machine. full-1's core flow took 2 h 0
+  min on a shared machine against clean-5's 3 h 13 min, and the new chip fill has 62% fewer metal
+  shapes; the drc times on this commit are not measured.
+- The SPI frame logic is now out of reset between the release of `rst_n` and the arming of the
+  port (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges
+  for another device on a shared SPI bus could set the port's request once `core_clk` ran again.
+  The interface does not say whether `core_clk` may stop, and no test covers it.
+- The queue manager is about 2.3 times its planned size, so the design is about 24% over the
   planned 31,000 logic cells.
 
 ## Using the repository
@@ -151,9 +144,10 @@ own.
 `build/` holds every result and is not part of the repository. Make it a link to a folder of
 your own (for example under `/var/cache`) before a long run. Each stage keeps an MD5 list of its
 inputs and runs again only when one of them changes. From a clean checkout the core flow from the
-RTL to GDS took 3 hours 13 minutes on 8 threads in clean-5, the partition's sign-off run 2 hours
-43 minutes beside the chip's build, and the chip's sign-off run 2 hours 44 minutes, so
-`make signoff` needs about eight and a half hours.
+RTL to GDS took 2 hours 0 minutes on 8 threads in full-1, on a shared machine. In clean-5 the
+partition's sign-off run took 2 hours 43 minutes beside the chip's build, and the chip's sign-off
+run 2 hours 44 minutes (runs/index.rst, profile-1), so `make signoff` needs an otherwise idle
+machine and, until the drc times of this commit are measured, about eight hours.
 
 | Folder | Contents |
 |---|---|
