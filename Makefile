@@ -82,10 +82,12 @@ ci-chip-floorplan: core-floorplan chip-floorplan
 # Sign-off: both levels from the RTL to GDS, the sign-off command at each, then the own checks
 # Every step runs even when one before it misses, so that one run shows every miss; the target
 # fails at the end if any step failed. A run of the sign-off command ends OPEN (exit 0) when all
-# that failed is on the pending list. The core's sign-off run and the chip's build run side by
-# side; the chip's sign-off run waits for the core's, whose verdict its levels check reads, and
-# runs alone, since its DRC deck needs about 20 GB.
-SIGNOFF_JOBS ?= 8
+# that failed is on the pending list. The core's sign-off run goes side by side with the chip's
+# build and then the chip's sign-off run, on 7 cores each: in clean-5, run in series, the two took
+# 2 h 43 min and 2 h 44 min, each mostly one drc deck on one thread (the partition's extra rules,
+# the chip's density rules), and their decks peaked at 5 GB and 1.5 GB in drc-5. The chip's levels
+# check reads the partition's verdict, so it counts only if the partition's run has ended by then.
+SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS ?= build/signoff/steps
 SIGNOFF_STEPS := core-final signoff-core chip-final chip-gds chip-pads chip-picture signoff-chip own-checks scan-sim
 
@@ -101,9 +103,9 @@ signoff:
 	}; \
 	run_steps core-final; \
 	run_steps signoff-core & \
-	run_steps chip-final chip-gds chip-pads chip-picture & \
+	run_steps chip-final chip-gds chip-pads chip-picture signoff-chip & \
 	wait; \
-	run_steps signoff-chip own-checks scan-sim; \
+	run_steps own-checks scan-sim; \
 	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \

@@ -137,9 +137,15 @@ set start [clock seconds]
 detailed_route -output_drc $reports/${stage}_drc.rpt -save_guide_updates -verbose 1
 puts "$stage: routing took [expr {[clock seconds] - $start}] s"
 
-# Repair the antennas that detailed routing left, moving only the diodes
+# Repair the antennas that detailed routing left, moving only the diodes, in up to three rounds
+# One round left 18 of 286 nets in run full-2: routing the diodes' nets again breaks the rule on
+# some of them anew, so each round checks the wires that the last route left.
 check_antennas -report_file $reports/${stage}_antennas_before.rpt
-if {[ant::antenna_violation_count] > 0} {
+set round 0
+while {[ant::antenna_violation_count] > 0 && $round < 3} {
+  incr round
+  puts "$stage: antenna round $round on [ant::antenna_violation_count] nets"
+  set start [clock seconds]
   set locked [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
@@ -150,6 +156,8 @@ if {[ant::antenna_violation_count] > 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_antennas -report_file $reports/${stage}_antennas_round$round.rpt
+  puts "$stage: antenna round $round took [expr {[clock seconds] - $start}] s, [ant::antenna_violation_count] nets left"
 }
 
 # Count what the router left
