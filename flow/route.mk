@@ -14,7 +14,7 @@ route_openroad = @mkdir -p $(CORE_ROUTE_LOGS) $(CORE_ROUTE)/reports && echo "cor
   set -o pipefail && $(2) REPORTS=$(CORE_ROUTE)/reports $(OPENROAD) -no_init -exit $(1) 2>&1 | \
   tee $(CORE_ROUTE_LOGS)/$(3).log > /dev/null || { rm -f $@; exit 1; }
 
-.PHONY: core-cts core-grt core-drt core-eco core-patch core-final core-routed-picture
+.PHONY: core-cts core-grt core-drt core-eco core-patch core-post-route core-final core-routed-picture
 
 # Clock trees, then timing repair in both modes at both corners
 core-cts: $(CORE_ROUTE)/cts.odb
@@ -92,15 +92,38 @@ $(CORE_ROUTE)/patch.odb: $(CORE_PATCH)/route.md5
 	python3 flow/eco_wires.py splice $(CORE_PATCH)/patched.def $(CORE_PATCH)/routed.def $(CORE_PATCH)/spliced.def || { rm -f $@; exit 1; }
 	$(call route_openroad,flow/eco_merge.tcl,$(core_patch_env) SPLICED_DEF=$(CORE_PATCH)/spliced.def OUT_ODB=$@,patch_merge)
 
+# Repair on the extraction of the ECO's last route, routing only the nets that it changes, in two
+# passes: the router's search and repair moves a few kept nets beside the new cells, so the second
+# pass repairs what the first one's route moved, and writes the database unchanged when nothing is
+# left (runs post-route-2 and post-route-3). Each pass reads an extraction written in a session of
+# its own, since the extractor rewrites the wires that the router must read back (post-route-1).
+CORE_POST_ROUTE_THREADS ?= 8
+
+define post_route_pass
+$(call route_openroad,flow/extract_routed.tcl,IN_ODB=$(1) SPEF_PREFIX=$(CORE_ROUTE)/reports/$(3)_before THREADS=$(CORE_POST_ROUTE_THREADS),$(3)_extract)
+$(call route_openroad,flow/post_route.tcl,IN_ODB=$(1) OUT_ODB=$(2) SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC) STAGE=$(3) THREADS=$(CORE_POST_ROUTE_THREADS) HOLD_MARGIN=$(CORE_HOLD_MARGIN) SPEF_PREFIX=$(CORE_ROUTE)/reports/$(3)_before,$(3))
+endef
+
+core-post-route: $(CORE_ROUTE)/post_route.odb
+
+$(CORE_ROUTE)/post_route.md5: $(CORE_ROUTE)/eco.odb core-stamp-force
+	@mkdir -p $(dir $@) && { md5sum flow/post_route.tcl flow/extract_routed.tcl $(CORE_ROUTE_TCL) $(CORE_ROUTE)/eco.odb; \
+	  echo "hold margin $(CORE_HOLD_MARGIN) threads $(CORE_POST_ROUTE_THREADS)"; } > $@.new && \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CORE_ROUTE)/post_route.odb: $(CORE_ROUTE)/post_route.md5
+	$(call post_route_pass,$(CORE_ROUTE)/eco.odb,$(CORE_ROUTE)/post_route_1.odb,post_route_1)
+	$(call post_route_pass,$(CORE_ROUTE)/post_route_1.odb,$@,post_route_2)
+
 # Fill, hand-off views and the GDS
 # The views go to the core's build folder, where sign-off reads them.
 core-final: $(CORE_BUILD)/final.gds
 
-$(CORE_ROUTE)/final.md5: $(CORE_ROUTE)/eco.odb core-stamp-force
-	$(call core_stamp,flow/finish.tcl flow/stream_gds.py $(CORE_ROUTE_TCL) $(CORE_ROUTE)/eco.odb)
+$(CORE_ROUTE)/final.md5: $(CORE_ROUTE)/post_route.odb core-stamp-force
+	$(call core_stamp,flow/finish.tcl flow/stream_gds.py $(CORE_ROUTE_TCL) $(CORE_ROUTE)/post_route.odb)
 
 $(CORE_BUILD)/final.odb: $(CORE_ROUTE)/final.md5
-	$(call route_openroad,flow/finish.tcl,IN_ODB=$(CORE_ROUTE)/eco.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC),finish)
+	$(call route_openroad,flow/finish.tcl,IN_ODB=$(CORE_ROUTE)/post_route.odb OUT_ODB=$@ SDC=$(CORE_FUNC_SDC) SHIFT_SDC=$(CORE_SHIFT_SDC),finish)
 
 $(CORE_BUILD)/final.gds: $(CORE_BUILD)/final.odb
 	@echo "core: flow/stream_gds.py -> $(CORE_ROUTE_LOGS)/stream_gds.log"

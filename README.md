@@ -78,12 +78,12 @@ on the new synthesis (full-1), as does its die-area goal (full-2), and its slack
 
 Open, each in `signoff/pending` unless noted:
 
-- Partition hold at the slow corner: -0.041 ns at one endpoint, `g_bank[0].u_bank.write_data_q[40]`
-  to its SRAM pin (full-2). The ECO ends with a detailed route of every net along the kept global
-  routes and no repair after it; keeping the first route's wires stopped the router on wires it
-  read back (runs eco-inc-1, eco-inc-4), so the repair after the last route is still open.
-- Partition electrical: 2 pins over the capacitance limit at the slow corner (a register output at
-  316.5 fF and an SRAM output at 66.5 fF), and 18 antenna nets (full-2).
+- Partition hold, capacitance and antennas: full-2 left one slow-corner hold endpoint (-0.041 ns),
+  two pins over their capacitance limit and 18 antenna nets. The flow now repairs after the ECO's
+  last route, in two passes that route only the nets they change (`flow/post_route.tcl`); on
+  full-2's ECO database sign-off's slack, clocks, electrical, antenna, placement and goals groups
+  then pass with setup +0.276 ns and hold +0.037 ns (run post-route-3), so their pending rows are
+  gone. No whole `make signoff` has run with this stage yet.
 - Flat timing (`make check-flat-timing`) has not run on full-2; in clean-5 it failed with the
   partition's own misses of that run.
 - The chip has not been built from the partition of this commit, so its levels check, and the
@@ -121,7 +121,7 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 | `make handoff` | The hand-off views of both levels, collected under `build/handoff` |
 | `make model` | The Murphi models of the queue manager (outside CI, about 7 minutes) |
 | `make spi-reset-proof`, `make spi-reset-proof-bad` | The proof that `rst_n` alone resets the SPI port in test mode, and the proof failing without the test-mode bypass |
-| `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-eco`, `core-final` | The core flow by stage |
+| `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-eco`, `core-post-route`, `core-final` | The core flow by stage |
 | `make core-patch` | A timing patch on the routed core that keeps every unchanged wire (not yet part of `core-final`, see runs/index.rst) |
 | `make core-abstract`, `chip-final`, `chip-gds`, `chip-pads` | The partition's views, the chip flow, its GDS and pad list |
 
