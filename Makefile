@@ -82,12 +82,12 @@ ci-chip-floorplan: core-floorplan chip-floorplan
 # Sign-off: both levels from the RTL to GDS, the sign-off command at each, then the own checks
 # Every step runs even when one before it misses, so that one run shows every miss; the target
 # fails at the end if any step failed. A run of the sign-off command ends OPEN (exit 0) when all
-# that failed is on the pending list. The core's sign-off run goes side by side with the chip's
-# build and then the chip's sign-off run, on 7 cores each: in clean-5, run in series, the two took
-# 2 h 43 min and 2 h 44 min, each mostly one drc deck on one thread (the partition's extra rules,
-# the chip's density rules), and their decks peaked at 5 GB and 1.5 GB in drc-5. The chip's levels
-# check reads the partition's verdict, so it counts only if the partition's run has ended by then.
-SIGNOFF_JOBS ?= 7
+# that failed is on the pending list. The chip's build runs beside the partition's sign-off run;
+# the chip's sign-off run waits for the partition's, for two reasons. Its levels check reads the
+# partition's verdict when the run ends, and the chip's run is the shorter. And the two do not fit
+# in memory together: run side by side in clean-6, the chip's run was killed for want of memory
+# at 22 GB, beside the partition's run at about 20 GB and scratch runs on the same 47 GB.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS ?= build/signoff/steps
 SIGNOFF_STEPS := core-final signoff-core chip-final chip-gds chip-pads chip-picture signoff-chip own-checks scan-sim
 
@@ -103,9 +103,9 @@ signoff:
 	}; \
 	run_steps core-final; \
 	run_steps signoff-core & \
-	run_steps chip-final chip-gds chip-pads chip-picture signoff-chip & \
+	run_steps chip-final chip-gds chip-pads chip-picture & \
 	wait; \
-	run_steps own-checks scan-sim; \
+	run_steps signoff-chip own-checks scan-sim; \
 	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
