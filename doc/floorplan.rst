@@ -117,7 +117,7 @@ Bank buses
 
 .. This section is written by flow/bank_buses_note.py through make core-bank-buses.
 
-This section is the output of ``make core-bank-buses`` on the routed partition of run clean-5. You
+This section is the output of ``make core-bank-buses`` on the routed partition of run clean-6. You
 rewrite it by running that target again on another run's build.
 
 A bank bus joins the SRAM's pins to the two rotators through the bank's registers at the pins
@@ -125,6 +125,10 @@ A bank bus joins the SRAM's pins to the two rotators through the bank's register
 to the bank's ``write_data_q`` and on to ``A_DIN``. The address runs from the address register of
 either rotator to the bank's ``address_q`` and on to ``A_ADDR``. The read data run from ``A_DOUT``
 to the bank's ``capture_q`` and on to the egress rotator's input register (``input_q``).
+
+24 bits drive nothing and are left out: bank 0's read data bits 40 to 63. The egress rotator writes
+the connection's new label over bits 40 to 63 of chunk 0, which bank 0 holds, so synthesis removed
+their capture registers.
 
 A bit's route is the routed wire of every net that carries it between those registers and pins,
 buffers included, each net counted whole with its branches to scan and antenna cells. An address bit
@@ -136,40 +140,38 @@ in ns.
 ====  ==========  =======  ====  ===========  ==========  =========  ==========  =========
 Bank  Bus         Longest  Mean  Longest net  Setup slow  Hold slow  Setup fast  Hold fast
 ====  ==========  =======  ====  ===========  ==========  =========  ==========  =========
-0     write data  1521     767   1212         +7.563      +0.002     +8.713      +0.043
-0     address     2115     2074  1788         +5.991      +0.080     +8.367      +0.105
-0     read data   2675     1769  2615         +2.114      +1.366     +7.078      +0.479
-1     write data  2626     1895  1827         +5.026      +0.079     +8.044      +0.097
-1     address     1842     1729  1379         +6.254      +0.425     +8.563      +0.322
-1     read data   2493     1445  1734         +2.229      +1.252     +7.145      +0.460
-2     write data  1569     778   1088         +6.204      +0.025     +8.340      +0.046
-2     address     1233     1067  1013         +6.826      +0.156     +8.659      +0.138
-2     read data   1467     902   1439         +2.117      +0.733     +7.018      +0.207
-3     write data  2263     1250  1415         +7.012      +0.047     +8.437      -0.049
-3     address     1421     963   675          +7.348      +0.175     +8.668      +0.111
-3     read data   894      611   866          +2.292      +0.814     +7.121      +0.285
-4     write data  693      518   573          +7.803      +0.179     +8.815      +0.116
-4     address     452      354   195          +8.131      +0.243     +8.861      +0.053
-4     read data   817      144   794          +2.192      +0.515     +7.039      +0.040
-5     write data  1705     907   1478         +6.245      +0.086     +8.245      -0.064
-5     address     1981     1298  1119         +6.357      +0.319     +8.145      +0.008
-5     read data   434      254   400          +2.530      +0.224     +7.177      -0.029
-6     write data  1363     641   1197         +7.207      +0.254     +8.672      +0.056
-6     address     2344     2068  1835         +6.250      +0.725     +8.515      +0.139
-6     read data   977      355   918          +2.666      +0.491     +7.307      +0.146
-7     write data  1551     775   1375         +7.252      +0.304     +8.422      +0.073
-7     address     3635     2960  3222         +5.127      +0.884     +8.191      +0.130
-7     read data   715      206   691          +2.598      +0.318     +7.253      +0.020
+0     write data  2746     1669  1007         +6.860      -0.107     +8.625      +0.009
+0     address     3068     2493  967          +6.319      +0.388     +8.589      +0.162
+0     read data   4745     3397  1158         +1.946      +1.576     +6.944      +0.450
+1     write data  2915     2311  1078         +6.168      +0.071     +8.421      +0.097
+1     address     1906     1875  979          +6.069      +0.052     +8.420      +0.067
+1     read data   4763     2631  1256         +1.947      +1.138     +6.978      +0.277
+2     write data  1109     505   847          +7.639      +0.043     +8.668      +0.066
+2     address     1219     1069  975          +7.388      +0.462     +8.516      +0.063
+2     read data   3184     2179  1520         +2.062      +0.757     +6.976      +0.134
+3     write data  1586     1127  993          +7.621      +0.040     +8.785      +0.044
+3     address     1552     1184  941          +7.345      +0.117     +8.715      +0.077
+3     read data   2951     2020  1170         +2.127      +0.997     +7.003      +0.230
+4     write data  589      299   502          +7.901      +0.023     +8.784      +0.080
+4     address     522      494   208          +7.769      +0.375     +8.718      +0.060
+4     read data   2019     1294  993          +2.200      +0.405     +7.053      +0.074
+5     write data  1634     947   1190         +7.680      +0.149     +8.792      +0.071
+5     address     1049     917   689          +7.592      +0.181     +8.725      +0.100
+5     read data   2348     906   1324         +2.195      +0.298     +7.052      +0.054
+6     write data  797      398   518          +7.522      +0.228     +8.584      +0.069
+6     address     2762     2265  974          +6.846      +0.742     +8.582      +0.268
+6     read data   941      451   912          +2.698      +0.312     +7.315      +0.125
+7     write data  2396     1321  1020         +6.718      +0.243     +8.473      +0.179
+7     address     2473     1818  987          +7.019      +0.539     +8.657      +0.317
+7     read data   424      97    390          +2.513      +0.370     +7.186      +0.111
 ====  ==========  =======  ====  ===========  ==========  =========  ==========  =========
 
-Bank 1 has the farthest bus, with a mean route of 1674 um over its 138 bits. Its longest route is
-2626 um, on write data bit 22. Its worst slack is +2.229 ns for setup (read data, slow corner) and
-+0.079 ns for hold (write data, slow corner). Bank 4 has the nearest, with a mean route of 333 um.
-The longest single route, 3635 um, is on the address of bank 7, bit 1. Over all eight banks the
-worst slack is +2.114 ns for setup and -0.064 ns for hold. Three figures are negative: bank 3 write
-data hold at the fast corner (-0.049 ns at ``g_bank[3].u_bank.write_data_q[45]/D``), bank 5 write
-data hold at the fast corner (-0.064 ns at ``g_bank[5].u_bank.write_data_q[54]/D``) and bank 5 read
-data hold at the fast corner (-0.029 ns at ``u_egress_rotator.g_bank[5].input_q[37]/D``).
+Bank 1 has the farthest bus, with a mean route of 2428 um over its 138 bits. Its longest route is
+4763 um, on read data bit 25. Its worst slack is +1.947 ns for setup (read data, slow corner) and
++0.052 ns for hold (address, slow corner). Bank 6 has the nearest, with a mean route of 558 um. Over
+all eight banks the worst slack is +1.946 ns for setup and -0.107 ns for hold. One figure is
+negative: bank 0 write data hold at the slow corner (-0.107 ns at
+``g_bank[0].u_bank.u_sram.u_macro/A_DIN[40]``).
 
 Every bank has the same register stages, so its distance from the rotators changes its slack but not
 its latency. The stages are generated once for each bank index by the ``g_bank`` loops of
@@ -192,8 +194,8 @@ Edge  Write                                                  Read
 
 The write starts in the cycle that pops the chunk and the read at the edge that loads the rotator's
 address register, which gives 4 and 6 cycles. ``make latency`` and ``make latency-netlist`` measure
-both in simulation, on the RTL and on the final netlist of run clean-5 (``final.v``, MD5
-``199e3dabb3626776a93096f5e2a02141``), whose cells are modelled from the kit's Liberty. Each port
+both in simulation, on the RTL and on the final netlist of run clean-6 (``final.v``, MD5
+``c25b90598f8c5aaec672c63428c00792``), whose cells are modelled from the kit's Liberty. Each port
 sent 200 cells at line rate, unicast with one multicast cell to all eight ports in every eighth cell
 of port 0, once with the line clock 100 ppm fast and once 100 ppm slow. Every bank was written from
 every ingress port and read to every egress port, so it was used in all eight slots of the rotator
@@ -212,7 +214,7 @@ Bank  Writes  Write RTL  Write netlist  Reads  Read RTL  Read netlist
 7     3200    4          4              3550   6         6
 ====  ======  =========  =============  =====  ========  ============
 
-The farthest bank, 1, has the same latency as the nearest, 4, in the RTL and in the netlist.
+The farthest bank, 1, has the same latency as the nearest, 6, in the RTL and in the netlist.
 
 Keep-outs
 ---------

@@ -51,6 +51,22 @@ def find_iterm(block, path):
     return iterm
 
 
+# A read-data bit whose SRAM output drives nothing has no capture register: the egress rotator
+# writes the connection's new label over bits 40 to 63 of chunk 0, which bank 0 always holds, so
+# synthesis removes those registers (run clean-6). Such a bit is left out of the trace and listed.
+def unread_bit(block, k, kind, i):
+    if kind != "read data":
+        return False
+    fields = {"k": k, "i": i}
+    if block.findInst(escape((BANK + ".capture_q[{i}]").format(**fields))) is not None:
+        return False
+    pin = find_iterm(block, (MACRO + "/A_DOUT[{i}]").format(**fields))
+    net = pin.getNet()
+    if net is not None and any(load.getInst().getName() != pin.getInst().getName() for load in net.getITerms()):
+        sys.exit(f"BANK BUSES ERROR: bank {k} read data bit {i} has a load but no capture register")
+    return True
+
+
 def is_stop(instance):
     return instance.getMaster().getName().startswith(STOP_MASTERS)
 
@@ -112,18 +128,21 @@ def main():
     nets = []
     bits = []
     timing = []
+    unread = []
     for k in range(8):
         for kind, (width, segments) in SEGMENTS.items():
+            read_bits = [i for i in range(width) if not unread_bit(block, k, kind, i)]
+            unread += [(k, kind, i) for i in range(width) if i not in read_bits]
             for number, (sources, sink) in enumerate(segments):
                 from_cells = set()
                 to_pins = set()
-                for i in range(width):
+                for i in read_bits:
                     fields = {"k": k, "i": i, "flat": 10 * k + i}
                     from_cells.update(source.format(**fields).rsplit("/", 1)[0] for source in sources)
                     to_pins.add(sink.format(**fields))
                 timing.append((k, kind, number, sorted(from_cells), sorted(to_pins)))
 
-            for i in range(width):
+            for i in read_bits:
                 fields = {"k": k, "i": i, "flat": 10 * k + i}
                 route = set()
                 for sources, sink in segments:
@@ -147,7 +166,7 @@ def main():
 
             routes = [bit[4] for bit in bits if bit[0] == k and bit[1] == kind]
             longest = max(bit[5] for bit in bits if bit[0] == k and bit[1] == kind)
-            print(f"bank_buses: bank {k} {kind}: {width} bits, longest route {max(routes):.1f} um, "
+            print(f"bank_buses: bank {k} {kind}: {len(read_bits)} bits, longest route {max(routes):.1f} um, "
                   f"mean {sum(routes) / len(routes):.1f} um, longest net {longest:.1f} um")
 
     os.makedirs(out_dir, exist_ok=True)
@@ -159,6 +178,13 @@ def main():
         out.write("bank\tkind\tbit\tnets\troute_um\tlongest_net_um\n")
         for k, kind, bit, count, route, longest in bits:
             out.write(f"{k}\t{kind}\t{bit}\t{count}\t{route:.2f}\t{longest:.2f}\n")
+
+    with open(os.path.join(out_dir, "unread.tsv"), "w") as out:
+        out.write("bank\tkind\tbit\n")
+        for k, kind, bit in unread:
+            out.write(f"{k}\t{kind}\t{bit}\n")
+    if unread:
+        print(f"bank_buses: {len(unread)} read data bits drive nothing and are left out, listed in unread.tsv")
 
     # List each segment's start registers and end pins for the timing sessions
     with open(os.path.join(out_dir, "segments.tcl"), "w") as out:

@@ -84,6 +84,7 @@ def main():
     else:
         parasitics = "the flow's extraction for the corner (``flow/extract.tcl``)"
     bits = read_tsv(f"{bus_dir}/bits.tsv")
+    unread = read_tsv(f"{bus_dir}/unread.tsv")
     slacks = {corner: read_tsv(f"{bus_dir}/slack_{corner}.tsv") for corner in CORNERS}
 
     # Summarize each bus and each bank
@@ -167,6 +168,17 @@ def main():
         latency_rows.append([str(k), str(rtl[0]), span(rtl[1], rtl[2]), span(gates[1], gates[2]),
                              str(rtl[4]), span(rtl[5], rtl[6]), span(gates[5], gates[6])])
 
+    unread_text = ""
+    if unread:
+        groups = {}
+        for row in unread:
+            groups.setdefault((int(row["bank"]), row["kind"]), []).append(int(row["bit"]))
+        parts = [f"bank {k}'s {kind} bits {min(found)} to {max(found)}" if len(found) == max(found) - min(found) + 1
+                 else f"bank {k}'s {kind} bits {', '.join(str(bit) for bit in sorted(found))}"
+                 for (k, kind), found in sorted(groups.items())]
+        unread_text = (f"{len(unread)} bits drive nothing and are left out: {'; '.join(parts)}. The egress "
+                       "rotator writes the connection's new label over bits 40 to 63 of chunk 0, which bank 0 "
+                       "holds, so synthesis removed their capture registers.\n\n")
     far = buses[farthest, far_longest]
     text = f"""{TITLE}
 {'-' * len(TITLE)}
@@ -183,7 +195,7 @@ register of either rotator to the bank's ``address_q`` and on to ``A_ADDR``. The
 from ``A_DOUT`` to the bank's ``capture_q`` and on to the egress rotator's input register
 (``input_q``).
 
-A bit's route is the routed wire of every net that carries it between those registers and pins,
+{unread_text}A bit's route is the routed wire of every net that carries it between those registers and pins,
 buffers included, each net counted whole with its branches to scan and antenna cells. An address
 bit counts the branches from both rotators. The slack is the worst of the bus's two register
 stages in the functional mode, with {parasitics}, each corner timed in a session of

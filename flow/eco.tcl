@@ -1,6 +1,8 @@
 # Core timing ECO on the routed database
 
-set_thread_count 8
+# 14 threads: nothing else runs beside the core flow in make signoff, and detailed routing is most
+# of its time (runs clean-6 and profile-2); the count is fixed so that a run repeats exactly
+set_thread_count 14
 
 # Write every line at once, so that the log shows a long stage's progress
 fconfigure stdout -buffering line

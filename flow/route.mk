@@ -97,7 +97,8 @@ $(CORE_ROUTE)/patch.odb: $(CORE_PATCH)/route.md5
 # pass repairs what the first one's route moved, and writes the database unchanged when nothing is
 # left (runs post-route-2 and post-route-3). Each pass reads an extraction written in a session of
 # its own, since the extractor rewrites the wires that the router must read back (post-route-1).
-CORE_POST_ROUTE_THREADS ?= 8
+# As many threads as the detailed route, which is most of each pass
+CORE_POST_ROUTE_THREADS ?= 14
 
 define post_route_pass
 $(call route_openroad,flow/extract_routed.tcl,IN_ODB=$(1) SPEF_PREFIX=$(CORE_ROUTE)/reports/$(3)_before THREADS=$(CORE_POST_ROUTE_THREADS),$(3)_extract)
