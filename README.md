@@ -8,49 +8,94 @@ port (mode 0, 10 MHz) programs the connection table and reads the counters. The 
 `serval_chip`, is a 92-pad ring around one hardened partition, `serval_core`, which holds all the
 logic and the 12 SRAMs.
 
-<img src="doc/images/core_routed.png" width="400" alt="Routed serval_core"> <img src="doc/images/chip.png" width="400" alt="serval_chip">
+<img src="doc/images/chip.png" width="320" alt="serval_chip, routed and filled">
 
-*Left: the routed core partition (2,776.8 x 2,782.08 um), eight banks in two columns about the
-central street and the rotators and table SRAMs across the middle. Right: the chip (3,529 x
-3,535 um) with its pad ring, bond pads and core ring. Made by `flow/picture.tcl` and
-`flow/chip_picture.tcl` from run clean-5 (a clean checkout of commit e7351b2, RTL of commit e3c8018)
-of runs/index.rst. The pad list is in
-doc/pads.rst and the bond diagram in doc/images/bond_diagram.png.*
+*The chip (3,529 x 3,535 um): pad ring, bond pads and core ring around the partition. Made by
+`flow/chip_picture.tcl` in run clean-6 (commit 5889c74). The routed partition is pictured below,
+the pad list is in doc/pads.rst and the bond diagram in doc/images/bond_diagram.png.*
 
 ## Targets and results
 
-The last full sign-off of both levels is run clean-5: `make signoff` on a clean checkout of commit
-e7351b2 (RTL of commit e3c8018), which built both levels to GDS, ran `signoff run` in full at each
-level, and ran the own checks and the scan shift check. Since then the RTL keeps its replicated
-registers and has a new SPI frame reset, the bench checks more of the interface, and the flow
-estimates wires as sign-off extracts them. Run full-2 took the partition of commit ca2c992 from
-the RTL to GDS and ran sign-off's timing, electrical, antenna and placement groups on it. The chip
-has not been built from that partition, and no full `make signoff` has run on this commit, so the
-column Source names the run behind each figure (runs/index.rst).
+Figures come from run clean-6 (runs/index.rst), `make signoff` on a clean checkout of commit
+5889c74, which built both levels from the RTL to GDS, ran `signoff run` in full on the partition
+and the own checks and scan shift check on both levels. The chip's sign-off run in it was killed
+for want of memory; it ran again alone on the same build afterwards (chip column below). Run
+post-route-3 is the repair stage that this commit adds after the ECO, tried on an earlier
+partition with sign-off's timing, electrical and antenna groups; no whole `make signoff` has run
+with it yet.
 
 The design is **not signed off**. Every item that failed in the last run of its check is on
-`signoff/pending`, with its figure and cause.
+`signoff/pending` or named below, with its figure and cause.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | bench run `throughput` |
-| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and 4 for every bank, on the RTL and on clean-5's final netlist | `make latency`, `make latency-netlist` |
-| Size | about 31,000 cells, at most 62,000 | 38,492 logic cells, 49,410 with buffers and ties (synthesis of commit 2fdc1c8) | synthesis |
-| Utilization | 52% | 53.89% (standard cells and SRAMs over the core rows of the frozen outline) | full-2 (sign-off's placement group) |
-| Core setup at 100 MHz, slow corner | no negative slack | +0.405 ns: met (clean-5: +0.025 ns) | full-2 (slack group) |
-| Core hold, every corner | no negative slack | +0.030 ns typical and +0.037 ns fast (met); -0.041 ns at 1 endpoint at the slow corner (clean-5: -0.078 ns on 4 typical, -0.126 ns on 43 fast) | full-2 (slack group) |
-| Clock-pin slew | 150 ps at typical | 97.5 ps: met (clean-5: 150.41 ps) | full-2 (clocks group) |
-| Slew, capacitance, antennas | the kit's limits | slew met at every corner; capacitance over at 2 pins at the slow corner; 18 antenna nets (clean-5: 141 slew, 123 capacitance, 16 antenna) | full-2 (electrical, antenna) |
-| Line-clock insertion | at most 3.5 ns at the slow corner | 2.810 to 3.217 ns from the pad | `make check-line-clock`, clean-5 |
-| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | `make scan-sim`, clean-5 |
-| Gate-level runs | every bench run on both netlists | partition 24 of 24 (clean-5); chip 24 of 24 with the new SPI frame reset on clean-5's chip netlist | gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | coverage at both levels, CI of 4586a86 |
-| Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip | run mut-2 on commit 0375120 |
-| Static IR drop | 2% partition, 1% chip | 0.294% partition, 0.642% chip | clean-5 (ir) |
-| Supply pads' DC current | within the kit's limits at the workload's power | 17.8 times the limit at the worst pad and ring | `make check-power-pads`, clean-5 |
-| DRC, LVS | clean | core DRC and LVS clean, chip LVS clean (clean-5); chip window coverage and bond-pad exits open, see below | clean-5 |
-| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | full-2 (partition), clean-5 (chip) |
-| Sign-off | SIGNOFF PASS at both levels | not reached, see the open items | |
+| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-6, bench |
+| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-6, `make latency`, `make latency-netlist` |
+| Size | about 31,000 cells, at most 62,000 | 38,374 logic cells, 49,256 with buffers and ties | clean-6, size |
+| Utilization | 52% | 53.89% of the core rows of the frozen outline | clean-6, placement |
+| Core setup at 100 MHz, slow corner | no negative slack | +0.405 ns | clean-6, slack |
+| Core hold, every corner | no negative slack | +0.031 ns typical, +0.037 ns fast; **-0.040 ns at 1 endpoint at the slow corner** (+0.037 ns with the post-route repair, post-route-3) | clean-6, slack |
+| Clock-pin slew | 150 ps at typical | 96.8 ps | clean-6, clocks |
+| Slew, capacitance | the kit's limits | slew met; **2 pins over capacitance at the slow corner**, 316.5 fF against 300 and 66.5 fF against 64 (none with the post-route repair) | clean-6, electrical |
+| Antennas | the kit's ratios | no net over | clean-6, antenna |
+| Flat timing across both levels | no negative slack | setup +0.268 ns; **hold -0.103 ns at the slow corner** on the same endpoint | clean-6, `make check-flat-timing` |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 2.883 to 3.333 ns from the pad | clean-6, `make check-line-clock` |
+| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-6, `make scan-sim` |
+| Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-6, gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | clean-6, coverage |
+| Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip (86.7%) | clean-6, mutants |
+| Static IR drop | 2% partition, 1% chip | 0.354% partition | clean-6, ir |
+| Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.1 mW) | clean-6, `make check-power-pads` |
+| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip lvs clean, chip drc running when this commit was made | clean-6 |
+| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-6, goals |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (see release 1.0) | clean-6 |
+
+## Release 1.0
+
+Release 1.0 is commit 5889c74 with run clean-6 as its run of record. It is **not signed off**.
+
+<img src="doc/images/core_routed.png" width="320" alt="Routed serval_core">
+
+*The routed partition (2,776.80 x 2,782.08 um) of clean-6: eight banks in two columns about the
+central street, the rotators and table SRAMs across the middle. Made by `flow/picture.tcl`.*
+
+What sign-off passed on the partition: 25 groups, among them function (bench, coverage, mutants,
+gate-level runs), equivalence and the rtl check with every replicated register kept, crossings,
+constraints, clocks, placement, routing, antennas, power grid and IR drop, drc with the kit's
+extra rules (6,301 s) and lvs. Its verdict is FAIL on two items that are not misses of the design:
+the antenna pending row has nothing left under it, and the record check found the figures moved
+since runs/signoff.csv was last written (they were recorded from this build afterwards). Open on
+the partition:
+
+- Hold at the slow corner, -0.040 ns at one endpoint, `g_bank[0].u_bank.write_data_q[40]` to its
+  SRAM pin `A_DIN[40]`, in both modes. Cause: the ECO repairs hold on the first route's extraction
+  and then routes every net again, with no repair after that route; at the slow corner the SRAM's
+  hold time on `A_DIN` (about 0.80 ns) grows as the data slew shrinks, so a shorter wire costs
+  hold twice. Flat timing misses by -0.103 ns on the same endpoint.
+- Capacitance at the slow corner on 2 pins, `g_bank[2].u_bank.capture_q[63]/Q` (316.5 fF against
+  300) and the SRAM output `g_bank[1].u_bank.u_sram.u_macro/A_DOUT[46]` (66.5 fF against 64, its
+  capture register 238 um away). Same cause; the flow's repair also left the SRAM output alone.
+
+The chip's sign-off run, started again alone on clean-6's build once the partition's had ended,
+passed every group that had ended when this commit was made: 27 groups, among them slack and
+electrical (timed by the partition's Liberty views), lvs (25 of 25), gate-level runs (24 of 24, with
+the SPI frame reset of 03c52e9), mutants (26 of 30), coverage, power and IR drop. Its drc group,
+whose density deck is the longest, was still running; its levels check can't pass while the
+partition's run says FAIL.
+
+The release bars (`signoff run --release`) did not run on this build: started beside the chip's
+sign-off run, they would have needed the same memory that ended it, and were stopped at once.
+
+## Since release 1.0
+
+This commit adds the repair after the ECO's last route (`flow/post_route.tcl`, `make
+core-post-route`), in two passes that each read an extraction from a session of their own, buffer
+SRAM outputs with a far load, repair slew, capacitance and hold, and route only the nets they
+change, keeping every other wire. On full-2's ECO database it gave setup +0.276 ns, hold +0.037
+ns, no pin over a capacitance limit and no antenna net in sign-off's slack, clocks, electrical,
+antenna, placement and goals groups (runs post-route-1 to post-route-3), so the partition's three
+pending rows are gone. `make signoff` again runs the chip's sign-off after the partition's, and
+detailed routing runs on 14 threads. Neither change has been through a whole `make signoff`.
 
 ## RTL freeze
 
@@ -67,38 +112,32 @@ doc/plan.rst gives them with the runs that set them.
 Closed: the specification, interface and review table, the Murphi models, the reference model and
 testbench (12 runs, 100% line and branch coverage, mutants over the bar at both levels), the whole
 RTL, constraints of both modes at both levels, synthesis with every replicated register kept, scan,
-floorplan, power grid, placement, clock trees, routing and GDS of the partition, its hand-off
-views, the chip's placement, routing, bond pads (the kit's, read from the flow's platform), seal
-ring and fill, the pad list on the 100-lead package and the bond diagram, the integration notes,
-the bank-bus note, and the own checks of utilization, line-clock insertion, supply pads, bank
-latency on the RTL and the final netlist, minimum metal area and the chip's signal layers, each
-seen to fail on a bad input with `make own-checks-bad`. The partition's rtl and equiv groups pass
-on the new synthesis (full-1), as does its die-area goal (full-2), and its slack and clocks groups pass at every corner in both modes
-(full-1; in full-2 setup and clock slew pass everywhere and hold at the typical and fast corners).
+floorplan, power grid, placement, clock trees, routing and GDS of both levels, the partition's
+hand-off views, bond pads (the kit's, read from the flow's platform), seal ring and fill, the pad
+list on the 100-lead package and the bond diagram, the integration notes, the bank-bus note
+(clean-6), and the own checks of utilization, line-clock insertion, supply pads, bank latency on
+the RTL and the final netlist, minimum metal area and the chip's signal layers, each passing in
+clean-6 and seen to fail on a bad input with `make own-checks-bad`.
 
-Open, each in `signoff/pending` unless noted:
+Open:
 
-- Partition hold, capacitance and antennas: full-2 left one slow-corner hold endpoint (-0.041 ns),
-  two pins over their capacitance limit and 18 antenna nets. The flow now repairs after the ECO's
-  last route, in two passes that route only the nets they change (`flow/post_route.tcl`); on
-  full-2's ECO database sign-off's slack, clocks, electrical, antenna, placement and goals groups
-  then pass with setup +0.276 ns and hold +0.037 ns (run post-route-3), so their pending rows are
-  gone. No whole `make signoff` has run with this stage yet.
-- Flat timing (`make check-flat-timing`) has not run on full-2; in clean-5 it failed with the
-  partition's own misses of that run.
-- The chip has not been built from the partition of this commit, so its levels check, and the
-  chip's drc on the fill that drops off-grid pieces, are still to run. On clean-5's chip with the
-  kit's bond pad and the new fill, drc passed the window coverage and bond-pad exits and failed
-  only on 1,106 fill pieces off the 5 nm grid, which the fill now drops (run drc-5).
-- No `make signoff` has run on this commit. clean-5's took 8 h 48 min (runs/index.rst, profile-1),
-  against the target of six hours: the two drc runs of about 2 h 45 min each run one after the
-  other, and detailed routing ran three times in a shared machine. full-1's core flow took 2 h 0
-  min on a shared machine against clean-5's 3 h 13 min, and the new chip fill has 62% fewer metal
-  shapes; the drc times on this commit are not measured.
-- The SPI frame logic is now out of reset between the release of `rst_n` and the arming of the
-  port (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges
-  for another device on a shared SPI bus could set the port's request once `core_clk` ran again.
-  The interface does not say whether `core_clk` may stop, and no test covers it.
+- The partition's slow-corner hold endpoint and two capacitance pins in the run of record, and
+  with them flat timing (see release 1.0). The post-route repair of this commit closed all three
+  on full-2's database; a whole `make signoff` on this commit is the next run.
+- The chip's levels check, which needs the partition's own run to say PASS on the same GDS.
+- The chip's drc on the fill that drops pieces off the 5 nm grid (fill-5): running on clean-6's
+  build when this commit was made.
+- `make signoff` within six hours: clean-6 took 3 h 59 min to its end with the chip's sign-off
+  run killed (core flow 1 h 55 min, partition sign-off 1 h 46 min, own checks 18 min). The chip's
+  run, which must follow the partition's (memory, levels), had taken over 1 h 12 min and was in its
+  drc when this commit was made, so the same build takes over 5 h 11 min in order. The post-route
+  passes add about 50 minutes on six threads (post-route-1 to -3), which the 14 threads of detailed
+  routing are meant to win back; runs/index.rst, profile-2.
+- The release bars have not run (see release 1.0).
+- The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
+  (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
+  another device on a shared SPI bus could set the port's request once `core_clk` ran again. The
+  interface does not say whether `core_clk` may stop, and no test covers it.
 - The queue manager is about 2.3 times its planned size, so the design is about 24% over the
   planned 31,000 logic cells.
 
@@ -122,12 +161,14 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 | `make model` | The Murphi models of the queue manager (outside CI, about 7 minutes) |
 | `make spi-reset-proof`, `make spi-reset-proof-bad` | The proof that `rst_n` alone resets the SPI port in test mode, and the proof failing without the test-mode bypass |
 | `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-eco`, `core-post-route`, `core-final` | The core flow by stage |
-| `make core-patch` | A timing patch on the routed core that keeps every unchanged wire (not yet part of `core-final`, see runs/index.rst) |
+| `make core-patch` | An earlier timing patch on the routed core that splices held wires (not part of `core-final`; `core-post-route` replaced it, see runs/index.rst) |
 | `make core-abstract`, `chip-final`, `chip-gds`, `chip-pads` | The partition's views, the chip flow, its GDS and pad list |
 
 ## Hand-off views
 
-`make handoff` copies each level's views from the build into `build/handoff/serval_core` and
+`make handoff` on clean-6's build collected 13 views of the partition and 8 of the chip (run
+clean-6 in runs/index.rst gives the GDS checksums). It copies each level's views from the build
+into `build/handoff/serval_core` and
 `build/handoff/serval_chip`, with a `MANIFEST.tsv` that gives each file's size, MD5 and source,
 and fails if any view is missing. The chip is the top level, so it has no LEF or Liberty of its
 own.
@@ -143,11 +184,10 @@ own.
 
 `build/` holds every result and is not part of the repository. Make it a link to a folder of
 your own (for example under `/var/cache`) before a long run. Each stage keeps an MD5 list of its
-inputs and runs again only when one of them changes. From a clean checkout the core flow from the
-RTL to GDS took 2 hours 0 minutes on 8 threads in full-1, on a shared machine. In clean-5 the
-partition's sign-off run took 2 hours 43 minutes beside the chip's build, and the chip's sign-off
-run 2 hours 44 minutes (runs/index.rst, profile-1), so `make signoff` needs an otherwise idle
-machine and, until the drc times of this commit are measured, about eight hours.
+inputs and runs again only when one of them changes. In clean-6, on an idle machine, the core
+flow took 1 hour 55 minutes from the RTL to GDS, the partition's sign-off run 1 hour 46 minutes and
+the chip's build 16 minutes beside it (runs/index.rst, clean-6 and profile-2). The chip's sign-off
+run needs over 22 GB and must not run beside the partition's.
 
 | Folder | Contents |
 |---|---|
