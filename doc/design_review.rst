@@ -4,10 +4,13 @@ Design review
 The architecture plan was reviewed against the requirements before design work began. Each
 finding below was shown by a concrete case, fixed in the specification, and is covered by the
 testbench run, own check or sign-off item named in its last column. Runs are those of the
-testbench (Serval-CSW testbench plan). Every run also passes on the partition's final netlist
-(sign-off's gatesim group, 24 of 24 items in run clean-5). At the chip, 24 of 24 pass with the SPI
-frame reset of commit 03c52e9 on clean-5's chip netlist; before it, 2 of 24 passed, because from one
-random start the frame reset had no falling edge in simulation. A second reading of the plan gave cases S1 to S4. The fix of S1
+testbench (Serval-CSW testbench plan). The final run that covers every row is clean-6, the run of
+record of release 1.0 (commit 5889c74): every testbench run passes on the RTL (sign-off's bench
+group at both levels) and on the final netlists of the partition and the chip (the gatesim group,
+24 of 24 items at each level). Before the SPI frame reset of commit 03c52e9, 2 of 24 passed at the
+chip, because from one random start the frame reset had no falling edge in simulation. The own
+checks named in the last column passed in clean-6; ``make xcheck``, which is not part of ``make
+signoff``, passed on the RTL of commit 8b134ca. A second reading of the plan gave cases S1 to S4. The fix of S1
 changed the queue manager to per-port list positions, and the changed design was reviewed again in
 the same way (A1 to A9).
 
@@ -98,7 +101,10 @@ the same way (A1 to A9).
        (signoff/pending). With the gated-tree fix (run gate-1, and clean-5, a full ``make signoff``
        with the same partition) hold passes at the slow corner in both modes, none of the 4
        typical and 43 fast misses is on an ``rx_``, ``spi_`` or scan-in path, and the chip's slack
-       group passes at every corner in both modes
+       group passes at every corner in both modes. In clean-6 hold passes at the typical (+0.031
+       ns) and fast (+0.037 ns) corners; the one slow-corner miss (-0.040 ns) is on a bank's write
+       data to its SRAM, not on a port or scan-in path, and the chip's slack group passes at every
+       corner in both modes
    * - R10
      - The 1024x64 needs 1.05 ns of hold on its inputs and 0.85 ns on the address at the slow
        corner, more than a register at the pins gives, on about 760 pins
@@ -107,7 +113,10 @@ the same way (A1 to A9).
        path, and delay cells cover what remains; the sizing has a row for them
      - hold at the SRAM pins after the clock tree; cell count against the sizing table. The routed
        SRAMs lead their pin registers by 0.91 to 1.04 ns (run cts-7), and no SRAM input is among the
-       hold misses of so-core-2 at any corner, nor of gate-1 and clean-5
+       hold misses of so-core-2 at any corner, nor of gate-1 and clean-5. Open in clean-6 on one
+       pin: ``g_bank[0]``'s ``A_DIN[40]`` misses by 0.040 ns at the slow corner, where the SRAM's
+       hold time grows as the data slew shrinks; the repair after the ECO's route met it on full-2's
+       database (post-route-3)
    * - R11
      - The core plus 320 um a side puts the pad row on the partition's edge, with no room for the
        chip's core ring
@@ -116,8 +125,9 @@ the same way (A1 to A9).
        derived from the 1% chip drop
      - the chip floorplan stage in CI, which builds the die from these terms and stops on a pad
        or ring fault; the chip's grid and ir items pass (clean-5: 0.642% chip and 0.294%
-       partition drop), and the supply pads' own check (``make check-power-pads``) passes in
-       clean-5 with a worst margin of 17.8 times the pads' and ring's DC limits at 72.66 mW
+       partition drop; clean-6: both pass, 0.354% partition drop), and the supply pads' own check
+       (``make check-power-pads``) passes in clean-6 with a worst margin of 17.5 times the pads'
+       and ring's DC limits at 74.14 mW
    * - R12
      - Sign-off holds port registers within 600 ps of the mean arrival of all ``line_clk``
        registers, not of the port registers alone
@@ -130,7 +140,8 @@ the same way (A1 to A9).
        +0.086 ns from the mean at the slow corner) and the own check passes at both levels
        (3.223 ns at most from the pad). In clean-5, a full sign-off run, the clocks group's port
        skew passes at both levels (-0.327 to +0.080 ns) and the own check gives 2.810 to 3.217 ns
-       from the pad
+       from the pad. In clean-6 the clocks group passes at both levels (at most 0.265 ns from the
+       mean at the slow corner) and the own check gives 2.883 to 3.333 ns from the pad
    * - S1
      - A backlogged multicast connection on ports 0 and 1 with unicast traffic on each makes the
        slower port hold the connection's head. Both ports idle with cells queued, and the
