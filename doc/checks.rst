@@ -171,8 +171,10 @@ Target                         Bad input
 Results
 -------
 
-The checks were run on the previous routed core (``build/old_drt1``) inside the first routed
-chip, at the workload power of a sign-off run of the ``power`` and ``ir`` checks on that core.
+The figures below are those of run clean-6 (Runs, section clean-6), whose ``make signoff`` ran
+``make own-checks`` on its build after the partition's sign-off run, at that run's workload power.
+The chip's sign-off run had been killed for want of memory by then, so the static drop of the chip
+had no report to come from.
 
 .. list-table::
    :header-rows: 1
@@ -182,47 +184,57 @@ chip, at the workload power of a sign-off run of the ``power`` and ``ir`` checks
      - Figure
      - Verdict
    * - Utilization
-     - 52.53% of 7,592,284 um2: 62,054 standard cells (1,536,692 um2, with 1,405 antenna diodes)
-       and 12 SRAMs (2,451,764 um2)
+     - 53.89% of 7,606,672 um2: 65,665 standard cells (1,647,713 um2, with 445 antenna diodes)
+       and 12 SRAMs (2,451,764 um2); fill cells left out
      - pass
    * - Line clock, core pin
-     - Latest port register at 3.422 ns (slow), 2.443 ns (typical), 1.881 ns (fast), all at
-       ``g_rx[5].u_port.nibble_q[0]``
+     - 70 port registers at 2.626 to 3.076 ns (slow), 1.690 to 1.986 ns (typical), 1.146 to 1.352
+       ns (fast)
      - pass
    * - Line clock, chip pad
-     - 3.125 ns (slow), 2.229 ns (typical), 1.709 ns (fast)
+     - 2.883 to 3.333 ns (slow), 1.853 to 2.149 ns (typical), 1.248 to 1.455 ns (fast)
      - pass
    * - Port-register spread
-     - -0.428 to +0.662 ns from the mean of 2,309 registers at the slow corner at the core pin,
-       -0.471 to +0.619 ns at the chip pad, so above the 600 ps of section Clocking
+     - -0.285 to +0.165 ns from the mean of 2,339 ``line_clk`` registers at the slow corner at the
+       core pin
      - printed only
    * - Supply pads
-     - 69.62 mW, 58.0 mA, 14.5 mA per pad. Smallest limit 270 mA (VSS pad strap, 18 um of
-       TopMetal1, and the 27 TopVia2 cuts of the west and east VSS straps), margin 18.6 times
+     - 74.14 mW, 61.78 mA, 15.45 mA per pad. Smallest limit 270 mA (VSS pad strap, 18 um of
+       TopMetal1, and the 27 TopVia2 cuts of the west and east VSS straps), margin 17.5 times
      - pass
    * - Core ring
-     - 18 um of TopMetal1, 270 mA against 14.5 mA
+     - 18 um of TopMetal1, 270 mA against 15.45 mA
      - pass
    * - Static drop
-     - 0.206% in the core by sign-off. No chip figure yet
+     - 0.354% in the core by sign-off; no chip figure (see above)
      - printed only
    * - Flat timing, ``func``
-     - Setup -0.248 ns (slow, ``u_egress_rotator``) and 4.861 ns (fast). Hold -0.253 ns (slow)
-       and -0.385 ns (fast, 1,337 endpoints)
+     - Setup +0.268 ns (slow) and +4.775 ns (fast). Hold -0.103 ns (slow, 2 endpoints, worst at
+       ``u_core/g_bank[0].u_bank.u_sram.u_macro/A_DIN[40]``) and +0.006 ns (fast)
      - fail
    * - Flat timing, ``shift``
-     - Setup 9.586 ns (slow) and 12.139 ns (fast). Hold -2.594 ns (slow, 808 endpoints) and
-       -1.293 ns (fast), the worst on the ``spi_sclk`` to ``core_clk`` request synchronizer
+     - Setup +9.569 ns (slow) and +12.153 ns (fast). Hold -0.103 ns (slow, the same endpoints) and
+       +0.006 ns (fast)
      - fail
+   * - Minimum metal area
+     - No polygon under 0.144 um2 on Metal2 to Metal5 (926,224 merged polygons on Metal2)
+     - pass
+   * - Chip signal layers
+     - No signal shape above Metal5 outside the pad ring and bond pads
+     - pass
+   * - Bank latency, RTL and final netlist
+     - Every read 6 cycles, every write at most 4, on both
+     - pass
 
-The workload power is 37% above the 51 mW of the chip's power estimate (Chip level, section Power
+The workload power is 45% above the 51 mW of the chip's power estimate (Chip level, section Power
 estimate), and above the 53 mW at which the ring's derivation (section Ring width) reaches the
-chip's 1% drop. Every bad-input target failed its check with the expected verdict.
+chip's 1% drop. ``make own-checks-bad``, run on clean-6's build after its sign-off runs, made each
+of its nine bad inputs and saw each check fail on it as it must (9 passed, 0 failed).
 
-The signal-layer check was run on clean-5's chip. Of its 153 signal nets, 77 are routed on Metal1
-to Metal3 (454 wire segments, 30 patches and 312 vias), and 76 join a pad to its bond pad by
-abutment alone. The only shapes above Metal5 are the 76 ports on the bond pads' TopMetal2, so the
-check passes.
+The signal-layer check on clean-6's chip: of its 153 signal nets, 77 are routed on Metal1 to
+Metal3 (454 wire segments, 30 patches and 312 vias), and 76 join a pad to its bond pad by abutment
+alone. The only shapes above Metal5 are the 76 ports on the bond pads' TopMetal2, so the check
+passes.
 
 Limits of the flat timing
 -------------------------

@@ -9,9 +9,9 @@ that carries the packaged part, or as the integrator who places the partition in
 own. The behaviour at the pins is given in Serval-CSW interface, and the reasons behind the
 figures below in Serval-CSW specification.
 
-Every figure that comes from a layout is from run clean-5 (Runs, section clean-5), the run of
-record. That run is not signed off, and the items that still fail are listed with their figures in
-``signoff/pending``.
+Every figure that comes from a layout is from run clean-6 (Runs, section clean-6), the run of
+record of release 1.0. That run is not signed off; the items that still fail are listed with their
+figures in the README and in ``signoff/pending``.
 
 Package and pads
 ----------------
@@ -50,15 +50,15 @@ drivers, through the pad ring's abutted rails. The pad views of those three corn
 at 3.0 V, 3.3 V and 3.6 V of pad supply (``signoff/serval_chip.toml``).
 
 =====================================  ==============================================
-Figure (clean-5)                       Value
+Figure (clean-6)                       Value
 =====================================  ==============================================
 Power at the workload's activity       72.66 mW (partition), 79.89 mW (chip with pads)
-Core current                           60.55 mA at 1.2 V, 15.14 mA for each of the
+Core current                           61.78 mA at 1.2 V, 15.45 mA for each of the
                                        four VDD and four VSS pads if shared evenly
 Smallest DC limit on a supply path     270 mA (VSS pad strap and its TopVia2 cuts),
-                                       a margin of 17.8 times
+                                       a margin of 17.5 times
 Static drop at the chip level          0.642% against 1%
-Static drop inside the partition       0.294% against 2%
+Static drop inside the partition       0.354% against 2%
 =====================================  ==============================================
 
 The activity is that of the testbench's ``workload`` run (Serval-CSW testbench). The supply pad
@@ -204,7 +204,7 @@ chip select. The ``spi_miso`` pad is an ``sg13g2_IOPadTriOut16mA`` whose enable 
 line for the whole of a frame, low outside the read data. The pad's disable delay into 6 pF is
 2.096 / 2.664 ns (rise / fall) at the slow corner. The path from ``spi_cs_n`` through the enable
 to ``spi_miso`` is timed within one ``spi_sclk`` period, less 45 ns of board delay at each end
-and 3 ns of uncertainty, and passes in clean-5. While its own ``spi_cs_n`` is high, the frame
+and 3 ns of uncertainty, and passes in clean-6. While its own ``spi_cs_n`` is high, the frame
 logic is held in reset and ignores the clock and data of frames to other devices. The testbench
 reads a second device on the shared bus between frames (Serval-CSW testbench, run ``spi``).
 
@@ -218,19 +218,19 @@ high as well, every chain shifts on the rising edge of its own clock, with chain
 all three clock pads at 20 MHz from one timing. Change ``rst_n`` only between shift sequences.
 
 The chains are stitched by location in the layout and listed, with their clocks, lengths and end
-registers, in ``build/core/scan/chains.txt``. In clean-5 they were:
+registers, in ``build/core/scan/chains.txt``. In clean-6 they were:
 
 ============  ======  =========================  ======================
 Clock         Chains  Length (flip-flops)        Ports
 ============  ======  =========================  ======================
-``core_clk``  25      439 or 440                 ``rx_data[i]`` in,
+``core_clk``  25      444 or 445                 ``rx_data[i]`` in,
                                                  ``tx_data[i]`` out
-``line_clk``  6       385 or 386                 as above
-``spi_sclk``  1       107 (chain 30)             as above
+``line_clk``  6       389 or 390                 as above
+``spi_sclk``  1       107 (chain 28)             as above
 ============  ======  =========================  ======================
 
-The 32 chains hold 13,394 flip-flops. ``make scan-sim`` checks that every chain of the final
-netlist shifts without loss, and passed all 32 in clean-5. The constraints define two modes,
+The 32 chains hold 13,552 flip-flops. ``make scan-sim`` checks that every chain of the final
+netlist shifts without loss, and passed all 32 in clean-6. The constraints define two modes,
 ``func`` and ``shift``, so only shift is timed in test mode.
 
 The partition as a block
@@ -251,9 +251,9 @@ File                       Contents
 =========================  ===========================================================
 
 Each view is written in a session with only its own corner loaded, and the check fails unless
-every clock-to-output table falls from the slow to the typical to the fast view. In clean-5 the
-70 tables passed, and the largest clock-to-output (``irq``) was 6.313 ns slow, 4.108 ns typical
-and 2.786 ns fast. Each signal pin sits on the edge that faces its pad, in pad order, on Metal3 at
+every clock-to-output table falls from the slow to the typical to the fast view. In clean-6 the
+70 tables passed, and the largest clock-to-output (``irq``) was 6.157 ns slow, 4.016 ns typical
+and 2.706 ns fast. Each signal pin sits on the edge that faces its pad, in pad order, on Metal3 at
 the west and east edges and Metal2 at the north and south (Core floorplan, section Pins).
 Signals inside the partition stay on Metal1 to Metal5, TopMetal1 holds only its supply pins, and
 TopMetal2 is left to the chip's straps.
