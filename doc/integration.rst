@@ -52,12 +52,12 @@ at 3.0 V, 3.3 V and 3.6 V of pad supply (``signoff/serval_chip.toml``).
 =====================================  ==============================================
 Figure (clean-6)                       Value
 =====================================  ==============================================
-Power at the workload's activity       72.66 mW (partition), 79.89 mW (chip with pads)
+Power at the workload's activity       74.14 mW (partition), 81.22 mW (chip with pads)
 Core current                           61.78 mA at 1.2 V, 15.45 mA for each of the
                                        four VDD and four VSS pads if shared evenly
 Smallest DC limit on a supply path     270 mA (VSS pad strap and its TopVia2 cuts),
                                        a margin of 17.5 times
-Static drop at the chip level          0.642% against 1%
+Static drop at the chip level          0.655% against 1%
 Static drop inside the partition       0.354% against 2%
 =====================================  ==============================================
 
@@ -105,8 +105,8 @@ delay's maximum is the setup time that the receiving device needs before the nex
 minimum is the negative of that device's hold time. Skew between the clock at this chip and at the
 other device comes out of these figures. They are the earlier part's board timing, held by
 ``signoff/serval_chip.limits.toml`` and ``constraints/serval_chip.*.sdc``. The chip meets them in
-both modes at every corner in clean-5, with the slack group's worst setup at +1.121 ns and worst
-hold at +0.462 ns.
+both modes at every corner in clean-6, with the slack group's worst setup at +1.578 ns and worst
+hold at +0.452 ns.
 
 .. list-table::
    :header-rows: 1
@@ -377,8 +377,8 @@ weigh them as such.
        therefore rests on SRAM timing 15 C colder than the logic around it.
    * - Core ring width
      - Sized for an estimated core power of 51 mW from the typical Liberty and an assumed
-       activity (Chip level, section Power estimate). The workload power of clean-5 is 72.66 mW,
-       and the chip's static drop at that power is 0.642%, within its 1%.
+       activity (Chip level, section Power estimate). The workload power of clean-6 is 74.14 mW,
+       and the chip's static drop at that power is 0.655%, within its 1%.
    * - Board load and driver
      - 6 pF on every output and an ``sg13g2_buf_8`` on every input are the board conditions of
        the chip's constraints (``constraints/serval_chip.common.sdc``). Output delays into 6 pF are

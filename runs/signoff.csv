@@ -5,11 +5,11 @@ serval_chip,core_area_um2,8.1091e+06
 serval_chip,die_area_um2,1.2475e+07
 serval_chip,excepted_endpoints,95
 serval_chip,exceptions,16
-serval_chip,hold_slack_ns,0.46173
+serval_chip,hold_slack_ns,0.451999
 serval_chip,max_delays_ns,156
 serval_chip,period_ns,10
 serval_chip,power_mw,79.8885
-serval_chip,setup_slack_ns,1.12051
+serval_chip,setup_slack_ns,1.5779
 serval_chip,synth_cells,76
 serval_chip,timed_endpoints,146
 serval_chip,wire_length_um,7359.79

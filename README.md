@@ -44,11 +44,12 @@ The design is **not signed off**. Every item that failed in the last run of its 
 | Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-6, gatesim |
 | Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | clean-6, coverage |
 | Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip (86.7%) | clean-6, mutants |
-| Static IR drop | 2% partition, 1% chip | 0.354% partition | clean-6, ir |
+| Static IR drop | 2% partition, 1% chip | 0.354% partition, 0.655% chip | clean-6, ir |
 | Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.1 mW) | clean-6, `make check-power-pads` |
-| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip lvs clean, chip drc running when this commit was made | clean-6 |
+| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip drc (with density) and lvs clean | clean-6 |
 | Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-6, goals |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL (see release 1.0) | clean-6 |
+| Chip timing by the partition's views | no negative slack | setup +1.578 ns, hold +0.452 ns, every corner and mode | clean-6, chip slack |
+| Sign-off | SIGNOFF PASS at both levels | FAIL at both levels, see release 1.0 | clean-6 |
 
 ## Release 1.0
 
@@ -76,15 +77,20 @@ the partition:
   300) and the SRAM output `g_bank[1].u_bank.u_sram.u_macro/A_DOUT[46]` (66.5 fF against 64, its
   capture register 238 um away). Same cause; the flow's repair also left the SRAM output alone.
 
-The chip's sign-off run, started again alone on clean-6's build once the partition's had ended,
-passed every group that had ended when this commit was made: 27 groups, among them slack and
-electrical (timed by the partition's Liberty views), lvs (25 of 25), gate-level runs (24 of 24, with
-the SPI frame reset of 03c52e9), mutants (26 of 30), coverage, power and IR drop. Its drc group,
-whose density deck is the longest, was still running; its levels check can't pass while the
-partition's run says FAIL.
+The chip's sign-off run, started again alone on clean-6's build once the partition's had ended
+(2 h 23 min), passed 28 groups: among them slack and electrical (timed by the partition's Liberty
+views; setup +1.578 ns, hold +0.452 ns), drc with the density rules on the fill that drops pieces
+off the 5 nm grid (8,546 s), lvs (25 of 25), gate-level runs (24 of 24, with the SPI frame reset of
+03c52e9), mutants (26 of 30), coverage, power (81.22 mW with pads) and IR drop (0.655%). Its levels
+check is open, since the partition's run says FAIL, and its record check failed on the moved setup
+slack, which was then recorded from this build.
 
-The release bars (`signoff run --release`) did not run on this build: started beside the chip's
-sign-off run, they would have needed the same memory that ended it, and were stopped at once.
+The release bars (`signoff run --release`) have not run on this build. Started beside the
+partition's sign-off run just after the chip's had been killed for want of memory, they would have
+needed as much again, and were stopped within a minute (runs/index.rst, release-bars-1).
+
+The hand-off views of both levels (`make handoff`), the bank-bus note of doc/floorplan.rst, the
+integration notes and the own checks' results of doc/checks.rst come from clean-6's build.
 
 ## Since release 1.0
 
@@ -125,14 +131,13 @@ Open:
   with them flat timing (see release 1.0). The post-route repair of this commit closed all three
   on full-2's database; a whole `make signoff` on this commit is the next run.
 - The chip's levels check, which needs the partition's own run to say PASS on the same GDS.
-- The chip's drc on the fill that drops pieces off the 5 nm grid (fill-5): running on clean-6's
-  build when this commit was made.
 - `make signoff` within six hours: clean-6 took 3 h 59 min to its end with the chip's sign-off
   run killed (core flow 1 h 55 min, partition sign-off 1 h 46 min, own checks 18 min). The chip's
-  run, which must follow the partition's (memory, levels), had taken over 1 h 12 min and was in its
-  drc when this commit was made, so the same build takes over 5 h 11 min in order. The post-route
-  passes add about 50 minutes on six threads (post-route-1 to -3), which the 14 threads of detailed
-  routing are meant to win back; runs/index.rst, profile-2.
+  run, which must follow the partition's (memory, levels), took 2 h 23 min alone, most of it its
+  drc (8,546 s: about an hour holding the GDS to the database, then the density deck), so the same
+  build takes 6 h 22 min in order. The post-route passes add about 50 minutes on six threads
+  (post-route-1 to -3), which the 14 threads of detailed routing win back only in part; runs/index.rst,
+  profile-2.
 - The release bars have not run (see release 1.0).
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
