@@ -134,10 +134,10 @@ Open:
 - `make signoff` within six hours: clean-6 took 3 h 59 min to its end with the chip's sign-off
   run killed (core flow 1 h 55 min, partition sign-off 1 h 46 min, own checks 18 min). The chip's
   run, which must follow the partition's (memory, levels), took 2 h 23 min alone, most of it its
-  drc (8,546 s: about an hour holding the GDS to the database, then the density deck), so the same
-  build takes 6 h 22 min in order. The post-route passes add about 50 minutes on six threads
-  (post-route-1 to -3), which the 14 threads of detailed routing win back only in part; runs/index.rst,
-  profile-2.
+  drc (8,546 s: about an hour before its decks started, then the density deck), so the same build
+  takes 6 h 22 min in order. The post-route passes add about 50 minutes on six threads
+  (post-route-1 to -3); what the 14 threads of detailed routing win back is not yet measured
+  (runs/index.rst, profile-2).
 - The release bars have not run (see release 1.0).
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
