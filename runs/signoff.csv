@@ -17,7 +17,7 @@ serval_core,bench_cell_cycles,240
 serval_core,cell_area_um2,1.64771e+06
 serval_core,core_area_um2,7.60667e+06
 serval_core,die_area_um2,7.72528e+06
-serval_core,excepted_endpoints,20287
+serval_core,excepted_endpoints,20289
 serval_core,exceptions,20
 serval_core,hold_slack_ns,-0.040194
 serval_core,max_delays_ns,128.82
