@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all lint bench latency xcheck function early-core early-chip floorplan-check ci signoff signoff-core signoff-chip
+.PHONY: all lint bench latency xcheck function early-core early-chip floorplan-check ci signoff signoff-core signoff-chip release
 
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
@@ -119,3 +119,18 @@ signoff-core: core-final
 
 signoff-chip: chip-final chip-gds
 	signoff run signoff/serval_chip.toml -j $(SIGNOFF_JOBS)
+
+# Release bars: sign-off with --release at the partition, then at the chip, on the build as it
+# stands (run after make signoff). Each run has its own folder, and the chip's waits for the
+# partition's, since the chip's run alone needs most of the machine's memory (43 GB seen in
+# clean-7). At a release, sign-off leaves out the kit's extra drc rules on blocks of over 10,000
+# cells, and nothing may be open: the chip's pending levels row fails unless the partition passes.
+release:
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	for level in core chip; do \
+	  echo "release: serval_$$level -> $(SIGNOFF_LOGS)/release-$$level.log ($$(date -u +%H:%M))"; \
+	  if signoff run signoff/serval_$$level.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_$$level \
+	    > $(SIGNOFF_LOGS)/release-$$level.log 2>&1; then verdict=passed; else verdict=FAILED; failed=1; fi; \
+	  echo "release: serval_$$level $$verdict ($$(date -u +%H:%M)): $$(tail -1 $(SIGNOFF_LOGS)/release-$$level.log)"; \
+	done; \
+	test $$failed -eq 0

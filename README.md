@@ -108,8 +108,14 @@ capacitance limit, no antenna net, drc with the kit's extra rules and lvs clean,
 mutants, IR drop 0.356%, 74.15 mW. Its verdict is FAIL on the record check alone: the count of
 endpoints under timing exceptions moved from 20,287 (recorded from clean-6, before the post-route
 passes) to 20,289. The count is now recorded from clean-7's build (record-7). The chip's sign-off
-run of clean-7 was still going when this was written; the table above still gives clean-6's
-figures.
+run of clean-7 started at 16:43 and was still going when this was written (at 18:05 its slack,
+power, IR drop, bench, lvs 25 of 25, gatesim 24 of 24, coverage and mutants groups had passed,
+and its drc was on the density deck); the table above still gives clean-6's figures. Its levels
+check reads the partition's FAIL, so it stays open in this run. The chip's sign-off process
+alone held up to 43 GB of the machine's 47 GB (17:23), so nothing may run beside it.
+
+`make release` runs the release bars (`signoff run --release`) at the partition and then at the
+chip, each in its own folder. It has not run yet.
 
 ## RTL freeze
 
@@ -166,6 +172,7 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 | `bash .ci/run` | The test command: runs `make ci` |
 | `make ci` | Sign-off's lock, design, bench, coverage and mutants checks at the partition, lock, design, bench and coverage at the chip, the core flow through global placement, early sign-off at both levels, and the floorplan checks |
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` at each, the pad list, pictures, own checks and the scan shift check |
+| `make release` | The release bars, `signoff run --release`, at the partition and then the chip, on the build of `make signoff` |
 | `make bench` | The twelve testbench runs on the RTL |
 | `make own-checks`, `make own-checks-bad` | The own checks, and each check on its bad input |
 | `make latency`, `make latency-netlist`, `make xcheck`, `make scan-sim`, `make gatesim` | Bank latency on the RTL and on the final netlist, four-state check after reset, scan shift on the final netlist, sign-off's gate-level check |
@@ -200,7 +207,7 @@ your own (for example under `/var/cache`) before a long run. Each stage keeps an
 inputs and runs again only when one of them changes. In clean-6, on an idle machine, the core
 flow took 1 hour 55 minutes from the RTL to GDS, the partition's sign-off run 1 hour 46 minutes and
 the chip's build 16 minutes beside it (runs/index.rst, clean-6 and profile-2). The chip's sign-off
-run needs over 22 GB and must not run beside the partition's.
+run needs up to 43 GB (clean-7) and must not run beside anything else.
 
 | Folder | Contents |
 |---|---|
