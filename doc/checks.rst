@@ -176,6 +176,14 @@ The figures below are those of run clean-6 (Runs, section clean-6), whose ``make
 The chip's sign-off run had been killed for want of memory by then, so the static drop of the chip
 had no report to come from.
 
+In run clean-7 (Runs, section clean-7), the run of record of release 1.0, ``make own-checks`` ran
+after both sign-off runs and passed 8 of 8. Flat timing, which missed hold by -0.103 ns in
+clean-6, passed: setup +0.070 ns and hold +0.056 ns at the slow corner, hold +0.011 ns at the fast
+corner, in both modes. Utilization was 53.92%, line-clock insertion 2.883 to 3.333 ns from the pad
+at the slow corner, the supply pads 17.5 times within their limit at 74.15 mW, and bank latency 6
+cycles for every read and at most 4 for every write on the RTL and the final netlist. The table
+below keeps clean-6's figures; ``make own-checks-bad`` has not run on clean-7's build.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 58 20

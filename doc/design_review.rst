@@ -4,12 +4,12 @@ Design review
 The architecture plan was reviewed against the requirements before design work began. Each
 finding below was shown by a concrete case, fixed in the specification, and is covered by the
 testbench run, own check or sign-off item named in its last column. Runs are those of the
-testbench (Serval-CSW testbench plan). The final run that covers every row is clean-6, the run of
-record of release 1.0 (commit 5889c74): every testbench run passes on the RTL (sign-off's bench
+testbench (Serval-CSW testbench plan). The final run that covers every row is clean-7, the run of
+record of release 1.0 (commit 582aa31; Runs, section clean-7): every testbench run passes on the RTL (sign-off's bench
 group at both levels) and on the final netlists of the partition and the chip (the gatesim group,
 24 of 24 items at each level). Before the SPI frame reset of commit 03c52e9, 2 of 24 passed at the
 chip, because from one random start the frame reset had no falling edge in simulation. The own
-checks named in the last column passed in clean-6; ``make xcheck``, which is not part of ``make
+checks named in the last column passed in clean-7; ``make xcheck``, which is not part of ``make
 signoff``, passed on the RTL of commit 8b134ca. A second reading of the plan gave cases S1 to S4. The fix of S1
 changed the queue manager to per-port list positions, and the changed design was reviewed again in
 the same way (A1 to A9).
@@ -104,7 +104,9 @@ the same way (A1 to A9).
        group passes at every corner in both modes. In clean-6 hold passes at the typical (+0.031
        ns) and fast (+0.037 ns) corners; the one slow-corner miss (-0.040 ns) is on a bank's write
        data to its SRAM, not on a port or scan-in path, and the chip's slack group passes at every
-       corner in both modes
+       corner in both modes. In clean-7, with the repair after the ECO's route, hold passes at
+       every corner in both modes (+0.100 ns slow, +0.105 ns typical, +0.037 ns fast), and so
+       does flat timing across both levels (hold +0.011 ns at the fast corner)
    * - R10
      - The 1024x64 needs 1.05 ns of hold on its inputs and 0.85 ns on the address at the slow
        corner, more than a register at the pins gives, on about 760 pins
@@ -116,7 +118,7 @@ the same way (A1 to A9).
        hold misses of so-core-2 at any corner, nor of gate-1 and clean-5. Open in clean-6 on one
        pin: ``g_bank[0]``'s ``A_DIN[40]`` misses by 0.040 ns at the slow corner, where the SRAM's
        hold time grows as the data slew shrinks; the repair after the ECO's route met it on full-2's
-       database (post-route-3)
+       database (post-route-3) and in clean-7, where no SRAM pin misses hold at any corner
    * - R11
      - The core plus 320 um a side puts the pad row on the partition's edge, with no room for the
        chip's core ring
@@ -125,9 +127,9 @@ the same way (A1 to A9).
        derived from the 1% chip drop
      - the chip floorplan stage in CI, which builds the die from these terms and stops on a pad
        or ring fault; the chip's grid and ir items pass (clean-5: 0.642% chip and 0.294%
-       partition drop; clean-6: both pass, 0.354% partition drop), and the supply pads' own check
-       (``make check-power-pads``) passes in clean-6 with a worst margin of 17.5 times the pads'
-       and ring's DC limits at 74.14 mW
+       partition drop; clean-7: both pass, 0.655% chip and 0.356% partition drop), and the supply
+       pads' own check (``make check-power-pads``) passes in clean-7 with a worst margin of 17.5
+       times the pads' and ring's DC limits at 74.15 mW
    * - R12
      - Sign-off holds port registers within 600 ps of the mean arrival of all ``line_clk``
        registers, not of the port registers alone
@@ -141,7 +143,8 @@ the same way (A1 to A9).
        (3.223 ns at most from the pad). In clean-5, a full sign-off run, the clocks group's port
        skew passes at both levels (-0.327 to +0.080 ns) and the own check gives 2.810 to 3.217 ns
        from the pad. In clean-6 the clocks group passes at both levels (at most 0.265 ns from the
-       mean at the slow corner) and the own check gives 2.883 to 3.333 ns from the pad
+       mean at the slow corner) and the own check gives 2.883 to 3.333 ns from the pad, as it does
+       in clean-7
    * - S1
      - A backlogged multicast connection on ports 0 and 1 with unicast traffic on each makes the
        slower port hold the connection's head. Both ports idle with cells queued, and the

@@ -9,9 +9,13 @@ that carries the packaged part, or as the integrator who places the partition in
 own. The behaviour at the pins is given in Serval-CSW interface, and the reasons behind the
 figures below in Serval-CSW specification.
 
-Every figure that comes from a layout is from run clean-6 (Runs, section clean-6), the run of
-record of release 1.0. That run is not signed off; the items that still fail are listed with their
-figures in the README and in ``signoff/pending``.
+Every figure that comes from a layout is from run clean-6 (Runs, section clean-6), the earlier
+candidate for release 1.0, unless it names clean-7. The run of record of release 1.0 is now
+clean-7 (Runs, section clean-7), whose flow adds a repair after the ECO's route and differs from
+clean-6 only in the partition's last repair: its chip timing (setup +1.578 ns, hold +0.452 ns),
+line-clock insertion, IR drop and pad figures are the same to the digits given here, and its
+partition's workload power is 74.15 mW. Neither run is signed off; the items that still fail are
+listed with their figures in the README and in ``signoff/pending``.
 
 Package and pads
 ----------------

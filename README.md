@@ -11,111 +11,94 @@ logic and the 12 SRAMs.
 <img src="doc/images/chip.png" width="320" alt="serval_chip, routed and filled">
 
 *The chip (3,529 x 3,535 um): pad ring, bond pads and core ring around the partition. Made by
-`flow/chip_picture.tcl` in run clean-6 (commit 5889c74). The routed partition is pictured below,
-the pad list is in doc/pads.rst and the bond diagram in doc/images/bond_diagram.png.*
+`flow/chip_picture.tcl` in run clean-7 (commit 582aa31; the same picture as clean-6's). The routed
+partition is pictured below, the pad list is in doc/pads.rst and the bond diagram in
+doc/images/bond_diagram.png.*
 
 ## Targets and results
 
-Figures come from run clean-6 (runs/index.rst), `make signoff` on a clean checkout of commit
-5889c74, which built both levels from the RTL to GDS, ran `signoff run` in full on the partition
-and the own checks and scan shift check on both levels. The chip's sign-off run in it was killed
-for want of memory; it ran again alone on the same build afterwards (chip column below). Run
-post-route-3 is the repair stage that this commit adds after the ECO, tried on an earlier
-partition with sign-off's timing, electrical and antenna groups; no whole `make signoff` has run
-with it yet.
+Figures come from run clean-7 (runs/index.rst), `make signoff` on a clean checkout of commit
+582aa31, started at 12:32 on an idle machine. It built both levels from the RTL to GDS, ran
+`signoff run` in full on the partition and then on the chip, and ran the own checks and the scan
+shift check.
 
-The design is **not signed off**. Every item that failed in the last run of its check is on
-`signoff/pending` or named below, with its figure and cause.
+The design is **not signed off**. The partition's run passed every check of the design and failed
+only its record check, on a count that the post-route passes moved and that is now recorded; the
+chip's run passed 29 groups with its levels check open on the partition's verdict.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-6, bench |
-| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-6, `make latency`, `make latency-netlist` |
-| Size | about 31,000 cells, at most 62,000 | 38,374 logic cells, 49,256 with buffers and ties | clean-6, size |
-| Utilization | 52% | 53.89% of the core rows of the frozen outline | clean-6, placement |
-| Core setup at 100 MHz, slow corner | no negative slack | +0.405 ns | clean-6, slack |
-| Core hold, every corner | no negative slack | +0.031 ns typical, +0.037 ns fast; **-0.040 ns at 1 endpoint at the slow corner** (+0.037 ns with the post-route repair, post-route-3) | clean-6, slack |
-| Clock-pin slew | 150 ps at typical | 96.8 ps | clean-6, clocks |
-| Slew, capacitance | the kit's limits | slew met; **2 pins over capacitance at the slow corner**, 316.5 fF against 300 and 66.5 fF against 64 (none with the post-route repair) | clean-6, electrical |
-| Antennas | the kit's ratios | no net over | clean-6, antenna |
-| Flat timing across both levels | no negative slack | setup +0.268 ns; **hold -0.103 ns at the slow corner** on the same endpoint | clean-6, `make check-flat-timing` |
-| Line-clock insertion | at most 3.5 ns at the slow corner | 2.883 to 3.333 ns from the pad | clean-6, `make check-line-clock` |
-| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-6, `make scan-sim` |
-| Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-6, gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | clean-6, coverage |
-| Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip (86.7%) | clean-6, mutants |
-| Static IR drop | 2% partition, 1% chip | 0.354% partition, 0.655% chip | clean-6, ir |
-| Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.1 mW) | clean-6, `make check-power-pads` |
-| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip drc (with density) and lvs clean | clean-6 |
-| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-6, goals |
-| Chip timing by the partition's views | no negative slack | setup +1.578 ns, hold +0.452 ns, every corner and mode | clean-6, chip slack |
-| Sign-off | SIGNOFF PASS at both levels | FAIL at both levels, see release 1.0 | clean-6 |
+| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-7, bench |
+| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-7, `make latency`, `make latency-netlist` |
+| Size | about 31,000 cells, at most 62,000 | 38,374 logic cells, 49,256 with buffers and ties | clean-7, size |
+| Utilization | 52% | 53.92% of the core rows of the frozen outline | clean-7, placement |
+| Core setup at 100 MHz, slow corner | no negative slack | +0.286 ns | clean-7, slack |
+| Core hold, every corner | no negative slack | +0.100 ns slow, +0.105 ns typical, +0.037 ns fast, both modes | clean-7, slack |
+| Clock-pin slew | 150 ps at typical | 96.5 ps | clean-7, clocks |
+| Slew, capacitance | the kit's limits | no pin over at any corner | clean-7, electrical |
+| Antennas | the kit's ratios | no net over | clean-7, antenna |
+| Flat timing across both levels | no negative slack | setup +0.070 ns, hold +0.056 ns slow and +0.011 ns fast | clean-7, `make check-flat-timing` |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 2.883 to 3.333 ns from the pad | clean-7, `make check-line-clock` |
+| Scan | at most 32 chains, one clock each | 32 chains; see runs/index.rst, clean-7, for the scan shift run | clean-7, `make scan-sim` |
+| Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-7, gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | clean-7, coverage |
+| Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip (86.7%) | clean-7, mutants |
+| Static IR drop | 2% partition, 1% chip | 0.356% partition, 0.655% chip | clean-7, ir |
+| Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.15 mW) | clean-7, `make check-power-pads` |
+| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip drc (with density) and lvs clean | clean-7 |
+| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-7, goals |
+| Chip timing by the partition's views | no negative slack | setup +1.578 ns, hold +0.452 ns, every corner and mode | clean-7, chip slack |
+| Power | | 74.15 mW partition, 81.23 mW chip with pads | clean-7, power |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL on record alone; chip OPEN on levels alone | clean-7 |
 
 ## Release 1.0
 
-Release 1.0 is commit 5889c74 with run clean-6 as its run of record. It is **not signed off**.
+Release 1.0 is the flow and design of commit 582aa31, with run clean-7 as its run of record; the
+commits after it change only the README, doc/, runs/ (with runs/signoff.csv) and add `make
+release`. It is **not signed off**. It replaces the earlier candidate, commit 5889c74 with run
+clean-6, whose partition missed hold at one slow-corner endpoint and capacitance at two pins.
 
 <img src="doc/images/core_routed.png" width="320" alt="Routed serval_core">
 
-*The routed partition (2,776.80 x 2,782.08 um) of clean-6: eight banks in two columns about the
+*The routed partition (2,776.80 x 2,782.08 um) of clean-7: eight banks in two columns about the
 central street, the rotators and table SRAMs across the middle. Made by `flow/picture.tcl`.*
 
-What sign-off passed on the partition: 25 groups, among them function (bench, coverage, mutants,
-gate-level runs), equivalence and the rtl check with every replicated register kept, crossings,
-constraints, clocks, placement, routing, antennas, power grid and IR drop, drc with the kit's
-extra rules (6,301 s) and lvs. Its verdict is FAIL on two items that are not misses of the design:
-the antenna pending row has nothing left under it, and the record check found the figures moved
-since runs/signoff.csv was last written (they were recorded from this build afterwards). Open on
-the partition:
+What sign-off passed on the partition: all 28 checks of the design, among them function (bench,
+coverage, mutants, gate-level runs), equivalence and the rtl check with every replicated register
+kept, crossings, constraints, slack and clocks at every corner and mode, electrical, placement,
+routing, antennas, power grid and IR drop, drc with the kit's extra rules (6,750 s) and lvs. Its
+verdict is FAIL on the record check alone: the count of endpoints under timing exceptions was
+20,289 against 20,287 in runs/signoff.csv, which had been written from clean-6's build before the
+post-route passes added their cells. The count was then recorded from clean-7's build (record-7).
 
-- Hold at the slow corner, -0.040 ns at one endpoint, `g_bank[0].u_bank.write_data_q[40]` to its
-  SRAM pin `A_DIN[40]`, in both modes. Cause: the ECO repairs hold on the first route's extraction
-  and then routes every net again, with no repair after that route; at the slow corner the SRAM's
-  hold time on `A_DIN` (about 0.80 ns) grows as the data slew shrinks, so a shorter wire costs
-  hold twice. Flat timing misses by -0.103 ns on the same endpoint.
-- Capacitance at the slow corner on 2 pins, `g_bank[2].u_bank.capture_q[63]/Q` (316.5 fF against
-  300) and the SRAM output `g_bank[1].u_bank.u_sram.u_macro/A_DOUT[46]` (66.5 fF against 64, its
-  capture register 238 um away). Same cause; the flow's repair also left the SRAM output alone.
+What sign-off passed on the chip (alone after the partition's run, 2 h 23 min): 29 groups, among
+them slack and electrical (timed by the partition's Liberty views; setup +1.578 ns, hold +0.452
+ns), drc with the density rules (8,552 s), lvs (25 of 25), gate-level runs (24 of 24), mutants (26
+of 30), coverage, power (81.23 mW with pads), IR drop (0.655%) and record. Its verdict is OPEN on
+its levels check alone, the pending row that waits for the partition's own run to say PASS.
 
-The chip's sign-off run, started again alone on clean-6's build once the partition's had ended
-(2 h 23 min), passed 28 groups: among them slack and electrical (timed by the partition's Liberty
-views; setup +1.578 ns, hold +0.452 ns), drc with the density rules on the fill that drops pieces
-off the 5 nm grid (8,546 s), lvs (25 of 25), gate-level runs (24 of 24, with the SPI frame reset of
-03c52e9), mutants (26 of 30), coverage, power (81.22 mW with pads) and IR drop (0.655%). Its levels
-check is open, since the partition's run says FAIL, and its record check failed on the moved setup
-slack, which was then recorded from this build.
+Open for release 1.0:
 
-The release bars (`signoff run --release`) have not run on this build. Started beside the
-partition's sign-off run just after the chip's had been killed for want of memory, they would have
-needed as much again, and were stopped within a minute (runs/index.rst, release-bars-1).
+- SIGNOFF PASS at both levels. The flow is unchanged since 582aa31 and the recorded count now
+  matches clean-7's build, so a `make signoff` of a later commit is expected to pass the
+  partition's record check if the run repeats (clean-7 repeated clean-6 exactly up to the ECO's
+  database); that run has not been made.
+- The release bars: `make release` (see runs/index.rst, release-core-7, for the partition's).
+- `make signoff` within six hours: clean-7 took 6 h 48 min to the end of the own checks (core flow
+  2 h 19 min, partition sign-off 1 h 52 min, chip sign-off 2 h 23 min, own checks 14 min). The
+  chip's sign-off process alone held up to 43 GB of the machine's 47 GB, so it can share the
+  machine with nothing, and its drc (about an hour of sign-off's own preparation, then the density
+  deck) is its critical path.
 
-The hand-off views of both levels (`make handoff`), the bank-bus note of doc/floorplan.rst, the
-integration notes and the own checks' results of doc/checks.rst come from clean-6's build.
+The hand-off views of both levels (`make handoff`) and the bank-bus note of doc/floorplan.rst come
+from clean-6's build; on clean-7's they have not been collected again.
 
-## Since release 1.0
-
-Commit 582aa31 adds the repair after the ECO's last route (`flow/post_route.tcl`, `make
-core-post-route`), in two passes that each read an extraction from a session of their own, buffer
-SRAM outputs with a far load, repair slew, capacitance and hold, and route only the nets they
-change, keeping every other wire. `make signoff` runs the chip's sign-off after the partition's,
-and detailed routing runs on 14 threads.
-
-Run clean-7 is `make signoff` on a clean checkout of 582aa31, started at 12:32 on an idle machine
-(runs/index.rst, clean-7). Its core flow took 2 h 19 min and the partition's sign-off run 1 h 52
-min. That run passed all 28 checks of the design: setup +0.286 ns, hold +0.100 ns slow, +0.105 ns
-typical and +0.037 ns fast in both modes, clock-pin slew 96.5 ps, no pin over a slew or
-capacitance limit, no antenna net, drc with the kit's extra rules and lvs clean, 26 of 30
-mutants, IR drop 0.356%, 74.15 mW. Its verdict is FAIL on the record check alone: the count of
-endpoints under timing exceptions moved from 20,287 (recorded from clean-6, before the post-route
-passes) to 20,289. The count is now recorded from clean-7's build (record-7). The chip's sign-off
-run of clean-7 started at 16:43 and was still going when this was written (at 18:05 its slack,
-power, IR drop, bench, lvs 25 of 25, gatesim 24 of 24, coverage and mutants groups had passed,
-and its drc was on the density deck); the table above still gives clean-6's figures. Its levels
-check reads the partition's FAIL, so it stays open in this run. The chip's sign-off process
-alone held up to 43 GB of the machine's 47 GB (17:23), so nothing may run beside it.
-
-`make release` runs the release bars (`signoff run --release`) at the partition and then at the
-chip, each in its own folder. It has not run yet.
+Since clean-6, commit 582aa31 added the repair after the ECO's last route (`flow/post_route.tcl`,
+`make core-post-route`): two passes that each read an extraction from a session of their own,
+buffer SRAM outputs with a far load, repair slew, capacitance and hold, and route only the nets
+they change. `make signoff` runs the chip's sign-off after the partition's, and detailed routing
+runs on 14 threads. `make release` runs the release bars (`signoff run --release`) at the
+partition and then at the chip, each in its own folder.
 
 ## RTL freeze
 
@@ -132,27 +115,23 @@ doc/plan.rst gives them with the runs that set them.
 Closed: the specification, interface and review table, the Murphi models, the reference model and
 testbench (12 runs, 100% line and branch coverage, mutants over the bar at both levels), the whole
 RTL, constraints of both modes at both levels, synthesis with every replicated register kept, scan,
-floorplan, power grid, placement, clock trees, routing and GDS of both levels, the partition's
-hand-off views, bond pads (the kit's, read from the flow's platform), seal ring and fill, the pad
-list on the 100-lead package and the bond diagram, the integration notes, the bank-bus note
-(clean-6), and the own checks of utilization, line-clock insertion, supply pads, bank latency on
-the RTL and the final netlist, minimum metal area and the chip's signal layers, each passing in
-clean-6 and seen to fail on a bad input with `make own-checks-bad`.
+floorplan, power grid, placement, clock trees, routing and GDS of both levels, timing, slew,
+capacitance and antennas of the partition at every corner after the post-route passes (clean-7),
+the partition's hand-off views, bond pads (the kit's, read from the flow's platform), seal ring and
+fill, the pad list on the 100-lead package and the bond diagram, the integration notes, the
+bank-bus note (clean-6), and the own checks of utilization, line-clock insertion, supply pads,
+flat timing, bank latency on the RTL and the final netlist, minimum metal area and the chip's
+signal layers, each passing in clean-7 and seen to fail on a bad input with `make own-checks-bad`
+(on clean-6's build).
 
 Open:
 
-- The partition's slow-corner hold endpoint and two capacitance pins in the run of record, and
-  with them flat timing (see release 1.0). The post-route repair of this commit closed all three
-  on full-2's database; a whole `make signoff` on this commit is the next run.
-- The chip's levels check, which needs the partition's own run to say PASS on the same GDS.
-- `make signoff` within six hours: clean-6 took 3 h 59 min to its end with the chip's sign-off
-  run killed (core flow 1 h 55 min, partition sign-off 1 h 46 min, own checks 18 min). The chip's
-  run, which must follow the partition's (memory, levels), took 2 h 23 min alone, most of it its
-  drc (8,546 s: about an hour before its decks started, then the density deck), so the same build
-  takes 6 h 22 min in order. The post-route passes add about 50 minutes on six threads
-  (post-route-1 to -3); what the 14 threads of detailed routing win back is not yet measured
-  (runs/index.rst, profile-2).
-- The release bars have not run (see release 1.0).
+- SIGNOFF PASS at both levels: the partition's record check (count now recorded) and, with it,
+  the chip's levels check (see release 1.0). Next: `make signoff` on a clean checkout, alone.
+- `make signoff` within six hours: 6 h 48 min in clean-7 (see release 1.0 and runs/index.rst,
+  profile-3).
+- The release bars at the chip have not run; the partition's are in runs/index.rst (release-core-7).
+- The hand-off views and the bank-bus note are still clean-6's, not collected again from clean-7.
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
   another device on a shared SPI bus could set the port's request once `core_clk` ran again. The
@@ -186,7 +165,7 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 
 ## Hand-off views
 
-`make handoff` on clean-6's build collected 13 views of the partition and 8 of the chip (run
+`make handoff` on clean-6's build (the earlier candidate) collected 13 views of the partition and 8 of the chip (run
 clean-6 in runs/index.rst gives the GDS checksums). It copies each level's views from the build
 into `build/handoff/serval_core` and
 `build/handoff/serval_chip`, with a `MANIFEST.tsv` that gives each file's size, MD5 and source,
@@ -204,9 +183,10 @@ own.
 
 `build/` holds every result and is not part of the repository. Make it a link to a folder of
 your own (for example under `/var/cache`) before a long run. Each stage keeps an MD5 list of its
-inputs and runs again only when one of them changes. In clean-6, on an idle machine, the core
-flow took 1 hour 55 minutes from the RTL to GDS, the partition's sign-off run 1 hour 46 minutes and
-the chip's build 16 minutes beside it (runs/index.rst, clean-6 and profile-2). The chip's sign-off
+inputs and runs again only when one of them changes. In clean-7, on an idle machine, the core
+flow took 2 hours 19 minutes from the RTL to GDS, the partition's sign-off run 1 hour 52 minutes,
+the chip's build 17 minutes beside it and the chip's sign-off run 2 hours 23 minutes
+(runs/index.rst, clean-7 and profile-3). The chip's sign-off
 run needs up to 43 GB (clean-7) and must not run beside anything else.
 
 | Folder | Contents |
