@@ -117,7 +117,7 @@ Bank buses
 
 .. This section is written by flow/bank_buses_note.py through make core-bank-buses.
 
-This section is the output of ``make core-bank-buses`` on the routed partition of run clean-6. You
+This section is the output of ``make core-bank-buses`` on the routed partition of run clean-7. You
 rewrite it by running that target again on another run's build.
 
 A bank bus joins the SRAM's pins to the two rotators through the bank's registers at the pins
@@ -140,38 +140,37 @@ in ns.
 ====  ==========  =======  ====  ===========  ==========  =========  ==========  =========
 Bank  Bus         Longest  Mean  Longest net  Setup slow  Hold slow  Setup fast  Hold fast
 ====  ==========  =======  ====  ===========  ==========  =========  ==========  =========
-0     write data  2746     1669  1007         +6.860      -0.107     +8.625      +0.009
-0     address     3068     2493  967          +6.319      +0.388     +8.589      +0.162
-0     read data   4745     3397  1158         +1.946      +1.576     +6.944      +0.450
-1     write data  2915     2311  1078         +6.168      +0.071     +8.421      +0.097
-1     address     1906     1875  979          +6.069      +0.052     +8.420      +0.067
-1     read data   4763     2631  1256         +1.947      +1.138     +6.978      +0.277
-2     write data  1109     505   847          +7.639      +0.043     +8.668      +0.066
-2     address     1219     1069  975          +7.388      +0.462     +8.516      +0.063
-2     read data   3184     2179  1520         +2.062      +0.757     +6.976      +0.134
-3     write data  1586     1127  993          +7.621      +0.040     +8.785      +0.044
-3     address     1552     1184  941          +7.345      +0.117     +8.715      +0.077
-3     read data   2951     2020  1170         +2.127      +0.997     +7.003      +0.230
-4     write data  589      299   502          +7.901      +0.023     +8.784      +0.080
-4     address     522      494   208          +7.769      +0.375     +8.718      +0.060
-4     read data   2019     1294  993          +2.200      +0.405     +7.053      +0.074
-5     write data  1634     947   1190         +7.680      +0.149     +8.792      +0.071
-5     address     1049     917   689          +7.592      +0.181     +8.725      +0.100
-5     read data   2348     906   1324         +2.195      +0.298     +7.052      +0.054
-6     write data  797      398   518          +7.522      +0.228     +8.584      +0.069
-6     address     2762     2265  974          +6.846      +0.742     +8.582      +0.268
-6     read data   941      451   912          +2.698      +0.312     +7.315      +0.125
-7     write data  2396     1321  1020         +6.718      +0.243     +8.473      +0.179
-7     address     2473     1818  987          +7.019      +0.539     +8.657      +0.317
-7     read data   424      97    390          +2.513      +0.370     +7.186      +0.111
+0     write data  2746     1670  1007         +6.856      +0.058     +8.625      +0.067
+0     address     3068     2493  967          +6.321      +0.379     +8.589      +0.159
+0     read data   4745     3397  1158         +1.933      +1.577     +6.940      +0.450
+1     write data  2915     2312  1078         +6.169      +0.064     +8.421      +0.114
+1     address     1906     1875  979          +6.075      +0.150     +8.422      +0.134
+1     read data   4763     2636  1256         +1.876      +1.136     +6.937      +0.275
+2     write data  1105     505   847          +7.652      +0.065     +8.672      +0.066
+2     address     1219     1069  975          +7.387      +0.449     +8.521      +0.063
+2     read data   3184     2167  1111         +2.048      +0.761     +6.972      +0.134
+3     write data  1586     1126  993          +7.611      +0.102     +8.766      +0.057
+3     address     1552     1184  941          +7.345      +0.103     +8.720      +0.078
+3     read data   2951     2020  1170         +2.116      +0.996     +6.999      +0.229
+4     write data  589      296   502          +7.901      +0.056     +8.785      +0.089
+4     address     522      494   208          +7.782      +0.375     +8.723      +0.061
+4     read data   2019     1294  993          +2.187      +0.405     +7.048      +0.074
+5     write data  1634     947   1190         +7.681      +0.139     +8.797      +0.071
+5     address     1049     917   689          +7.592      +0.168     +8.731      +0.100
+5     read data   2348     906   1324         +2.182      +0.298     +7.048      +0.054
+6     write data  797      398   518          +7.535      +0.228     +8.590      +0.069
+6     address     2762     2265  974          +6.846      +0.727     +8.582      +0.268
+6     read data   941      451   912          +2.683      +0.312     +7.309      +0.124
+7     write data  2396     1321  1020         +6.717      +0.213     +8.472      +0.163
+7     address     2473     1818  987          +7.019      +0.519     +8.656      +0.305
+7     read data   424      97    390          +2.493      +0.369     +7.174      +0.111
 ====  ==========  =======  ====  ===========  ==========  =========  ==========  =========
 
-Bank 1 has the farthest bus, with a mean route of 2428 um over its 138 bits. Its longest route is
-4763 um, on read data bit 25. Its worst slack is +1.947 ns for setup (read data, slow corner) and
-+0.052 ns for hold (address, slow corner). Bank 6 has the nearest, with a mean route of 558 um. Over
-all eight banks the worst slack is +1.946 ns for setup and -0.107 ns for hold. One figure is
-negative: bank 0 write data hold at the slow corner (-0.107 ns at
-``g_bank[0].u_bank.u_sram.u_macro/A_DIN[40]``).
+Bank 1 has the farthest bus, with a mean route of 2430 um over its 138 bits. Its longest route is
+4763 um, on read data bit 25. Its worst slack is +1.876 ns for setup (read data, slow corner) and
++0.064 ns for hold (write data, slow corner). Bank 6 has the nearest, with a mean route of 558 um.
+Over all eight banks the worst slack is +1.876 ns for setup and +0.054 ns for hold. No figure is
+negative.
 
 Every bank has the same register stages, so its distance from the rotators changes its slack but not
 its latency. The stages are generated once for each bank index by the ``g_bank`` loops of
@@ -194,8 +193,8 @@ Edge  Write                                                  Read
 
 The write starts in the cycle that pops the chunk and the read at the edge that loads the rotator's
 address register, which gives 4 and 6 cycles. ``make latency`` and ``make latency-netlist`` measure
-both in simulation, on the RTL and on the final netlist of run clean-6 (``final.v``, MD5
-``c25b90598f8c5aaec672c63428c00792``), whose cells are modelled from the kit's Liberty. Each port
+both in simulation, on the RTL and on the final netlist of run clean-7 (``final.v``, MD5
+``94460fee527df55e9cc625827058e892``), whose cells are modelled from the kit's Liberty. Each port
 sent 200 cells at line rate, unicast with one multicast cell to all eight ports in every eighth cell
 of port 0, once with the line clock 100 ppm fast and once 100 ppm slow. Every bank was written from
 every ingress port and read to every egress port, so it was used in all eight slots of the rotator

@@ -91,7 +91,8 @@ Open for release 1.0:
   deck) is its critical path.
 
 The hand-off views of both levels (`make handoff`) and the bank-bus note of doc/floorplan.rst come
-from clean-6's build; on clean-7's they have not been collected again.
+from clean-7's build, made after its sign-off runs. The farthest bank's bus (bank 1, mean route
+2,430 um) has +1.876 ns of setup and +0.064 ns of hold slack, and no bank-bus figure is negative.
 
 Since clean-6, commit 582aa31 added the repair after the ECO's last route (`flow/post_route.tcl`,
 `make core-post-route`): two passes that each read an extraction from a session of their own,
@@ -119,7 +120,7 @@ floorplan, power grid, placement, clock trees, routing and GDS of both levels, t
 capacitance and antennas of the partition at every corner after the post-route passes (clean-7),
 the partition's hand-off views, bond pads (the kit's, read from the flow's platform), seal ring and
 fill, the pad list on the 100-lead package and the bond diagram, the integration notes, the
-bank-bus note (clean-6), and the own checks of utilization, line-clock insertion, supply pads,
+bank-bus note (clean-7), and the own checks of utilization, line-clock insertion, supply pads,
 flat timing, bank latency on the RTL and the final netlist, minimum metal area and the chip's
 signal layers, each passing in clean-7 and seen to fail on a bad input with `make own-checks-bad`
 (on clean-6's build).
@@ -131,7 +132,6 @@ Open:
 - `make signoff` within six hours: 6 h 48 min in clean-7 (see release 1.0 and runs/index.rst,
   profile-3).
 - The release bars at the chip have not run; the partition's are in runs/index.rst (release-core-7).
-- The hand-off views and the bank-bus note are still clean-6's, not collected again from clean-7.
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
   another device on a shared SPI bus could set the port's request once `core_clk` ran again. The
@@ -165,8 +165,8 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 
 ## Hand-off views
 
-`make handoff` on clean-6's build (the earlier candidate) collected 13 views of the partition and 8 of the chip (run
-clean-6 in runs/index.rst gives the GDS checksums). It copies each level's views from the build
+`make handoff` on clean-7's build collected 13 views of the partition and 8 of the chip (run
+clean-7 in runs/index.rst gives the GDS checksums). It copies each level's views from the build
 into `build/handoff/serval_core` and
 `build/handoff/serval_chip`, with a `MANIFEST.tsv` that gives each file's size, MD5 and source,
 and fails if any view is missing. The chip is the top level, so it has no LEF or Liberty of its
