@@ -39,7 +39,7 @@ chip's run passed 29 groups with its levels check open on the partition's verdic
 | Antennas | the kit's ratios | no net over | clean-7, antenna |
 | Flat timing across both levels | no negative slack | setup +0.070 ns, hold +0.056 ns slow and +0.011 ns fast | clean-7, `make check-flat-timing` |
 | Line-clock insertion | at most 3.5 ns at the slow corner | 2.883 to 3.333 ns from the pad | clean-7, `make check-line-clock` |
-| Scan | at most 32 chains, one clock each | 32 chains; see runs/index.rst, clean-7, for the scan shift run | clean-7, `make scan-sim` |
+| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-7, `make scan-sim` |
 | Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-7, gatesim |
 | Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | clean-7, coverage |
 | Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip (86.7%) | clean-7, mutants |
@@ -85,7 +85,8 @@ Open for release 1.0:
   database); that run has not been made.
 - The release bars: `make release` (see runs/index.rst, release-core-7, for the partition's).
 - `make signoff` within six hours: clean-7 took 6 h 48 min to the end of the own checks (core flow
-  2 h 19 min, partition sign-off 1 h 52 min, chip sign-off 2 h 23 min, own checks 14 min). The
+  2 h 19 min, partition sign-off 1 h 52 min, chip sign-off 2 h 23 min, own checks 14 min, and
+  the scan shift check 2 min after them). The
   chip's sign-off process alone held up to 43 GB of the machine's 47 GB, so it can share the
   machine with nothing, and its drc (about an hour of sign-off's own preparation, then the density
   deck) is its critical path.
