@@ -182,7 +182,8 @@ clean-6, passed: setup +0.070 ns and hold +0.056 ns at the slow corner, hold +0.
 corner, in both modes. Utilization was 53.92%, line-clock insertion 2.883 to 3.333 ns from the pad
 at the slow corner, the supply pads 17.5 times within their limit at 74.15 mW, and bank latency 6
 cycles for every read and at most 4 for every write on the RTL and the final netlist. The table
-below keeps clean-6's figures; ``make own-checks-bad`` has not run on clean-7's build.
+below keeps clean-6's figures. ``make own-checks-bad`` on clean-7's build, after its sign-off
+runs, made each of the 9 checks fail on its bad input (9 of 9).
 
 .. list-table::
    :header-rows: 1
