@@ -49,7 +49,7 @@ chip's run passed 29 groups with its levels check open on the partition's verdic
 | Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-7, goals |
 | Chip timing by the partition's views | no negative slack | setup +1.578 ns, hold +0.452 ns, every corner and mode | clean-7, chip slack |
 | Power | | 74.15 mW partition, 81.23 mW chip with pads | clean-7, power |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL on record alone; chip OPEN on levels alone | clean-7 |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL on record alone in `make signoff`, then **SIGNOFF PASS** in its release bars on the same build after the count was recorded; chip OPEN on levels alone | clean-7, release-core-7 |
 
 ## Release 1.0
 
@@ -69,7 +69,9 @@ kept, crossings, constraints, slack and clocks at every corner and mode, electri
 routing, antennas, power grid and IR drop, drc with the kit's extra rules (6,750 s) and lvs. Its
 verdict is FAIL on the record check alone: the count of endpoints under timing exceptions was
 20,289 against 20,287 in runs/signoff.csv, which had been written from clean-6's build before the
-post-route passes added their cells. The count was then recorded from clean-7's build (record-7).
+post-route passes added their cells. The count was then recorded from clean-7's build (record-7),
+and the partition's release bars on the same build said **SIGNOFF PASS serval_core**
+(release-core-7).
 
 What sign-off passed on the chip (alone after the partition's run, 2 h 23 min): 29 groups, among
 them slack and electrical (timed by the partition's Liberty views; setup +1.578 ns, hold +0.452
@@ -83,7 +85,10 @@ Open for release 1.0:
   matches clean-7's build, so a `make signoff` of a later commit is expected to pass the
   partition's record check if the run repeats (clean-7 repeated clean-6 exactly up to the ECO's
   database); that run has not been made.
-- The release bars: `make release` (see runs/index.rst, release-core-7, for the partition's).
+- The release bars at the chip. The partition's passed on clean-7's build: `signoff run --release`
+  gave **SIGNOFF PASS serval_core** (29 passed) after the count had been recorded from the same
+  build (record-7); at a release, sign-off leaves out the kit's extra drc rules, which clean-7's
+  ordinary run passed on the same GDS (runs/index.rst, release-core-7).
 - `make signoff` within six hours: clean-7 took 6 h 48 min to the end of the own checks (core flow
   2 h 19 min, partition sign-off 1 h 52 min, chip sign-off 2 h 23 min, own checks 14 min, and
   the scan shift check 2 min after them). The
@@ -128,11 +133,12 @@ signal layers, each passing in clean-7 and seen to fail on a bad input with `mak
 
 Open:
 
-- SIGNOFF PASS at both levels: the partition's record check (count now recorded) and, with it,
-  the chip's levels check (see release 1.0). Next: `make signoff` on a clean checkout, alone.
+- SIGNOFF PASS from one `make signoff`: the partition's record check failed in clean-7 (count now
+  recorded; its release bars then passed on the same build), so the chip's levels check read a
+  FAIL and stayed open (see release 1.0). Next: `make signoff` on a clean checkout, alone.
 - `make signoff` within six hours: 6 h 48 min in clean-7 (see release 1.0 and runs/index.rst,
   profile-3).
-- The release bars at the chip have not run; the partition's are in runs/index.rst (release-core-7).
+- The release bars at the chip have not run; the partition's passed (runs/index.rst, release-core-7).
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
   another device on a shared SPI bus could set the port's request once `core_clk` ran again. The
