@@ -138,19 +138,6 @@ Bad inputs
 Each check has a target that builds a bad input, runs the check on it and passes only when the
 check fails with the expected verdict. ``make own-checks-bad`` runs them all.
 
-Target                     Bad input
-=========================  ===================================================================
-``check-utilization-bad``  The final core database with every second standard cell removed
-``check-line-clock-bad``   The core's SPEF with every resistance of the ``line_clk`` root net
-                           raised a thousandfold, at the slow corner
-``check-clock-slew-bad``   A copy of the SDCs with ``set_max_transition -clock_path`` added
-``check-power-pads-bad``   A core report of a 2 W workload
-``check-flat-timing-bad``  No chip SPEF
-``check-min-area-bad``     A small layout with a 0.2 x 0.5 um Metal2 bar
-``latency-bad``            The RTL with every bank write delayed by two cycles at the bank's
-                           inputs, which must fail on a write latency of 6 cycles
-=========================  ===================================================================
-=======
 =============================  ===================================================================
 Target                         Bad input
 =============================  ===================================================================
