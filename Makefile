@@ -124,7 +124,7 @@ signoff-chip: chip-final chip-gds
 # stands (run after make signoff). Each run has its own folder, and the chip's waits for the
 # partition's, since the chip's run alone needs most of the machine's memory (43 GB seen in
 # clean-7). At a release, sign-off leaves out the kit's extra drc rules on blocks of over 10,000
-# cells, and nothing may be open: the chip's pending levels row fails unless the partition passes.
+# cells, and nothing may be open: the chip's levels check fails unless the partition's run passed.
 release:
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
 	for level in core chip; do \
