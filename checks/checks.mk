@@ -114,7 +114,7 @@ $(CHECKS_BUILD)/flat_timing.rpt: $(CHECKS_BUILD)/flat_timing.md5
 
 # Minimum metal area in the chip's GDS
 # This stands in for sign-off's M2.d to M5.d items at the chip, which mark shapes that the merged
-# layout does not hold (see signoff/pending).
+# layout does not hold (a pending row of earlier runs; doc/checks.rst).
 check-min-area: $(CHECKS_BUILD)/min_area.rpt
 
 $(CHECKS_BUILD)/min_area.md5: checks-stamp-force

@@ -62,8 +62,8 @@ Checks and bars
    * - ``check-min-area``
      - The area of every Metal2 to Metal5 polygon of the chip's GDS, merged through the hierarchy
        with the shapes of the via cells. It stands in for sign-off's chip-level M2.d to M5.d items,
-       whose markers fall on polygons that measure over the minimum in the merged layout (see
-       ``signoff/pending``)
+       whose markers fell on polygons that measure over the minimum in the merged layout (a pending
+       row of earlier runs; sign-off's drc passes at the chip since clean-6)
      - At least 0.144 um2 on each layer, the kit's rules M2.d to M5.d
    * - ``check-signal-layers``
      - The layers of every shape of every net that is not a supply net in the chip's final
@@ -170,7 +170,9 @@ corner, in both modes. Utilization was 53.92%, line-clock insertion 2.883 to 3.3
 at the slow corner, the supply pads 17.5 times within their limit at 74.15 mW, and bank latency 6
 cycles for every read and at most 4 for every write on the RTL and the final netlist. The table
 below keeps clean-6's figures. ``make own-checks-bad`` on clean-7's build, after its sign-off
-runs, made each of the 9 checks fail on its bad input (9 of 9).
+runs, made each of the 9 checks fail on its bad input (9 of 9). In run clean-8 (Runs, section
+clean-8), whose partition database is clean-7's, ``make own-checks`` passed 8 of 8 again with
+the same figures.
 
 .. list-table::
    :header-rows: 1

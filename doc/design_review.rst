@@ -4,12 +4,13 @@ Design review
 The architecture plan was reviewed against the requirements before design work began. Each
 finding below was shown by a concrete case, fixed in the specification, and is covered by the
 testbench run, own check or sign-off item named in its last column. Runs are those of the
-testbench (Serval-CSW testbench plan). The final run that covers every row is clean-7, the run of
-record of release 1.0 (commit 582aa31; Runs, section clean-7): every testbench run passes on the RTL (sign-off's bench
+testbench (Serval-CSW testbench plan). The final run that covers every row is clean-8, the run of
+record of release 1.0 (commit ffe6852, the flow and design of 582aa31; Runs, section clean-8),
+which repeated clean-7 (Runs, section clean-7) figure for figure: every testbench run passes on the RTL (sign-off's bench
 group at both levels) and on the final netlists of the partition and the chip (the gatesim group,
 24 of 24 items at each level). Before the SPI frame reset of commit 03c52e9, 2 of 24 passed at the
 chip, because from one random start the frame reset had no falling edge in simulation. The own
-checks named in the last column passed in clean-7; ``make xcheck``, which is not part of ``make
+checks named in the last column passed in clean-7 and clean-8; ``make xcheck``, which is not part of ``make
 signoff``, passed on the RTL of commit 8b134ca. A second reading of the plan gave cases S1 to S4. The fix of S1
 changed the queue manager to per-port list positions, and the changed design was reviewed again in
 the same way (A1 to A9).

@@ -11,93 +11,97 @@ logic and the 12 SRAMs.
 <img src="doc/images/chip.png" width="320" alt="serval_chip, routed and filled">
 
 *The chip (3,529 x 3,535 um): pad ring, bond pads and core ring around the partition. Made by
-`flow/chip_picture.tcl` in run clean-7 (commit 582aa31; the same picture as clean-6's). The routed
+`flow/chip_picture.tcl` in run clean-8 (commit ffe6852; the same picture as clean-7's). The routed
 partition is pictured below, the pad list is in doc/pads.rst and the bond diagram in
 doc/images/bond_diagram.png.*
 
 ## Targets and results
 
-Figures come from run clean-7 (runs/index.rst), `make signoff` on a clean checkout of commit
-582aa31, started at 12:32 on an idle machine. It built both levels from the RTL to GDS, ran
+Figures come from run clean-8 (runs/index.rst), `make signoff` on a clean checkout of commit
+ffe6852, started at 20:24 on an idle machine. It built both levels from the RTL to GDS, ran
 `signoff run` in full on the partition and then on the chip, and ran the own checks and the scan
-shift check.
+shift check. Every figure below equals clean-7's, the run before it: the partition's databases
+and netlist came out with the same MD5 sums.
 
-The design is **not signed off**. The partition's run passed every check of the design and failed
-only its record check, on a count that the post-route passes moved and that is now recorded; the
-chip's run passed 29 groups with its levels check open on the partition's verdict.
+The partition is **signed off**: its run said **SIGNOFF PASS serval_core**. The chip is **not
+signed off**: its run passed all 29 groups of the design, and its levels check passed the
+partition's PASS but failed on a stale row of `signoff/pending` that had kept it open while the
+partition failed. The row is removed (commit af48d8f); a whole run of the chip after that commit
+has not been made.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-7, bench |
-| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-7, `make latency`, `make latency-netlist` |
-| Size | about 31,000 cells, at most 62,000 | 38,374 logic cells, 49,256 with buffers and ties | clean-7, size |
-| Utilization | 52% | 53.92% of the core rows of the frozen outline | clean-7, placement |
-| Core setup at 100 MHz, slow corner | no negative slack | +0.286 ns | clean-7, slack |
-| Core hold, every corner | no negative slack | +0.100 ns slow, +0.105 ns typical, +0.037 ns fast, both modes | clean-7, slack |
-| Clock-pin slew | 150 ps at typical | 96.5 ps | clean-7, clocks |
-| Slew, capacitance | the kit's limits | no pin over at any corner | clean-7, electrical |
-| Antennas | the kit's ratios | no net over | clean-7, antenna |
-| Flat timing across both levels | no negative slack | setup +0.070 ns, hold +0.056 ns slow and +0.011 ns fast | clean-7, `make check-flat-timing` |
-| Line-clock insertion | at most 3.5 ns at the slow corner | 2.883 to 3.333 ns from the pad | clean-7, `make check-line-clock` |
-| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-7, `make scan-sim` |
-| Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-7, gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | clean-7, coverage |
-| Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip (86.7%) | clean-7, mutants |
-| Static IR drop | 2% partition, 1% chip | 0.356% partition, 0.655% chip | clean-7, ir |
-| Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.15 mW) | clean-7, `make check-power-pads` |
-| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip drc (with density) and lvs clean | clean-7 |
-| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-7, goals |
-| Chip timing by the partition's views | no negative slack | setup +1.578 ns, hold +0.452 ns, every corner and mode | clean-7, chip slack |
-| Power | | 74.15 mW partition, 81.23 mW chip with pads | clean-7, power |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL on record alone in `make signoff`, then **SIGNOFF PASS** in its release bars on the same build after the count was recorded; chip OPEN on levels alone | clean-7, release-core-7 |
+| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-8, bench |
+| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-8, `make latency`, `make latency-netlist` |
+| Size | about 31,000 cells, at most 62,000 | 38,374 logic cells, 49,256 with buffers and ties | clean-8, size |
+| Utilization | 52% | 53.92% of the core rows of the frozen outline | clean-8, placement |
+| Core setup at 100 MHz, slow corner | no negative slack | +0.286 ns | clean-8, slack |
+| Core hold, every corner | no negative slack | +0.100 ns slow, +0.105 ns typical, +0.037 ns fast, both modes | clean-8, slack |
+| Clock-pin slew | 150 ps at typical | 96.5 ps | clean-8, clocks |
+| Slew, capacitance | the kit's limits | no pin over at any corner | clean-8, electrical |
+| Antennas | the kit's ratios | no net over | clean-8, antenna |
+| Flat timing across both levels | no negative slack | setup +0.070 ns, hold +0.056 ns slow and +0.011 ns fast | clean-8, `make check-flat-timing` |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 2.883 to 3.333 ns from the pad | clean-8, `make check-line-clock` |
+| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-8, `make scan-sim` |
+| Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-8, gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | clean-8, coverage |
+| Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip (86.7%) | clean-8, mutants |
+| Static IR drop | 2% partition, 1% chip | 0.356% partition, 0.655% chip | clean-8, ir |
+| Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.15 mW) | clean-8, `make check-power-pads` |
+| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip drc (with density) and lvs clean | clean-8 |
+| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-8, goals |
+| Chip timing by the partition's views | no negative slack | setup +1.578 ns, hold +0.452 ns, every corner and mode | clean-8, chip slack |
+| Power | | 74.15 mW partition, 81.23 mW chip with pads | clean-8, power |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**; chip FAIL on the stale pending row alone (29 groups passed, the levels item of the partition passed) | clean-8 |
 
 ## Release 1.0
 
-Release 1.0 is the flow and design of commit 582aa31, with run clean-7 as its run of record; the
-commits after it change only the README, doc/, runs/ (with runs/signoff.csv) and add `make
-release`. It is **not signed off**. It replaces the earlier candidate, commit 5889c74 with run
-clean-6, whose partition missed hold at one slow-corner endpoint and capacitance at two pins.
+Release 1.0 is the design and flow of commit 582aa31 as checked out at commit af48d8f, with run
+clean-8 as its run of record. clean-8 ran commit ffe6852; af48d8f differs from it only in the
+removed pending row, a fixed table in doc/checks.rst and these notes, and the commits after it
+change only the README, doc/ and runs/. The partition is **signed off**; the chip is **not**. The
+release replaces the candidate of clean-7 (the same flow and figures), whose partition failed only
+its record check on a count that the post-route passes had moved.
 
 <img src="doc/images/core_routed.png" width="320" alt="Routed serval_core">
 
-*The routed partition (2,776.80 x 2,782.08 um) of clean-7: eight banks in two columns about the
-central street, the rotators and table SRAMs across the middle. Made by `flow/picture.tcl`.*
+*The routed partition (2,776.80 x 2,782.08 um) of clean-7, whose database clean-8 repeated with
+the same MD5: eight banks in two columns about the central street, the rotators and table SRAMs
+across the middle. Made by `flow/picture.tcl`.*
 
-What sign-off passed on the partition: all 28 checks of the design, among them function (bench,
-coverage, mutants, gate-level runs), equivalence and the rtl check with every replicated register
-kept, crossings, constraints, slack and clocks at every corner and mode, electrical, placement,
-routing, antennas, power grid and IR drop, drc with the kit's extra rules (6,750 s) and lvs. Its
-verdict is FAIL on the record check alone: the count of endpoints under timing exceptions was
-20,289 against 20,287 in runs/signoff.csv, which had been written from clean-6's build before the
-post-route passes added their cells. The count was then recorded from clean-7's build (record-7),
-and the partition's release bars on the same build said **SIGNOFF PASS serval_core**
-(release-core-7).
+What sign-off passed on the partition in clean-8 (1 h 48 min): every group, **SIGNOFF PASS
+serval_core** (29 passed), among them function (bench, coverage, mutants, gate-level runs),
+equivalence and the rtl check with every replicated register kept, crossings, constraints, slack
+and clocks at every corner and mode, electrical, placement, routing, antennas, power grid and IR
+drop, drc with the kit's extra rules (6,440 s), lvs and record.
 
-What sign-off passed on the chip (alone after the partition's run, 2 h 23 min): 29 groups, among
-them slack and electrical (timed by the partition's Liberty views; setup +1.578 ns, hold +0.452
-ns), drc with the density rules (8,552 s), lvs (25 of 25), gate-level runs (24 of 24), mutants (26
-of 30), coverage, power (81.23 mW with pads), IR drop (0.655%) and record. Its verdict is OPEN on
-its levels check alone, the pending row that waits for the partition's own run to say PASS.
+What sign-off passed on the chip in clean-8 (alone after the partition's run, 2 h 49 min): 29
+groups, among them slack and electrical (timed by the partition's Liberty views; setup +1.578 ns,
+hold +0.452 ns), drc with the density rules (10,129 s), lvs (25 of 25), gate-level runs (24 of
+24), mutants (26 of 30), coverage, power (81.23 mW with pads), IR drop (0.655%) and record. Its
+levels check passed the partition's item (the partition's PASS on the same GDS and RTL) and
+failed on the row that `signoff/pending` still held for it: sign-off fails a pending row under
+which nothing fails. That row was the project's miss; commit af48d8f removed it, and `signoff run
+--only levels` on clean-8's build then passed (a partial run, which signs nothing off).
 
 Open for release 1.0:
 
-- SIGNOFF PASS at both levels. The flow is unchanged since 582aa31 and the recorded count now
-  matches clean-7's build, so a `make signoff` of a later commit is expected to pass the
-  partition's record check if the run repeats (clean-7 repeated clean-6 exactly up to the ECO's
-  database); that run has not been made.
-- The release bars at the chip. The partition's passed on clean-7's build: `signoff run --release`
-  gave **SIGNOFF PASS serval_core** (29 passed) after the count had been recorded from the same
-  build (record-7); at a release, sign-off leaves out the kit's extra drc rules, which clean-7's
-  ordinary run passed on the same GDS (runs/index.rst, release-core-7).
-- `make signoff` within six hours: clean-7 took 6 h 48 min to the end of the own checks (core flow
-  2 h 19 min, partition sign-off 1 h 52 min, chip sign-off 2 h 23 min, own checks 14 min, and
-  the scan shift check 2 min after them). The
-  chip's sign-off process alone held up to 43 GB of the machine's 47 GB, so it can share the
-  machine with nothing, and its drc (about an hour of sign-off's own preparation, then the density
-  deck) is its critical path.
+- SIGNOFF PASS at the chip. Every check of the chip's design passed in clean-8; the verdict needs
+  a whole run of the chip's sign-off after af48d8f (2 h 49 min in clean-8, alone), or a `make
+  signoff` of af48d8f or later, which has not been made.
+- The release bars at the chip have not run. The partition's passed on clean-7's build, whose
+  partition clean-8 repeated: `signoff run --release` gave **SIGNOFF PASS serval_core** (29
+  passed); at a release, sign-off leaves out the kit's extra drc rules, which the ordinary runs
+  passed on the same GDS (runs/index.rst, release-core-7).
+- `make signoff` within six hours: clean-8 took 6 h 50 min to the end of the scan shift check
+  (core flow 1 h 54 min, partition sign-off 1 h 48 min, chip sign-off 2 h 49 min, own checks
+  and the scan shift check after them). The chip's sign-off process alone held up to 43.7 GB of
+  the machine's 47 GB, so it can share the machine with nothing, and its drc (about an hour of
+  sign-off's own preparation, then the density deck on one thread) is its critical path.
 
-The hand-off views of both levels (`make handoff`) and the bank-bus note of doc/floorplan.rst come
-from clean-7's build, made after its sign-off runs. The farthest bank's bus (bank 1, mean route
+The hand-off views of both levels (`make handoff`) come from clean-8's build, made after its
+sign-off runs; the bank-bus note of doc/floorplan.rst comes from clean-7's routed partition, whose
+database clean-8 repeated with the same MD5. The farthest bank's bus (bank 1, mean route
 2,430 um) has +1.876 ns of setup and +0.064 ns of hold slack, and no bank-bus figure is negative.
 
 Since clean-6, commit 582aa31 added the repair after the ECO's last route (`flow/post_route.tcl`,
@@ -123,21 +127,23 @@ Closed: the specification, interface and review table, the Murphi models, the re
 testbench (12 runs, 100% line and branch coverage, mutants over the bar at both levels), the whole
 RTL, constraints of both modes at both levels, synthesis with every replicated register kept, scan,
 floorplan, power grid, placement, clock trees, routing and GDS of both levels, timing, slew,
-capacitance and antennas of the partition at every corner after the post-route passes (clean-7),
+capacitance and antennas of the partition at every corner after the post-route passes (clean-7
+and clean-8), the partition's sign-off (**SIGNOFF PASS serval_core** in clean-8),
 the partition's hand-off views, bond pads (the kit's, read from the flow's platform), seal ring and
 fill, the pad list on the 100-lead package and the bond diagram, the integration notes, the
 bank-bus note (clean-7), and the own checks of utilization, line-clock insertion, supply pads,
 flat timing, bank latency on the RTL and the final netlist, minimum metal area and the chip's
-signal layers, each passing in clean-7 and seen to fail on a bad input with `make own-checks-bad`
+signal layers, each passing in clean-7 and clean-8 and seen to fail on a bad input with `make own-checks-bad`
 (9 of 9 on clean-7's build).
 
 Open:
 
-- SIGNOFF PASS from one `make signoff`: the partition's record check failed in clean-7 (count now
-  recorded; its release bars then passed on the same build), so the chip's levels check read a
-  FAIL and stayed open (see release 1.0). Next: `make signoff` on a clean checkout, alone.
-- `make signoff` within six hours: 6 h 48 min in clean-7 (see release 1.0 and runs/index.rst,
-  profile-3).
+- SIGNOFF PASS at the chip from one `make signoff`: in clean-8 the partition passed and the chip
+  passed every group of its design, failing only on the stale pending row of its levels check,
+  since removed (see release 1.0). Next: `make signoff`, or the chip's sign-off run alone, on a
+  clean checkout of af48d8f or later, with nothing beside it.
+- `make signoff` within six hours: 6 h 50 min in clean-8 (see release 1.0 and runs/index.rst,
+  profile-4).
 - The release bars at the chip have not run; the partition's passed (runs/index.rst, release-core-7).
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
@@ -172,8 +178,8 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 
 ## Hand-off views
 
-`make handoff` on clean-7's build collected 13 views of the partition and 8 of the chip (run
-clean-7 in runs/index.rst gives the GDS checksums). It copies each level's views from the build
+`make handoff` on clean-8's build collected 13 views of the partition and 8 of the chip (run
+clean-8 in runs/index.rst gives the GDS checksums). It copies each level's views from the build
 into `build/handoff/serval_core` and
 `build/handoff/serval_chip`, with a `MANIFEST.tsv` that gives each file's size, MD5 and source,
 and fails if any view is missing. The chip is the top level, so it has no LEF or Liberty of its
@@ -190,11 +196,12 @@ own.
 
 `build/` holds every result and is not part of the repository. Make it a link to a folder of
 your own (for example under `/var/cache`) before a long run. Each stage keeps an MD5 list of its
-inputs and runs again only when one of them changes. In clean-7, on an idle machine, the core
-flow took 2 hours 19 minutes from the RTL to GDS, the partition's sign-off run 1 hour 52 minutes,
-the chip's build 17 minutes beside it and the chip's sign-off run 2 hours 23 minutes
-(runs/index.rst, clean-7 and profile-3). The chip's sign-off
-run needs up to 43 GB (clean-7) and must not run beside anything else.
+inputs and runs again only when one of them changes. In clean-8, on an idle machine, the core
+flow took 1 hour 54 minutes from the RTL to GDS, the partition's sign-off run 1 hour 48 minutes,
+the chip's build 16 minutes beside it and the chip's sign-off run 2 hours 49 minutes
+(runs/index.rst, clean-8 and profile-4; clean-7 took 2 h 19 min, 1 h 52 min and 2 h 23 min on the
+same work). The chip's sign-off run needs up to 43.7 GB (clean-7 and clean-8) and must not run
+beside anything else.
 
 | Folder | Contents |
 |---|---|
