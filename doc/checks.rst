@@ -172,7 +172,7 @@ cycles for every read and at most 4 for every write on the RTL and the final net
 below keeps clean-6's figures. ``make own-checks-bad`` on clean-7's build, after its sign-off
 runs, made each of the 9 checks fail on its bad input (9 of 9). In run clean-8 (Runs, section
 clean-8), whose partition database is clean-7's, ``make own-checks`` passed 8 of 8 again with
-the same figures.
+the same figures, and ``make own-checks-bad`` on its build passed 9 of 9.
 
 .. list-table::
    :header-rows: 1

@@ -134,7 +134,7 @@ fill, the pad list on the 100-lead package and the bond diagram, the integration
 bank-bus note (clean-7), and the own checks of utilization, line-clock insertion, supply pads,
 flat timing, bank latency on the RTL and the final netlist, minimum metal area and the chip's
 signal layers, each passing in clean-7 and clean-8 and seen to fail on a bad input with `make own-checks-bad`
-(9 of 9 on clean-7's build).
+(9 of 9 on clean-7's build and on clean-8's).
 
 Open:
 
