@@ -170,7 +170,8 @@ Reset and start-up
 
 ``rst_n`` asserts every domain asynchronously and is released through a two-stage reset
 synchronizer in the ``core_clk`` domain and another in the ``line_clk`` domain. Keep both clocks
-running while ``rst_n`` is low. Its minimum length of 100 ns covers the pad and five ``line_clk``
+running while ``rst_n`` is low, and afterwards for as long as the chip is used: the chip has no
+clock-stop mode (Serval-CSW interface, section Resets). Its minimum length of 100 ns covers the pad and five ``line_clk``
 cycles, so that each synchronizer sees at least two edges of its clock before the release. After
 ``rst_n`` the switching logic is held (``CONTROL.CORE_HOLD`` resets to 1), so you start the part
 in this order:

@@ -492,6 +492,11 @@ effect.
 After ``rst_n`` rises, the first SPI frame can start once ``spi_cs_n`` has been high for 100 ns,
 and the first cell is accepted at the first ``rx_sync`` after ``CORE_HOLD`` is cleared.
 
+In functional operation ``core_clk`` and ``line_clk`` run without a stop from before ``rst_n``
+falls for as long as the chip is used. The chip has no clock-stop mode, and what it does after
+either clock has stopped while ``rst_n`` is high, including its response to ``spi_sclk`` edges of
+frames to other devices on a shared SPI bus, is not specified.
+
 Test modes
 ----------
 

@@ -148,7 +148,9 @@ Open:
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
   another device on a shared SPI bus could set the port's request once `core_clk` ran again. The
-  interface does not say whether `core_clk` may stop, and no test covers it.
+  interface now says that the clocks run without a stop in functional operation and that the chip
+  has no clock-stop mode (doc/interface.rst, section Resets); the design is unchanged, so this
+  stays a limitation of use, and no test stops a clock.
 - The queue manager is about 2.3 times its planned size, so the design is about 24% over the
   planned 31,000 logic cells.
 
