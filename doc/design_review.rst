@@ -6,7 +6,8 @@ finding below was shown by a concrete case, fixed in the specification, and is c
 testbench run, own check or sign-off item named in its last column. Runs are those of the
 testbench (Serval-CSW testbench plan). The final run that covers every row is clean-8, the run of
 record of release 1.0 (commit ffe6852, the flow and design of 582aa31; Runs, section clean-8),
-which repeated clean-7 (Runs, section clean-7) figure for figure: every testbench run passes on the RTL (sign-off's bench
+with the chip's sign-off run made again on its build (Runs, section chip-9, SIGNOFF PASS at the
+chip with the same figures). clean-8 repeated clean-7 (Runs, section clean-7) figure for figure: every testbench run passes on the RTL (sign-off's bench
 group at both levels) and on the final netlists of the partition and the chip (the gatesim group,
 24 of 24 items at each level). Before the SPI frame reset of commit 03c52e9, 2 of 24 passed at the
 chip, because from one random start the frame reset had no falling edge in simulation. The own

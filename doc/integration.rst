@@ -15,9 +15,10 @@ clean-8 (Runs, section clean-8), which repeated clean-7 (Runs, section clean-7) 
 partition database and figures; that flow adds a repair after the ECO's route and differs from
 clean-6 only in the partition's last repair: its chip timing (setup +1.578 ns, hold +0.452 ns),
 line-clock insertion, IR drop and pad figures are the same to the digits given here, and its
-partition's workload power is 74.15 mW. In clean-8 the partition is signed off (SIGNOFF PASS) and the chip
-is not: the chip passed every group of its design and failed its levels check on a stale pending
-row, since removed. The README lists what is open with its figures.
+partition's workload power is 74.15 mW. Both levels are signed off on clean-8's build: the
+partition by clean-8's sign-off run (SIGNOFF PASS), and the chip by its whole sign-off run again
+on the same build (Runs, section chip-9; SIGNOFF PASS), after clean-8's chip run had failed only
+on a stale pending row, since removed. The README lists what is open with its figures.
 
 Package and pads
 ----------------

@@ -18,16 +18,19 @@ doc/images/bond_diagram.png.*
 ## Targets and results
 
 Figures come from run clean-8 (runs/index.rst), `make signoff` on a clean checkout of commit
-ffe6852, started at 20:24 on an idle machine. It built both levels from the RTL to GDS, ran
+ffe6852, started at 20:24 on an idle machine, and the chip's verdict from run chip-9, the chip's
+sign-off run again on clean-8's build. It built both levels from the RTL to GDS, ran
 `signoff run` in full on the partition and then on the chip, and ran the own checks and the scan
 shift check. Every figure below equals clean-7's, the run before it: the partition's databases
 and netlist came out with the same MD5 sums.
 
-The partition is **signed off**: its run said **SIGNOFF PASS serval_core**. The chip is **not
-signed off**: its run passed all 29 groups of the design, and its levels check passed the
-partition's PASS but failed on a stale row of `signoff/pending` that had kept it open while the
-partition failed. The row is removed (commit af48d8f); a whole run of the chip after that commit
-has not been made.
+Both levels are **signed off** on clean-8's build. The partition's run in clean-8 said **SIGNOFF
+PASS serval_core**. The chip's run in clean-8 passed all 29 groups of the design but failed its
+levels check on a stale row of `signoff/pending`, which commit af48d8f removed; the chip's whole
+run again on the same build, in a checkout of commit cef45f8 (run chip-9), said **SIGNOFF PASS
+serval_chip** with every figure of the design unchanged. One `make signoff` from a clean checkout that gives
+both verdicts in one run has not yet been made: clean-9, started for that, was stopped when the
+machine ran the core flow about 1.8 times slower than in clean-8.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -52,16 +55,17 @@ has not been made.
 | Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-8, goals |
 | Chip timing by the partition's views | no negative slack | setup +1.578 ns, hold +0.452 ns, every corner and mode | clean-8, chip slack |
 | Power | | 74.15 mW partition, 81.23 mW chip with pads | clean-8, power |
-| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**; chip FAIL on the stale pending row alone (29 groups passed, the levels item of the partition passed) | clean-8 |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (29 passed); chip **SIGNOFF PASS** (30 passed) on the same build | clean-8; chip-9 |
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit 582aa31 as checked out at commit af48d8f, with run
-clean-8 as its run of record. clean-8 ran commit ffe6852; af48d8f differs from it only in the
-removed pending row, a fixed table in doc/checks.rst and these notes, and the commits after it
-change only the README, doc/ and runs/. The partition is **signed off**; the chip is **not**. The
-release replaces the candidate of clean-7 (the same flow and figures), whose partition failed only
-its record check on a count that the post-route passes had moved.
+Release 1.0 is the design and flow of commit 582aa31 as checked out at commit cef45f8, with run
+clean-8 as its run of record and run chip-9 for the chip's verdict. clean-8 ran commit ffe6852;
+cef45f8 differs from it only in the removed pending row (af48d8f), a fixed table in
+doc/checks.rst and these notes, and the commits after it change only the README, doc/ and runs/.
+Both levels are **signed off** on clean-8's build: the partition by clean-8's run, the chip by
+chip-9's. The release replaces the candidate of clean-7 (the same flow and figures), whose
+partition failed only its record check on a count that the post-route passes had moved.
 
 <img src="doc/images/core_routed.png" width="320" alt="Routed serval_core">
 
@@ -81,14 +85,18 @@ hold +0.452 ns), drc with the density rules (10,129 s), lvs (25 of 25), gate-lev
 24), mutants (26 of 30), coverage, power (81.23 mW with pads), IR drop (0.655%) and record. Its
 levels check passed the partition's item (the partition's PASS on the same GDS and RTL) and
 failed on the row that `signoff/pending` still held for it: sign-off fails a pending row under
-which nothing fails. That row was the project's miss; commit af48d8f removed it, and `signoff run
---only levels` on clean-8's build then passed (a partial run, which signs nothing off).
+which nothing fails. That row was the project's miss; commit af48d8f removed it. In chip-9 the
+chip's whole sign-off run on clean-8's build, in a checkout of cef45f8 with nothing beside it,
+said **SIGNOFF PASS serval_chip** (30 passed, 3 h 6 min): the same inputs by their SHA-256 sums,
+every figure but the bench's simulation time equal to clean-8's, and the levels check passed on the partition's PASS.
 
 Open for release 1.0:
 
-- SIGNOFF PASS at the chip. Every check of the chip's design passed in clean-8; the verdict needs
-  a whole run of the chip's sign-off after af48d8f (2 h 49 min in clean-8, alone), or a `make
-  signoff` of af48d8f or later, which has not been made.
+- One `make signoff` from a clean checkout that gives SIGNOFF PASS at both levels in one run. The
+  two verdicts stand on one build but from two runs (clean-8 and chip-9). clean-9, a `make
+  signoff` of cef45f8, was stopped after an hour, at the global route, with every database so far
+  equal to clean-8's, because the machine ran it about 1.8 times slower than clean-8 and it could
+  not have ended within the session.
 - The release bars at the chip have not run. The partition's passed on clean-7's build, whose
   partition clean-8 repeated: `signoff run --release` gave **SIGNOFF PASS serval_core** (29
   passed); at a release, sign-off leaves out the kit's extra drc rules, which the ordinary runs
@@ -128,8 +136,8 @@ testbench (12 runs, 100% line and branch coverage, mutants over the bar at both 
 RTL, constraints of both modes at both levels, synthesis with every replicated register kept, scan,
 floorplan, power grid, placement, clock trees, routing and GDS of both levels, timing, slew,
 capacitance and antennas of the partition at every corner after the post-route passes (clean-7
-and clean-8), the partition's sign-off (**SIGNOFF PASS serval_core** in clean-8),
-the partition's hand-off views, bond pads (the kit's, read from the flow's platform), seal ring and
+and clean-8), sign-off at both levels on clean-8's build (**SIGNOFF PASS serval_core** in
+clean-8, **SIGNOFF PASS serval_chip** in chip-9), the hand-off views of both levels, bond pads (the kit's, read from the flow's platform), seal ring and
 fill, the pad list on the 100-lead package and the bond diagram, the integration notes, the
 bank-bus note (clean-7), and the own checks of utilization, line-clock insertion, supply pads,
 flat timing, bank latency on the RTL and the final netlist, minimum metal area and the chip's
@@ -138,10 +146,10 @@ signal layers, each passing in clean-7 and clean-8 and seen to fail on a bad inp
 
 Open:
 
-- SIGNOFF PASS at the chip from one `make signoff`: in clean-8 the partition passed and the chip
-  passed every group of its design, failing only on the stale pending row of its levels check,
-  since removed (see release 1.0). Next: `make signoff`, or the chip's sign-off run alone, on a
-  clean checkout of af48d8f or later, with nothing beside it.
+- Both verdicts from one `make signoff` of a clean checkout: they stand on one build from two runs
+  (clean-8 for the partition, chip-9 for the chip), and clean-9, the `make signoff` of cef45f8,
+  was stopped (see release 1.0). Next: `make signoff` of the release commit at the start of a
+  session, with nothing beside it.
 - `make signoff` within six hours: 6 h 50 min in clean-8 (see release 1.0 and runs/index.rst,
   profile-4).
 - The release bars at the chip have not run; the partition's passed (runs/index.rst, release-core-7).
