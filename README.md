@@ -88,7 +88,8 @@ failed on the row that `signoff/pending` still held for it: sign-off fails a pen
 which nothing fails. That row was the project's miss; commit af48d8f removed it. In chip-9 the
 chip's whole sign-off run on clean-8's build, in a checkout of cef45f8 with nothing beside it,
 said **SIGNOFF PASS serval_chip** (30 passed, 3 h 6 min): the same inputs by their SHA-256 sums,
-every figure but the bench's simulation time equal to clean-8's, and the levels check passed on the partition's PASS.
+every figure but the bench's simulation time equal to clean-8's, and the levels check passed on
+the partition's PASS.
 
 Open for release 1.0:
 
@@ -105,7 +106,9 @@ Open for release 1.0:
   (core flow 1 h 54 min, partition sign-off 1 h 48 min, chip sign-off 2 h 49 min, own checks
   and the scan shift check after them). The chip's sign-off process alone held up to 43.7 GB of
   the machine's 47 GB, so it can share the machine with nothing, and its drc (about an hour of
-  sign-off's own preparation, then the density deck on one thread) is its critical path.
+  sign-off's own preparation, then the density deck on one thread) is its critical path. The same
+  chip run took 3 h 6 min in chip-9, and clean-9's first stages ran 1.7 to 1.9 times slower than
+  clean-8's on the same machine, so the machine's own speed moves these times as much as the work.
 
 The hand-off views of both levels (`make handoff`) come from clean-8's build, made after its
 sign-off runs; the bank-bus note of doc/floorplan.rst comes from clean-7's routed partition, whose
