@@ -98,9 +98,8 @@ Open for release 1.0:
   signoff` of cef45f8, was stopped after an hour, at the global route, with every database so far
   equal to clean-8's, because the machine ran it about 1.8 times slower than clean-8 and it could
   not have ended within the session.
-- The release bars at the chip have no verdict. Their run on clean-8's build (runs/index.rst,
-  release-chip-9) passed every group it ended, 26 in all, but its drc was still in the density
-  deck after 2 h 4 min when the session ended. The partition's passed on clean-7's build, whose
+- None at the chip's release bars: on clean-8's build they said **SIGNOFF PASS serval_chip** (30
+  passed; runs/index.rst, release-chip-9). The partition's passed on clean-7's build, whose
   partition clean-8 repeated: `signoff run --release` gave **SIGNOFF PASS serval_core** (29
   passed); at a release, sign-off leaves out the kit's extra drc rules, which the ordinary runs
   passed on the same GDS (runs/index.rst, release-core-7).
@@ -157,9 +156,8 @@ Open:
   session, with nothing beside it.
 - `make signoff` within six hours: 6 h 50 min in clean-8 (see release 1.0 and runs/index.rst,
   profile-4).
-- The release bars at the chip have no verdict: their run ended every group but drc, all passing,
-  before the session ended (runs/index.rst, release-chip-9); the partition's passed
-  (runs/index.rst, release-core-7).
+- Release bars: **SIGNOFF PASS** at the chip on clean-8's build (release-chip-9) and at the
+  partition on clean-7's identical build (runs/index.rst, release-core-7).
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
   another device on a shared SPI bus could set the port's request once `core_clk` ran again. The
