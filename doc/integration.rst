@@ -181,8 +181,8 @@ in this order:
    ``test_mode`` and ``scan_en`` low. ``tx_data`` and ``tx_sync`` stay low meanwhile.
 #. Release ``rst_n``. The first ``tx_sync`` follows 2 to 140 ``line_clk`` cycles later, and
    every port sends idle cells.
-#. Keep ``spi_cs_n`` high for at least 100 ns after the release. A frame that starts sooner is not
-   decoded.
+#. Keep ``spi_cs_n`` high for at least 100 ns after the release, and start no frame until then.
+   What an earlier frame does is not specified.
 #. Write the connection entries over SPI, word 0 and then word 1 of each.
 #. Clear ``CONTROL.CORE_HOLD``. ``STATUS.CORE_HELD`` reads 0 within 1 us, and the first cell is
    accepted at the next ``rx_sync``.
@@ -193,7 +193,8 @@ The other resets are set by software or by chip select (Serval-CSW interface, se
 Reset                      Minimum length          Resets
 =========================  ======================  =========================================
 ``rst_n`` low              100 ns                  everything but the table contents
-``CONTROL.CORE_HOLD`` = 1  16 ``core_clk`` cycles  the switching logic, after it has drained
+``CONTROL.CORE_HOLD`` = 1  none                    the switching logic, after it has drained,
+                                                   for at least 16 ``core_clk`` cycles
 ``CONTROL.LINE_HOLD`` = 1  one egress cell time    the line ports, at egress cell boundaries
 ``spi_cs_n`` high          100 ns                  the SPI frame logic
 =========================  ======================  =========================================

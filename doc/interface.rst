@@ -85,7 +85,8 @@ Cell format
 A cell is 64 bytes, carried as 128 nibbles on one port in 128 consecutive ``line_clk`` cycles. The
 first nibble holds bits 511 to 508 of the cell, so every byte is sent high nibble first. The first
 32 bits form the header. Header bits 31 to 8 are the label and bits 7 to 0 are passed through
-unchanged. A cell whose label is zero is an idle cell.
+unchanged. A cell whose label is zero is an idle cell, and so is a cell cut short before a nonzero
+nibble of its label has arrived.
 
 Internally the cell is eight chunks of 64 bits. Chunk k holds nibbles 16k to 16k+15, and chunk 0
 bits 63 to 32 are the header.
@@ -130,7 +131,8 @@ outcomes below.
      - the cell was received whole while a core hold was being applied (see Resets)
      - ``RX_CELLS``, ``RX_DROPS``, ``DROP_HELD``
 
-A cell that had no buffer and is then cut short counts as a runt only. A runt's first 127 nibbles
+Where several conditions hold, the cell counts as held, else no buffer, else invalid, else queue
+limit. A cell that had no buffer and is then cut short counts as a runt only. A runt's first 127 nibbles
 or fewer are discarded. The nibble that carries the early ``rx_sync`` is
 the first nibble of a new cell.
 
@@ -183,7 +185,8 @@ Throughput
 
 The chip accepts eight cells and sends eight cells in every 240 ``core_clk`` cycles at any mix of
 unicast and multicast connections, so at the nominal clocks every port runs at full line rate with
-no idle cell and no drop while no egress port is overloaded.
+no idle cell and no drop while no egress port is overloaded. A port that has become busy may send
+one idle cell once while its latency settles.
 
 Ordering
 --------
@@ -209,7 +212,7 @@ The following rules hold where requests meet on one resource.
      - Either order. A cell accepted after the decision waits for the next decision
    * - An SPI write to a connection entry whose cells are queued
      - ``NEW_LABEL`` applies to every copy scheduled after the write completes. ``VALID``,
-       ``QUEUE_LIMIT`` and ``CLASS`` apply to cells received whole after the write completes.
+       ``QUEUE_LIMIT`` and ``CLASS`` apply to cells judged after the write completes.
        ``PORT_MAP`` applies from the connection's next acceptance while it holds no cells.
        Queued cells are delivered
    * - A buffer freed and a buffer allocated in one cell time
@@ -237,15 +240,16 @@ Outside that window ``spi_miso`` is driven low while ``spi_cs_n`` is low.
 
 A frame that ends before its last edge does nothing, except that a read whose edge 16 was seen is
 carried out and its data is discarded. Edges after the last are ignored. ``spi_cs_n`` must stay high
-for at least 100 ns between frames. A frame is decoded only if ``spi_cs_n`` has been high for at
-least 100 ns since ``rst_n`` was released. Writes to addresses that are not listed are ignored and
+for at least 100 ns between frames. Start no frame until ``spi_cs_n`` has been high for 100 ns
+after ``rst_n`` is released. What an earlier frame does is not specified. Writes to addresses that are not listed are ignored and
 reads of them return 0.
 
 Registers
 ---------
 
 Addresses are word addresses. Every register is reset by ``rst_n`` alone, so its contents survive
-a core hold and a line hold. Counters are 32 bits, count up, wrap, and are read only.
+a core hold and a line hold. Counters are 32 bits, count up, wrap, and are read only. Bits not
+listed read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +279,7 @@ a core hold and a line hold. Counters are 32 bits, count up, wrap, and are read 
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - Bit 0 ``DROP`` (any drop), bit 1 ``RUNT`` (a runt), bit 2 ``NO_BUFFER`` (a port found no
+     - Bit 0 ``DROP`` (a cell dropped, and a flush is not a drop), bit 1 ``RUNT`` (a runt), bit 2 ``NO_BUFFER`` (a port found no
        free buffer for its next cell)
    * - 0x0004
      - ``IRQ_MASK``
@@ -394,7 +398,8 @@ Connection table
      - ``VALID``
 
 Word 0 bits 31 to 24 and word 1 bits 15 to 10 and 30 to 26 read as 0. A write to word 0 of any
-entry is held in a staging register and does not change the table. A write to word 1 of entry i
+entry is held in a staging register and does not change the table. ``rst_n`` clears the staging
+register to 0. A write to word 1 of entry i
 stores word 1 and the staged word 0 into entry i in one table access, and marks entry i written.
 A read returns the entry as stored. An entry that has not been written since ``rst_n`` reads
 undefined data and is treated as invalid.
@@ -454,7 +459,7 @@ Resets
        connection entry becomes unwritten. ``tx_data`` and ``tx_sync`` are low while ``rst_n`` is
        low
    * - ``CONTROL.CORE_HOLD`` = 1
-     - applied for at least 16 ``core_clk`` cycles
+     - none, the chip holds the switching logic in reset for at least 16 ``core_clk`` cycles
      - Holds the switching logic (see below). Registers, counters, the SPI port and the table
        access path keep working
    * - ``CONTROL.LINE_HOLD`` = 1
@@ -474,17 +479,19 @@ accepted cells still in the buffer are discarded then and counted in ``FLUSHED``
 being received then is a runt. A cell of which 32 nibbles or fewer had arrived then may instead be
 discarded without being counted. While the switching logic is held in reset, which is also the state
 after ``rst_n``, the ingress ports accept nothing and count nothing, and egress ports send idle
-cells. When ``CORE_HOLD`` is cleared, the queues are empty, all 1,024 buffers are free, and ingress
-ports accept cells from the next ``rx_sync``. ``STATUS.CORE_HELD`` reads 0 within 1 us of the
-write.
+cells. A hold whose write has reached the core always runs to the switching reset, even if
+``CORE_HOLD`` is cleared first, and is then released. When ``CORE_HOLD`` is cleared, the queues are
+empty, all 1,024 buffers are free, and ingress ports accept cells from the next ``rx_sync``.
+``STATUS.CORE_HELD`` reads 0 within 1 us of the write, or of the switching reset if that comes
+later.
 
 A line hold takes effect at the next egress cell boundary, so ``tx_data`` carries only whole cells
 or idle cells. From then on ingress ports accept nothing (a cell being received is a runt), egress
 ports send idle cells, and ``tx_sync`` goes on. The chip makes no scheduling decision for a held
 port, so cells queue for it and meet their limits. A copy that was being read out when the hold
 took effect is read to its end and discarded. The hold is released at the first egress cell
-boundary after ``LINE_HOLD`` is cleared, and ingress ports then accept cells from the next
-``rx_sync``. A cell cut by a line hold is counted as a runt by the time the first cell after the
+boundary after ``LINE_HOLD`` is cleared, and ingress ports then accept cells from the first
+``rx_sync`` sampled at or after the ``line_clk`` edge that launches that boundary's ``tx_sync``. A cell cut by a line hold is counted as a runt by the time the first cell after the
 hold has been received whole. A cell of which 16 nibbles or fewer had arrived when the hold took
 effect is discarded without being counted. ``STATUS.LINE_HELD`` reads 1 while the hold is in
 effect.
