@@ -93,7 +93,11 @@ Data path
 
 A cell is eight chunks of 64 bits. The ingress port shifts in 16 nibbles, the first into bits 63 to
 60, and writes the chunk with its index into its asynchronous FIFO. An idle cell (label zero) is
-known once chunk 0 is complete and is not written at all. Each FIFO holds ``FIFO_DEPTH`` entries,
+known once chunk 0 is complete and is not written at all. A cell cut short inside chunk 0 writes
+nothing either. The port flips a runt toggle instead, which the core synchronizes and adds to
+``RX_DROPS`` and ``DROP_RUNT``, because such runts can come on every line cycle. A cell cut after
+chunk 0 is ended in the queue manager by the next chunk 0, which is an idle cell's chunk 0 written
+as a marker if no cell follows. Each FIFO holds ``FIFO_DEPTH`` entries,
 2 as built. A port delivers one chunk every 16 line cycles, which is 32 core cycles, and the core
 takes it within one rotator frame of 16 core cycles plus two cycles of pointer synchronization, so
 two entries never fill.
@@ -403,11 +407,14 @@ been empty for 256 consecutive core cycles. By then the last started cell has le
 and every port's pending enqueue and decrement has had its slot, so the count of flushed cells is
 exact. While the switching logic is held,
 the table access path owns the SRAM ports of every table, so the tables can be written and read. Only then is the switching
-logic reset, for at least 16 core cycles. Each side of a FIFO is reset only from its own domain,
-and the other side's reset arrives as a synchronized level that holds it in reset too. An
-egress FIFO's line side is reset with the line ports. An ingress FIFO's line side is reset by
-``rst_n`` alone, so that a line hold does not discard chunks of a cell received whole just before
-it. The ingress port instead writes no chunk 0 at the boundary where a line hold begins. The core
+logic reset, for at least 16 core cycles and until the core has seen the line ports in reset. Each
+side of a FIFO is reset only from its own domain, and the other side's reset arrives as a
+synchronized level. The switching reset enters the line domain through a ``serval_sync``, and the
+level it gives resets the line ports and the ingress FIFOs' line sides. The line ports' reset
+enters the core domain through another, and resets the egress FIFOs' core sides one cycle after
+``line_held`` has closed the port in the egress rotator, so that no running core register sees a
+FIFO leave the ready state between its clock edges. A line hold does not reset the ingress FIFOs,
+so that it does not discard chunks of a cell received whole just before it. The ingress port instead writes no chunk 0 at the boundary where a line hold begins. The core
 makes no decision for an egress port whose line side is held and starts no new copy for it. A copy
 whose read-out had started is read to its end without credit, and its chunks are discarded, so the
 port's FIFO holds no part of it when the hold is released. A line hold is applied and released at
@@ -427,8 +434,9 @@ the next ``rx_sync``.
        so both reset synchronizers hold their release through at least two edges of their clock
    * - Core hold
      - 16 core cycles
-     - Longer than the FIFOs' reset synchronizers (two line cycles) seen from the core, so both
-       sides of every FIFO are reset together
+     - Held further until the core has seen the line ports in reset, about 110 ns after the
+       switching reset at the nominal clocks, so both sides of every FIFO are reset before the
+       core sides leave it
    * - Line hold
      - one egress cell
      - Applied and released at cell boundaries

@@ -61,8 +61,6 @@ module serval_async_fifo #(
     return COUNT_WIDTH'(difference);
   endfunction
 
-  logic write_reset_source_n;
-  logic read_reset_source_n;
   logic write_side_rst_n;
   logic read_side_rst_n;
 
@@ -79,20 +77,19 @@ module serval_async_fifo #(
 
   logic [DEPTH-1:0][WIDTH-1:0] row_data;
 
-  // Hold each side in reset while the other side is in reset
-  assign write_reset_source_n = write_rst_n & read_rst_n;
-  assign read_reset_source_n = read_rst_n & write_rst_n;
-
+  // Reset each side from its own clock domain only
+  // Each reset input must already hold the other side's reset as a synchronized level, so that
+  // no pointer changes between the edges of the clock that reads it.
   serval_reset_sync u_write_reset (
     .clk(write_clk),
-    .rst_n(write_reset_source_n),
+    .rst_n(write_rst_n),
     .test_mode(test_mode),
     .rst_n_out(write_side_rst_n)
   );
 
   serval_reset_sync u_read_reset (
     .clk(read_clk),
-    .rst_n(read_reset_source_n),
+    .rst_n(read_rst_n),
     .test_mode(test_mode),
     .rst_n_out(read_side_rst_n)
   );

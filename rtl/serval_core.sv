@@ -27,6 +27,8 @@ module serval_core #(
   logic              line_rst_n;
   logic              switch_rst_n;
   logic              line_port_rst_n;
+  logic              ingress_line_rst_n;
+  logic              egress_core_rst_n;
   logic              drain;
   logic              core_held;
   logic              line_held;
@@ -53,6 +55,10 @@ module serval_core #(
   logic [7:0]        rx_fifo_read;
   logic [7:0][66:0]  rx_fifo_read_data;
   logic [7:0]        rx_fifo_empty;
+  logic [7:0]        rx_runt_toggle;
+  logic [7:0]        rx_runt_toggle_sync;
+  logic [7:0]        rx_runt_toggle_seen_q;
+  logic [7:0]        event_line_runt;
   logic [7:0]        ingress_pop;
   logic [7:0][2:0]   ingress_index;
   logic [7:0][31:0]  ingress_header;
@@ -143,6 +149,8 @@ module serval_core #(
     .line_rst_n(line_rst_n),
     .switch_rst_n(switch_rst_n),
     .line_port_rst_n(line_port_rst_n),
+    .ingress_line_rst_n(ingress_line_rst_n),
+    .egress_core_rst_n(egress_core_rst_n),
     .drain(drain),
     .core_held(core_held),
     .line_held(line_held),
@@ -184,18 +192,20 @@ module serval_core #(
   for (genvar p = 0; p < 8; p++) begin : g_rx
     serval_ingress_port u_port (
       .line_clk(line_clk),
+      .line_rst_n(line_rst_n),
       .port_rst_n(line_port_rst_n),
       .hold_start(line_hold_start),
       .rx_nibble(rx_data[4*p+3:4*p]),
       .rx_sync(rx_sync_q),
       .fifo_write(rx_fifo_write[p]),
       .fifo_data(rx_fifo_write_data[p]),
-      .fifo_full(rx_fifo_full[p])
+      .fifo_full(rx_fifo_full[p]),
+      .runt_toggle(rx_runt_toggle[p])
     );
 
     // Reset the FIFO by rst_n and the switching reset only
     // A line hold leaves it running, because a cell received whole before the hold may still
-    // have chunks in it.
+    // have chunks in it. The line side sees the switching reset through a synchronizer.
     /* verilator lint_off PINCONNECTEMPTY */
     serval_async_fifo #(
       .WIDTH(67),
@@ -204,7 +214,7 @@ module serval_core #(
       .test_mode(test_mode),
       .scan_en(scan_en),
       .write_clk(line_clk),
-      .write_rst_n(line_rst_n),
+      .write_rst_n(ingress_line_rst_n),
       .write_en(rx_fifo_write[p]),
       .write_data(rx_fifo_write_data[p]),
       .write_full(rx_fifo_full[p]),
@@ -218,6 +228,28 @@ module serval_core #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end
+
+  // Turn the ports' runt toggles into core pulses
+  // The line clock is slower than the core clock, so each toggle level lasts longer than one core
+  // cycle and every change is seen once.
+  serval_sync #(
+    .WIDTH(8)
+  ) u_runt_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .d(rx_runt_toggle),
+    .q(rx_runt_toggle_sync)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rx_runt_toggle_seen_q <= '0;
+    end else begin
+      rx_runt_toggle_seen_q <= rx_runt_toggle_sync;
+    end
+  end
+
+  assign event_line_runt = rx_runt_toggle_sync ^ rx_runt_toggle_seen_q;
 
   // Ingress rotator
   serval_ingress_rotator u_ingress_rotator (
@@ -279,6 +311,7 @@ module serval_core #(
   );
 
   // Egress FIFOs and ports
+  // The core side of each FIFO sees the line ports' reset through a synchronizer.
   for (genvar q = 0; q < 8; q++) begin : g_tx
     /* verilator lint_off PINCONNECTEMPTY */
     serval_async_fifo #(
@@ -288,7 +321,7 @@ module serval_core #(
       .test_mode(test_mode),
       .scan_en(scan_en),
       .write_clk(core_clk),
-      .write_rst_n(switch_rst_n),
+      .write_rst_n(egress_core_rst_n),
       .write_en(tx_fifo_write[q]),
       .write_data(tx_fifo_write_data[q]),
       .write_full(),
@@ -444,6 +477,7 @@ module serval_core #(
     .event_class(event_class),
     .event_no_buffer(event_no_buffer),
     .event_tx_cell(event_tx_cell),
+    .event_line_runt(event_line_runt),
     .table_request(table_request),
     .table_write(table_write),
     .table_select(table_select),

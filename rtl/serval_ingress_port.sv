@@ -2,13 +2,15 @@
 
 module serval_ingress_port (
   input  logic        line_clk,
+  input  logic        line_rst_n,
   input  logic        port_rst_n,
   input  logic        hold_start,
   input  logic [3:0]  rx_nibble,
   input  logic        rx_sync,
   output logic        fifo_write,
   output logic [66:0] fifo_data,
-  input  logic        fifo_full
+  input  logic        fifo_full,
+  output logic        runt_toggle
 );
 
   logic [3:0]  nibble_q;
@@ -28,6 +30,7 @@ module serval_ingress_port (
   logic        close_marker;
   logic        open_q;
   logic        hold_first;
+  logic        runt_toggle_q;
 
   // Register the nibble at the pin
   // rx_sync arrives already registered at its own pin, so it lines up with nibble_q.
@@ -56,8 +59,8 @@ module serval_ingress_port (
     shift_q <= {shift_q[55:0], nibble_q};
   end
 
-  // Mark a chunk cut inside the header as a cell, whatever its partial label reads
-  assign fifo_data = {position[6:4], shift_q[59:37], shift_q[36] | cut_in_header, shift_q[35:0], nibble_q};
+  // Pack the chunk index with the data
+  assign fifo_data = {position[6:4], shift_q, nibble_q};
 
   // Note a non-zero label in the first six nibbles
   assign label_nibble = (position < 7'd6) & (nibble_q != 4'd0);
@@ -82,25 +85,43 @@ module serval_ingress_port (
     end
   end
 
-  // Pass a cell cut short inside chunk 0 on as a lone chunk 0
-  // Without it the queue manager would never see the cell, and it must still count as a runt.
-  // The chunk carries index 0 because the position has just restarted.
+  // Count a cell cut short inside chunk 0 here, in a toggle that the core synchronizes
+  // Such runts can follow each other on every line cycle, faster than the core takes chunks from
+  // the FIFO, so none of them is written. The toggle is reset by rst_n only, so a hold never
+  // changes it. A cut at the boundary where a line hold begins is not counted.
   assign cut_in_header = rx_sync & receiving_q & (count_q[6:4] == 3'd0) & label_seen_q;
+  assign hold_first = hold_start & first_chunk;
+
+  always_ff @(posedge line_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      runt_toggle_q <= 1'b0;
+    end else if (cut_in_header & ~hold_first) begin
+      runt_toggle_q <= ~runt_toggle_q;
+    end
+  end
+
+  assign runt_toggle = runt_toggle_q;
 
   // Close a cut cell with the idle cell that follows it
   // The idle cell's chunk 0 goes to the FIFO only to end the open cell, which is then counted as a
-  // runt. Without it a cut cell followed by idle cells would stay open in the queue manager.
+  // runt. Without it a cut cell followed by idle cells would stay open in the queue manager. Short
+  // runts between the two leave the cell open.
   assign close_marker = chunk_done & first_chunk & ~label_seen_q & open_q;
+
   // Write nothing into a full FIFO; the cell then loses a chunk and ends as a runt
   // A chunk 0 completed at the boundary where a line hold begins is not written either, so a cell
   // of 16 nibbles or fewer is discarded uncounted. A chunk 7 completed there still goes in.
-  assign hold_first = hold_start & first_chunk;
-  assign fifo_write = ((chunk_done & keep) | cut_in_header | close_marker) & ~fifo_full & ~hold_first;
+  assign fifo_write = ((chunk_done & keep) | close_marker) & ~fifo_full & ~hold_first;
 
 `ifndef SYNTHESIS
   // Check that no chunk of a kept cell ever finds the FIFO full
   chunk_not_lost : assert property (
     @(posedge line_clk) !(chunk_done && keep && fifo_full)
+  );
+
+  // Check that no close marker ever finds the FIFO full
+  marker_not_lost : assert property (
+    @(posedge line_clk) !(close_marker && fifo_full)
   );
 `endif
 

@@ -31,6 +31,7 @@ module serval_regs (
   input  logic [3:0]  event_class,
   input  logic        event_no_buffer,
   input  logic [7:0]  event_tx_cell,
+  input  logic [7:0]  event_line_runt,
 
   output logic        table_request,
   output logic        table_write,
@@ -90,6 +91,10 @@ module serval_regs (
   logic [3:0]  class_q;
   logic        no_buffer_q;
   logic [7:0]  tx_cell_q;
+  logic [7:0]  line_runt_q;
+  logic        line_runt_any;
+  logic [3:0]  line_runt_total;
+  logic [3:0]  drop_increment [5];
   logic        flush_valid_q;
   logic [10:0] flush_cells_q;
 
@@ -290,6 +295,7 @@ module serval_regs (
       class_q <= 4'd0;
       no_buffer_q <= 1'b0;
       tx_cell_q <= 8'd0;
+      line_runt_q <= 8'd0;
       flush_valid_q <= 1'b0;
       flush_cells_q <= 11'd0;
     end else begin
@@ -299,6 +305,7 @@ module serval_regs (
       class_q <= event_class;
       no_buffer_q <= event_no_buffer;
       tx_cell_q <= event_tx_cell;
+      line_runt_q <= event_line_runt;
       flush_valid_q <= flush_valid;
       flush_cells_q <= flush_cells;
     end
@@ -306,7 +313,8 @@ module serval_regs (
 
   // Set and clear the interrupt status
   // An event in the cycle of a clearing write wins, so no event is lost.
-  assign irq_event = {no_buffer_q, drop_cause_q[3], |drop_cause_q};
+  assign line_runt_any = |line_runt_q;
+  assign irq_event = {no_buffer_q, drop_cause_q[3] | line_runt_any, (|drop_cause_q) | line_runt_any};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -339,8 +347,8 @@ module serval_regs (
         if (rx_cell_q[p]) begin
           rx_cells_q[p] <= rx_cells_q[p] + 32'd1;
         end
-        if (rx_drop_q[p]) begin
-          rx_drops_q[p] <= rx_drops_q[p] + 32'd1;
+        if (rx_drop_q[p] | line_runt_q[p]) begin
+          rx_drops_q[p] <= rx_drops_q[p] + 32'(rx_drop_q[p]) + 32'(line_runt_q[p]);
         end
         if (tx_cell_q[p]) begin
           tx_cells_q[p] <= tx_cells_q[p] + 32'd1;
@@ -360,13 +368,23 @@ module serval_regs (
     end
   end
 
+  // Add the runts counted at the line ports to the queue manager's
+  always_comb begin
+    line_runt_total = 4'd0;
+    for (int p = 0; p < 8; p++) begin
+      line_runt_total += 4'(line_runt_q[p]);
+    end
+  end
+
   // Count the drop causes
   for (genvar i = 0; i < 5; i++) begin : g_drop_count
+    assign drop_increment[i] = (i == 3) ? 4'(drop_cause_q[i]) + line_runt_total : 4'(drop_cause_q[i]);
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         drop_count_q[i] <= 32'd0;
-      end else if (drop_cause_q[i]) begin
-        drop_count_q[i] <= drop_count_q[i] + 32'd1;
+      end else if (drop_increment[i] != 4'd0) begin
+        drop_count_q[i] <= drop_count_q[i] + 32'(drop_increment[i]);
       end
     end
   end

@@ -16,6 +16,8 @@ module serval_reset_ctrl (
   output logic        line_rst_n,
   output logic        switch_rst_n,
   output logic        line_port_rst_n,
+  output logic        ingress_line_rst_n,
+  output logic        egress_core_rst_n,
   output logic        line_hold_start,
   output logic        drain,
   output logic        core_held,
@@ -36,11 +38,13 @@ module serval_reset_ctrl (
   logic        core_held_q;
   logic        flush_valid_q;
   logic [10:0] flush_cells_q;
-  logic        switch_line_rst_n;
+  logic        switch_line;
   logic        line_hold_sync;
   logic        line_held_next;
   logic        line_held_q;
   logic        port_q;
+  logic        port_core;
+  logic        egress_core_q;
 
   // Synchronize the chip reset into each free-running clock
   serval_reset_sync u_core_reset_sync (
@@ -61,7 +65,9 @@ module serval_reset_ctrl (
   // The hold starts in the held state because CONTROL.CORE_HOLD is set by rst_n. A drain
   // that has started always runs to the held state, even if CORE_HOLD is cleared meanwhile.
   // The egress side must stay idle for 256 cycles, more than one cell time, so that every
-  // port's pending enqueue and pending decrement has had its slot before the reset.
+  // port's pending enqueue and pending decrement has had its slot before the reset. The
+  // switching reset is released only once the line ports are seen in reset, so that the line
+  // sides of all FIFOs have been reset before the core sides leave it.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       hold_state_q <= HOLD_HELD;
@@ -101,7 +107,7 @@ module serval_reset_ctrl (
         default: begin
           if (hold_count_q != 8'd15) begin
             hold_count_q <= hold_count_q + 8'd1;
-          end else if (!core_hold) begin
+          end else if (!core_hold && !port_core) begin
             switch_q <= 1'b1;
             drain_q <= 1'b0;
             core_held_q <= 1'b0;
@@ -118,13 +124,15 @@ module serval_reset_ctrl (
   assign flush_valid = flush_valid_q;
   assign flush_cells = flush_cells_q;
 
-  // Carry the switching reset into the line clock
-  serval_reset_sync u_switch_reset_sync (
+  // Carry the switching reset into the line clock as a synchronized level
+  serval_sync u_switch_sync (
     .clk(line_clk),
-    .rst_n(switch_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(switch_line_rst_n)
+    .rst_n(line_rst_n),
+    .d(switch_q),
+    .q(switch_line)
   );
+
+  assign ingress_line_rst_n = test_mode ? rst_n : switch_line;
 
   // Synchronize the line hold request
   serval_sync u_line_hold_sync (
@@ -151,15 +159,36 @@ module serval_reset_ctrl (
   end
 
   // Reset the line ports while held or while the switching logic is reset
-  always_ff @(posedge line_clk or negedge switch_line_rst_n) begin
-    if (!switch_line_rst_n) begin
+  always_ff @(posedge line_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
       port_q <= 1'b0;
     end else begin
-      port_q <= !line_held_next;
+      port_q <= switch_line & !line_held_next;
     end
   end
 
   assign line_port_rst_n = test_mode ? rst_n : port_q;
+
+  // Carry the line ports' reset into the core clock as a synchronized level
+  serval_sync u_port_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .d(port_q),
+    .q(port_core)
+  );
+
+  // Reset the egress FIFOs' core sides after the rotator has closed the ports
+  // line_held closes the ports in the rotator, so the FIFOs leave the ready state one cycle
+  // after it on a line hold. On a core hold the rotator is already in the switching reset.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      egress_core_q <= 1'b0;
+    end else begin
+      egress_core_q <= port_core & ~line_held;
+    end
+  end
+
+  assign egress_core_rst_n = test_mode ? rst_n : egress_core_q;
 
   // Report the line hold to the core
   serval_sync u_line_held_sync (

@@ -12,7 +12,7 @@ reason = "The register decoder issues only the table selects 0 to 3 (connection,
 
 [[coverage.exclude]]
 module = "serval_reset_ctrl"
-text = ["assign switch_rst_n = test_mode ? rst_n : switch_q;", "assign line_port_rst_n = test_mode ? rst_n : port_q;"]
+text = ["assign switch_rst_n = test_mode ? rst_n : switch_q;", "assign line_port_rst_n = test_mode ? rst_n : port_q;", "assign ingress_line_rst_n = test_mode ? rst_n : switch_line;", "assign egress_core_rst_n = test_mode ? rst_n : egress_core_q;"]
 reason = "test_mode is held low in operation, and its arm only hands rst_n to the flops for scan. The scan shift simulation on the netlist exercises it."
 
 [[coverage.exclude]]

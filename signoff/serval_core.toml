@@ -114,14 +114,8 @@ reason = "The core arms the SPI port only after a two-stage synchronizer has see
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_rx[*].u_fifo.read_pointer_q", "g_rx[*].u_fifo.write_pointer_q", "g_tx[*].u_fifo.read_pointer_q", "g_tx[*].u_fifo.write_pointer_q", "line_hold", "u_regs.acknowledge_q", "u_resets.line_held_q", "u_spi.request_q"]
-reason = "Gray-coded FIFO pointers, the line hold and its answer, and the SPI request and acknowledge toggles each pass a two-stage synchronizer."
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_resets.port_q", "u_resets.switch_q", "u_resets.u_line_reset_sync.stage2_q"]
-reason = "Each FIFO side is reset from its own domain and held by the other side's reset through a reset synchronizer."
+from = ["g_rx[*].u_fifo.read_pointer_q", "g_rx[*].u_fifo.write_pointer_q", "g_tx[*].u_fifo.read_pointer_q", "g_tx[*].u_fifo.write_pointer_q", "g_rx[*].u_port.runt_toggle_q", "line_hold", "u_regs.acknowledge_q", "u_resets.line_held_q", "u_resets.port_q", "u_resets.switch_q", "u_spi.request_q"]
+reason = "Gray-coded FIFO pointers, the ingress ports' runt toggles, the line hold and its answer, the switching reset and the line ports' reset levels, and the SPI request and acknowledge toggles each pass a two-stage synchronizer. Each FIFO side is reset from its own domain only, by a level that holds the other side's reset after such a synchronizer."
 
 [[crossing]]
 scheme = "reset"
