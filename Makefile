@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all lint bench latency xcheck function early-core early-chip floorplan-check ci signoff signoff-core signoff-chip release
+.PHONY: all lint bench latency xcheck xcheck-bad function early-core early-chip floorplan-check ci signoff signoff-core signoff-chip release
 
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
@@ -42,6 +42,10 @@ latency:
 # Check that no control output is unknown after reset
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
+
+# Show that the four-state check fails on RTL with a lost reset
+xcheck-bad:
+	bash tests/xcheck/bad.sh
 
 # Sign-off function checks on both levels
 function:

@@ -18,9 +18,9 @@ CHECK_SDC_FILES ?= $(wildcard constraints/*.sdc)
 OPENROAD ?= openroad
 
 CHECKS := check-utilization check-line-clock check-power-pads check-flat-timing check-min-area check-signal-layers \
-  latency latency-netlist
+  latency latency-netlist xcheck bench
 CHECKS_BAD := check-utilization-bad check-line-clock-bad check-clock-slew-bad check-power-pads-bad check-flat-timing-bad \
-  check-flat-timing-unrouted-bad check-min-area-bad check-signal-layers-bad latency-bad
+  check-flat-timing-unrouted-bad check-min-area-bad check-signal-layers-bad latency-bad xcheck-bad
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS_CHIP_SDC := constraints/serval_chip.common.sdc constraints/serval_chip.func.sdc constraints/serval_chip.shift.sdc \
   constraints/serval_func_crossings.sdc constraints/serval_shift_crossings.sdc
@@ -35,7 +35,7 @@ checks_stamp = @mkdir -p $(dir $@) && \
 # Keep a failed check's report beside the target, so that the next run repeats the check
 checks_keep_failed = { mv -f $@ $(@:.rpt=.failed.rpt) 2>/dev/null; exit 1; }
 
-.PHONY: own-checks own-checks-bad checks-stamp-force $(filter-out latency,$(CHECKS)) $(CHECKS_BAD)
+.PHONY: own-checks own-checks-bad checks-stamp-force $(filter-out latency xcheck bench,$(CHECKS)) $(CHECKS_BAD)
 
 checks-stamp-force:
 
