@@ -4,9 +4,11 @@ Serval-CSW testbench
 The chip testbench drives the pins of ``serval_chip`` and checks everything that leaves them
 against a cell-level reference model. It is written from the interface specification alone and
 never looks inside the design, so the core partition is tested where it stands as
-``dut.u_core``. The top module is ``serval_tb`` in ``tb/serval_tb.sv``. The second SPI device on
-the shared bus is ``serval_spi_peer`` in ``tb/serval_spi_peer.sv``, and the model is the package
-``serval_model`` in ``model/serval_model.sv``.
+``dut.u_core``. Only ``tests/run_bench.sh`` adds the reset checks of
+``tb/serval_reset_checks.sv``, which are bound into the core (see Reset checks). The top module
+is ``serval_tb`` in ``tb/serval_tb.sv``. The second SPI device on the shared bus is
+``serval_spi_peer`` in ``tb/serval_spi_peer.sv``, and the model is the package ``serval_model``
+in ``model/serval_model.sv``.
 
 Running the bench
 -----------------
@@ -20,7 +22,8 @@ time and ends with ``N passed, M failed``. Arguments select runs by part of thei
 
 A run ends with ``BENCH PASS`` when no check failed, and otherwise with ``BENCH FAIL`` after a
 summary of the errors by kind. The first three errors of each kind are printed in full. Every run
-has a watchdog (4 ms of simulated time, 6 ms for the resets run and 8 ms for the multicast run),
+has a watchdog (4 ms of simulated time, 6 ms for the drops and resets runs and 8 ms for the
+multicast run),
 and a run stops early after 300 errors. A second watchdog ends a run that has completed no line
 command, SPI frame or checkpoint for 400 us of simulated time, so that a stalled run fails with a
 message in a few seconds, well inside the CPU time that sign-off gives a run. ``+seed=N`` seeds the
@@ -140,7 +143,8 @@ Runs
        with a limit of 5, eight cells per line cell on it, buffer exhaustion from 190 line cells
        of 8 cells into two ports, the flush of the full buffer by a core hold and held cells.
        ``irq`` follows ``IRQ_STATUS`` with ``IRQ_MASK`` set to each bit and to 0. The
-       staged-entry case (see below) follows the first checkpoint.
+       staged-entry case (see below) follows the first checkpoint, and the runt-burst case (see
+       below) ends the run.
      - R1
    * - ``+test=spi``
      - Reset values, unlisted addresses, read-only registers, ``IRQ_STATUS`` write one to clear,
@@ -182,15 +186,15 @@ Runs
        position of the ingress FIFO pointers.
      -
 
-The runs simulate about 19.4 ms together. On the RTL they take about 35 s of wall time in all on
-a build machine shared with other jobs (load 13 to 19 on 15 cores), within the 40 s that sign-off
-allows. The ``resets`` run takes longest (about 8 s) because it simulates 4 ms, most of it SPI
-frames that program the table again after each ``rst_n``.
+The runs simulate about 21.6 ms together. On the RTL they take about 30 s of wall time in all on
+a build machine shared with other jobs (load about 5 on 15 cores), within the 40 s that sign-off
+allows. The ``drops`` and ``resets`` runs take longest (about 6 and 5 s) because they simulate 4 ms
+each, most of it SPI frames that read counters and program the table again after each ``rst_n``.
 
 Directed cases
 ~~~~~~~~~~~~~~
 
-Four directed cases run inside other runs.
+Five directed cases run inside other runs.
 
 The edge-group case ends the ``workload`` run. Connections 0 to 15 and 224 to 255 are written
 again as unicast, entry number i of the list going to port i mod 8. Only word 1 of each entry is
@@ -221,6 +225,15 @@ consecutive in the cyclic order 0 to 7. Decisions in another order (such as 0, 5
 cell did. It prints how many cells put 1 to 8 ports on the earlier boundary and the range of the
 time from the last nibble of a cell to the launch of its first copy.
 
+The runt-burst case ends the ``drops`` run, once at the nominal clocks and once with ``line_clk``
+at 240/128 of the ``core_clk`` period. Connections 1 to 8 are valid, one per ingress port, each to
+another egress port, and every label has bit 20 set, so a cell is not idle from its first nibble.
+All eight ports send k cells of L nibbles in a row, each cut by the next ``rx_sync``, and then a
+whole cell, for every k of 1, 2, 3, 5 and 8 and every L of 1 to 8, 16, 17 and 40. After each
+burst ``DROP_RUNT`` must have risen by exactly 8k. Over the 55 bursts every ``RX_DROPS`` must rise
+by 209 and every ``RX_CELLS`` by 55, ``DROP_RUNT`` by 1,672, and every whole cell must leave on
+its egress port.
+
 The staged-entry case follows the first checkpoint of the ``drops`` run. Ingress port 0 sends a
 cell on entry 5, which has never been written, and port 1 a cell on entry 6 (port 4) in every
 line cell. Word 0 of entry 5 is written, and word 1 (valid, port 5, limit 8) 1.5 line cells after
@@ -233,6 +246,24 @@ word 1 write, and every copy on port 6 must carry it. After six idle line cells,
 has emptied, its cells must leave on port 6 alone with the new label. The case fails if no cell
 of entry 5 arrived between its two writes, no old copy of entry 6 started between its two
 writes, or a step sent nothing.
+
+Reset checks
+------------
+
+``tests/run_bench.sh`` (``make bench``, part of ``make signoff``'s own checks) binds
+``serval_reset_checks`` into ``serval_core`` in every run. Sign-off's bench group does not, because
+its bench may not reach inside the design. The checks stop the run with an error when one fails.
+
+- An egress FIFO's core side (``tx_fifo_ready``) may leave the ready state only after the egress
+  rotator has seen ``line_held`` high at a ``core_clk`` edge, or while the rotator is in the
+  switching reset. A line hold must therefore close the port through the synchronized
+  ``line_held`` before the FIFO's reset reaches a running core register.
+- Each FIFO side's reset (the ingress line side, the ingress core side, the egress core side and
+  the egress line side) may change only at a rising edge of its own clock while ``rst_n`` is high.
+  The line clock is offset from the core clock by 0.3 ns, so a reset launched from the other
+  domain changes between the edges and is found.
+
+Each run prints how many ready falls the first check judged.
 
 Readings of the specification
 -----------------------------

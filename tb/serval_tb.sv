@@ -1301,6 +1301,12 @@ module serval_tb;
     traffic(1);
     stop_traffic();
     checkpoint("drops: masked interrupt", 1);
+
+    // runt bursts at the nominal clocks and with a line cell of 240 core cycles
+    run_runts("drops: runt bursts");
+    line_period = 240.0 * core_period / 128.0;
+    model.line_period = line_period;
+    run_runts("drops: runt bursts at 240/128");
   endtask
 
   // Word 0 of an entry is staged until word 1 is written. Entry 5 has never been written, so its
@@ -1780,6 +1786,140 @@ module serval_tb;
     checkpoint("sync", 1);
   endtask
 
+  // Bursts of short cells on every port, each cut by the next rx_sync and followed by a whole cell
+  localparam int RUNT_BURSTS[5] = '{1, 2, 3, 5, 8};
+  localparam int RUNT_LENGTHS[11] = '{1, 2, 3, 4, 5, 6, 7, 8, 16, 17, 40};
+  localparam logic [14:0] ADDR_DROP_RUNT = 15'h000B;
+
+  // Set label bit 20 so that every cell is non-idle from its first nibble
+  function automatic void plan_runt_labels();
+    for (int p = 0; p < PORTS; p++) plan_label[p] = label_for(1 + p) | 24'h10_0000;
+  endfunction
+
+  task automatic read_port_drops(ref logic [31:0] drops[PORTS]);
+    for (int p = 0; p < PORTS; p++) spi_read(15'h0018 + 15'(p), drops[p]);
+  endtask
+
+  // Every burst must raise DROP_RUNT by exactly 8k, whatever L, at the line_period set
+  task automatic run_runts(string where);
+    logic [7:0]  egress_map[PORTS];
+    logic [31:0] runts_start;
+    logic [31:0] runts_before;
+    logic [31:0] runts_now;
+    logic [31:0] drops_start[PORTS];
+    logic [31:0] drops_now[PORTS];
+    logic [31:0] cells_start[PORTS];
+    logic [31:0] cells_now[PORTS];
+    logic [31:0] free;
+    logic [7:0]  ports[int unsigned];
+    int unsigned whole_ids[$];
+    int          expected_runts;
+    int          bursts;
+    int          matched;
+    int          sent;
+    bit          totals_ok;
+    string       text;
+
+    $display("[%0t] %s: line_clk period %.3f ns, core_clk period %.3f ns", $realtime, where, line_period, core_period);
+    bring_up(0);
+
+    // connections 1 to 8, one per ingress port, each to another egress port
+    for (int p = 0; p < PORTS; p++) begin
+      egress_map[p] = 8'(1 << (PORTS - 1 - p));
+      conn_write(1 + p, egress_map[p]);
+    end
+    spi_read(ADDR_DROP_RUNT, runts_start);
+    read_port_drops(drops_start);
+    for (int p = 0; p < PORTS; p++) spi_read(15'h0010 + 15'(p), cells_start[p]);
+    runts_before = runts_start;
+    copy_log.delete();
+    copy_log_on = 1;
+    expected_runts = 0;
+    bursts = 0;
+    matched = 0;
+
+    foreach (RUNT_BURSTS[i])
+      foreach (RUNT_LENGTHS[j]) begin
+        int          count;
+        int          length;
+        int unsigned first_runt;
+        count = RUNT_BURSTS[i];
+        length = RUNT_LENGTHS[j];
+
+        // send the runts back to back, then the whole cell, then read DROP_RUNT
+        // The read samples the counter 2.4 us after the whole cell, well after every runt of the
+        // burst has been counted.
+        first_runt = next_id;
+        for (int n = 0; n < count; n++) begin
+          plan_runt_labels();
+          send_line_cell(length);
+        end
+        plan_runt_labels();
+        for (int p = 0; p < PORTS; p++) whole_ids.push_back(next_id + p);
+        send_line_cell();
+        spi_read(ADDR_DROP_RUNT, runts_now);
+
+        // check that rx_sync came every L line cycles
+        for (int unsigned id = first_runt; id < next_id; id++) begin
+          int n;
+          n = int'(id - first_runt) / PORTS;
+          if (model.cells[id].start_cycle != model.cells[first_runt].start_cycle + n * length
+              || model.cells[id].nibbles != ((n < count) ? length : CELL_NIBBLES))
+            fail($sformatf("%s: k=%0d L=%0d: cell %0d of the burst started %0d line cycles after the first with %0d nibbles, expected %0d and %0d",
+                           where, count, length, n, model.cells[id].start_cycle - model.cells[first_runt].start_cycle, model.cells[id].nibbles,
+                           n * length, (n < count) ? length : CELL_NIBBLES));
+        end
+
+        // compare the rise with the burst
+        bursts++;
+        expected_runts += PORTS * count;
+        if (runts_now - runts_before != 32'(PORTS * count))
+          fail($sformatf("%s: k=%0d L=%0d: DROP_RUNT rose by %0d, expected %0d", where, count, length, runts_now - runts_before, PORTS * count));
+        else
+          matched++;
+        $display("[%0t] %s: k %0d, L %2d: DROP_RUNT +%0d of %0d", $realtime, where, count, length, runts_now - runts_before, PORTS * count);
+        runts_before = runts_now;
+      end
+
+    // drain, reconcile every counter with the model and check FREE_BUFFERS
+    checkpoint(where, 1);
+    copy_log_on = 0;
+
+    // every whole cell must have left on its egress port
+    logged_ports(ports);
+    sent = 0;
+    foreach (whole_ids[n]) begin
+      int unsigned id;
+      id = whole_ids[n];
+      if (model.cells.exists(id) && ports.exists(id) && ports[id] == egress_map[model.cells[id].port]) sent++;
+    end
+    if (sent != whole_ids.size())
+      fail($sformatf("%s: %0d of the %0d whole cells left on their egress ports", where, sent, whole_ids.size()));
+    copy_log.delete();
+
+    // totals over the run
+    spi_read(ADDR_DROP_RUNT, runts_now);
+    read_port_drops(drops_now);
+    for (int p = 0; p < PORTS; p++) spi_read(15'h0010 + 15'(p), cells_now[p]);
+    spi_read(ADDR_FREE_BUFFERS, free);
+    totals_ok = (runts_now - runts_start == 32'(expected_runts));
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      text = {text, $sformatf(" +%0d", drops_now[p] - drops_start[p])};
+      if (drops_now[p] - drops_start[p] != 32'(expected_runts / PORTS)) totals_ok = 0;
+    end
+    $display("[%0t] %s: totals DROP_RUNT +%0d of %0d, RX_DROPS%s of %0d each, %0d of %0d whole cells sent, FREE_BUFFERS %0d",
+             $realtime, where, runts_now - runts_start, expected_runts, text, expected_runts / PORTS, sent, whole_ids.size(), free);
+    if (!totals_ok)
+      fail($sformatf("%s: over %0d bursts DROP_RUNT rose by %0d and RX_DROPS[0..7] by%s, expected %0d and +%0d each",
+                     where, bursts, runts_now - runts_start, text, expected_runts, expected_runts / PORTS));
+    for (int p = 0; p < PORTS; p++)
+      if (cells_now[p] - cells_start[p] != 32'(bursts))
+        fail($sformatf("%s: RX_CELLS[%0d] rose by %0d over %0d bursts, expected one whole cell per burst", where, p, cells_now[p] - cells_start[p], bursts));
+    $display("[%0t] %s: %0d of %0d bursts matched, %0d runts missing from DROP_RUNT",
+             $realtime, where, matched, bursts, expected_runts - int'(runts_now - runts_start));
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Run control
 
@@ -1832,7 +1972,7 @@ module serval_tb;
       end
     join_none
 
-    watchdog_ns = (test_name == "multicast") ? 8.0e6 : (test_name == "resets") ? 6.0e6 : 4.0e6;
+    watchdog_ns = (test_name == "multicast") ? 8.0e6 : (test_name inside {"resets", "drops"}) ? 6.0e6 : 4.0e6;
     fork
       begin
         #(watchdog_ns);

@@ -30,7 +30,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --build-jobs 4 --threads 1 -Mdir "$build/obj" -o serval_tb \
   --top-module serval_tb +define+FUNCTIONAL \
   "${rtl[@]}" \
-  model/serval_model.sv tb/serval_spi_peer.sv tb/serval_tb.sv \
+  model/serval_model.sv tb/serval_spi_peer.sv tb/serval_reset_checks.sv tb/serval_tb.sv \
   "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
   "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
