@@ -477,7 +477,9 @@ started is not sent. Once the last started copy has left ``tx_data``, at most th
 the write, the switching logic is reset and ``STATUS.CORE_HELD`` reads 1. The
 accepted cells still in the buffer are discarded then and counted in ``FLUSHED``, and a cell
 being received then is a runt. A cell of which 32 nibbles or fewer had arrived then may instead be
-discarded without being counted. While the switching logic is held in reset, which is also the state
+discarded without being counted. The ingress ports stop up to four ``line_clk`` cycles after the
+switching reset, so a cell cut short inside its first 16 nibbles in that time still counts as a
+runt. While the switching logic is held in reset, which is also the state
 after ``rst_n``, the ingress ports accept nothing and count nothing, and egress ports send idle
 cells. A hold whose write has reached the core always runs to the switching reset, even if
 ``CORE_HOLD`` is cleared first, and is then released. When ``CORE_HOLD`` is cleared, the queues are
