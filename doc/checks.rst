@@ -3,7 +3,9 @@ Project checks
 
 Sign-off judges most of the specification's targets. A few it does not measure: the core's
 utilization, the line-clock insertion at the port registers, the supply pads' DC current, flat
-timing across the chip and the core, the chip's signal layers, and the bank latency. One more, the
+timing across the chip and the core, the chip's signal layers, and the bank latency. The requirements also ask for a short four-state
+simulation in which no control output is unknown after reset, and the project's bench carries
+reset crossing checks that sign-off's bench may not. One more, the
 minimum metal area of the chip's GDS, stands in for a sign-off item that marks shapes the layout
 does not hold. The project checks these with short scripts of its own under ``checks/``, driven by
 ``checks/checks.mk``. Each check prints its figures as it runs, writes a report under
@@ -89,6 +91,18 @@ Checks and bars
        behavioural models. The probes are the same SRAM pins and registers as in the RTL, found
        by name in the netlist by ``tests/latency/netlist_probes.py``
      - As ``latency``
+   * - ``xcheck``
+     - Four-state simulation of the chip's RTL in Icarus (``tests/xcheck/run_xcheck.sh``):
+       ``rst_n`` asserted with an edge, cells on every label while held and after ``CORE_HOLD`` is
+       cleared with no entry written, and SPI frames. ``tx_sync``, ``tx_data`` and ``irq`` are
+       sampled on every falling edge of their clock and ``spi_miso`` before every rising edge of
+       ``spi_sclk`` from the release on. ``DROP_INVALID`` must read 256 and ``IRQ_STATUS`` 1
+     - No control output unknown after reset (requirements, Verification and sign-off)
+   * - ``bench``
+     - The twelve runs of the chip testbench on the RTL (``tests/run_bench.sh``) with the reset
+       checks of ``tb/serval_reset_checks.sv`` bound into the core (Serval-CSW testbench, section
+       Reset checks)
+     - Every run ends with ``BENCH PASS`` and no check fails
 
 The output pads drive the board's 6 pF, beyond their own ``max_capacitance``. The chip's sign-off
 configuration holds those pad pins to their delay tables' range, which reach 15 pF, so
@@ -153,6 +167,8 @@ Target                         Bad input
                                ``checks/raise_wire.tcl`` (the first such segment in net name order)
 ``latency-bad``                The RTL with every bank write delayed by two cycles at the bank's
                                inputs, which must fail on a write latency of 6 cycles
+``xcheck-bad``                 The RTL with the reset of the egress line timer's counter removed,
+                               which must report ``tx_sync`` unknown
 =============================  ===================================================================
 
 Results
