@@ -181,9 +181,8 @@ Runs
      - Idle cells and noise on ``rx_data`` while waiting for ``rx_sync``, gaps between cells, a
        missing ``rx_sync`` (the cell is ignored), and an early ``rx_sync`` on every port at
        nibbles 1, 5, 6, 7, 16, 64, 100 and 127. Then 40 back-to-back runts of 8 nibbles, every
-       fifth of 9, on every port, each of which must count as a runt. Their chunks follow each
-       other faster than the core collects them, at every phase against its frame and every
-       position of the ingress FIFO pointers.
+       fifth of 9, on every port, each of which must count as a runt. They follow each other
+       faster than the core takes chunk 0s, at every phase against its frame.
      -
 
 The runs simulate about 21.6 ms together. On the RTL they take about 30 s of wall time in all on
