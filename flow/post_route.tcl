@@ -122,6 +122,42 @@ set_mode func
 repair_design -slew_margin 10 -cap_margin 10
 puts "$stage: [protect_port_paths 1] nets between ports kept free of hold delay"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Give each endpoint that hold repair left within its margin a delay cell of its own before the pin
+# repair_timing adds nothing on a net whose driver also loads a scan input and another FIFO row: in
+# run clean-10, g_rx[1].u_fifo.g_row[1].row_q[3]/D stayed 0.083 ns short at the fast corner after
+# both passes. Only endpoints with setup slack to spare at every corner get the cell.
+proc delay_hold_endpoints {scenes stage cell margin setup_floor} {
+  set pins [dict create]
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay min -corner $scene -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port] || [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $pins] {
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < $setup_floor} {
+      puts "$stage: hold endpoint $name left alone, setup slack $setup ns"
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    if {[catch {insert_buffer -buffer_cell $cell -net $net -load_pins [list $name] \
+                  -buffer_name ${stage}_hold_delay_$count -net_name ${stage}_hold_delay_net_$count} message]} {
+      puts "$stage: hold endpoint $name left alone, $message"
+      continue
+    }
+    puts "$stage: $cell before $name, setup slack $setup ns"
+    incr count
+  }
+  return $count
+}
+puts "$stage: [delay_hold_endpoints $scenes $stage sg13g2_dlygate4sd3_1 $::env(HOLD_MARGIN) 2.0] hold endpoints given a delay cell"
 protect_port_paths 0
 puts "$stage: repair took [expr {[clock seconds] - $start}] s"
 
