@@ -17,13 +17,13 @@ serval_core,bench_cell_cycles,240
 serval_core,cell_area_um2,1.64771e+06
 serval_core,core_area_um2,7.60667e+06
 serval_core,die_area_um2,7.72528e+06
-serval_core,excepted_endpoints,20289
+serval_core,excepted_endpoints,20269
 serval_core,exceptions,20
-serval_core,hold_slack_ns,-0.040194
+serval_core,hold_slack_ns,0.050564
 serval_core,max_delays_ns,128.82
 serval_core,period_ns,10
 serval_core,power_mw,74.1369
-serval_core,setup_slack_ns,0.404922
-serval_core,synth_cells,48309
+serval_core,setup_slack_ns,0.418328
+serval_core,synth_cells,49601
 serval_core,timed_endpoints,69875
-serval_core,wire_length_um,7.14997e+06
+serval_core,wire_length_um,7.3355e+06
