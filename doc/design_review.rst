@@ -1,20 +1,19 @@
 Design review
 =============
 
-The architecture plan was reviewed against the requirements before design work began. Each
-finding below was shown by a concrete case, fixed in the specification, and is covered by the
-testbench run, own check or sign-off item named in its last column. Runs are those of the
-testbench (Serval-CSW testbench plan). The final run that covers every row is clean-8, the run of
-record of release 1.0 (commit ffe6852, the flow and design of 582aa31; Runs, section clean-8),
-with the chip's sign-off run made again on its build (Runs, section chip-9, SIGNOFF PASS at the
-chip with the same figures). clean-8 repeated clean-7 (Runs, section clean-7) figure for figure: every testbench run passes on the RTL (sign-off's bench
-group at both levels) and on the final netlists of the partition and the chip (the gatesim group,
-24 of 24 items at each level). Before the SPI frame reset of commit 03c52e9, 2 of 24 passed at the
-chip, because from one random start the frame reset had no falling edge in simulation. The own
-checks named in the last column passed in clean-7 and clean-8; ``make xcheck``, which is not part of ``make
-signoff``, passed on the RTL of commit 8b134ca. A second reading of the plan gave cases S1 to S4. The fix of S1
-changed the queue manager to per-port list positions, and the changed design was reviewed again in
-the same way (A1 to A9).
+The architecture plan was reviewed against the requirements before design work began. Each finding
+below was shown by a concrete case, fixed in the specification, and is covered by the testbench run,
+own check or sign-off item named in its last column. Runs are those of the testbench (Serval-CSW
+testbench plan). The final run that covers every row for release 1.0 is clean-8 (commit ffe6852, the
+flow and design of 582aa31; Runs, section clean-8), with the chip's sign-off run made again on its
+build (Runs, section chip-9, SIGNOFF PASS at the chip with the same figures): every testbench run
+passes on the RTL (sign-off's bench group at both levels) and on the final netlists of the partition
+and the chip (the gatesim group, 24 of 24 items at each level). For the RTL of commit 746e90b,
+clean-10's partition run passed the bench and gatesim groups and ``make bench`` passed with its
+reset checks (Runs, sections runts-resets and clean-10). ``make xcheck`` and ``make bench`` run in
+``make signoff``'s own checks from commit 0e1e913. A second reading of the plan gave cases S1 to S4.
+The fix of S1 changed the queue manager to per-port list positions, and the changed design was
+reviewed again in the same way (A1 to A9).
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +86,10 @@ the same way (A1 to A9).
        reset from its own domain and held by the other's synchronized reset; no credit to a port
        whose line side is held
      - runs ``holds`` and ``resets``: each hold at 16 of the 128 nibble positions, alone and
-       together, only whole or idle cells on ``tx_data``, every cell delivered or counted
+       together, only whole or idle cells on ``tx_data``, every cell delivered or counted. The
+       reset checks of ``make bench`` in every run: each FIFO side's reset changes only at an
+       edge of its own clock, and an egress FIFO leaves the ready state only after ``line_held``
+       has closed its port
    * - R9
      - With pin timing at the slow corner the earliest ``rx_data`` edge reaches its flop at about
        2.2 ns while the clock arrives at up to 3.7 ns, so hold fails by about 1.4 ns on every

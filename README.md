@@ -11,61 +11,80 @@ logic and the 12 SRAMs.
 <img src="doc/images/chip.png" width="320" alt="serval_chip, routed and filled">
 
 *The chip (3,529 x 3,535 um): pad ring, bond pads and core ring around the partition. Made by
-`flow/chip_picture.tcl` in run clean-8 (commit ffe6852; the same picture as clean-7's). The routed
+`flow/chip_picture.tcl` in run clean-10, byte for byte the picture of release 1.0. The routed
 partition is pictured below, the pad list is in doc/pads.rst and the bond diagram in
 doc/images/bond_diagram.png.*
 
 ## Targets and results
 
-Figures come from run clean-8 (runs/index.rst), `make signoff` on a clean checkout of commit
-ffe6852, started at 20:24 on an idle machine, and the chip's verdict from run chip-9, the chip's
-sign-off run again on clean-8's build. It built both levels from the RTL to GDS, ran
-`signoff run` in full on the partition and then on the chip, and ran the own checks and the scan
-shift check. Every figure below equals clean-7's, the run before it: the partition's databases
-and netlist came out with the same MD5 sums.
+This commit's design is release 1.0's with two mends to the RTL (commit 746e90b). A cell cut short
+inside chunk 0 is counted at its ingress port, so every runt reaches `RX_DROPS` and `DROP_RUNT` at
+any `rx_sync` spacing. Each FIFO side is reset only by a level of its own clock domain, so an
+egress FIFO's core side leaves the ready state only after `line_held` has closed its port. `make
+signoff` also runs the four-state check and the project's bench with its reset checks (commit
+0e1e913), and the post-route passes give a delay cell to each hold endpoint that repair leaves
+within its margin (commit 7078e25).
 
-Both levels are **signed off** on clean-8's build. The partition's run in clean-8 said **SIGNOFF
-PASS serval_core**. The chip's run in clean-8 passed all 29 groups of the design but failed its
-levels check on a stale row of `signoff/pending`, which commit af48d8f removed; the chip's whole
-run again on the same build, in a checkout of commit cef45f8 (run chip-9), said **SIGNOFF PASS
-serval_chip** with every figure of the design unchanged. One `make signoff` from a clean checkout that gives
-both verdicts in one run has not yet been made: clean-9, started for that, was stopped when the
-machine ran the core flow about 1.8 times slower than in clean-8.
+**This design is not signed off.** Run clean-10, `make signoff` of commit 0e1e913 on a clean
+checkout, built both levels from the RTL (runs/index.rst, clean-10):
+
+- The partition's sign-off run said **SIGNOFF FAIL serval_core**: 26 groups passed, slack failed
+  on one hold endpoint at the fast corner (-0.036 ns in both modes, from `g_rx[1].u_port.nibble_q[3]`
+  to a row of its ingress FIFO), record failed on three figures that the mends moved, and mutants
+  stayed open.
+- The hold miss is mended in the flow by commit 7078e25. On clean-10's routed database, the
+  post-route passes and the finish made again with it (run hold-10) passed sign-off's slack check,
+  39 of 39 items, with setup +0.418 ns and hold +0.051 ns. runs/signoff.csv holds the new figures
+  (commit 6383cf1).
+- Mutants: 25 of 30 caught, one below the bar, and `signoff/pending` lists the item, so the
+  partition can be at best **SIGNOFF OPEN**. The new survivor, bit 0 of port 6's ingress
+  read-pointer synchronizer stuck at 0, changes only a write into an ingress FIFO that already
+  holds an entry. The mended port writes at most one chunk per 16 line cycles and the core takes
+  each within about 10, so no input within the interface reaches it.
+- The chip's sign-off run on clean-10's build was still running when these notes were written.
+
+Figures below come from clean-10's partition run where it has them, from hold-10 for the
+partition's timing, and from release 1.0's runs (clean-8 and chip-9) for the chip and the own
+checks, which clean-10 has not yet reached.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-8, bench |
+| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-10, bench |
+| Every runt counted | `DROP_RUNT` up by 8k per burst of k runts on 8 ports, any length | 1,672 of 1,672 over 55 bursts, nominal and 240/128 clocks | `make bench`, run `drops` |
 | Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-8, `make latency`, `make latency-netlist` |
-| Size | about 31,000 cells, at most 62,000 | 38,374 logic cells, 49,256 with buffers and ties | clean-8, size |
-| Utilization | 52% | 53.92% of the core rows of the frozen outline | clean-8, placement |
-| Core setup at 100 MHz, slow corner | no negative slack | +0.286 ns | clean-8, slack |
-| Core hold, every corner | no negative slack | +0.100 ns slow, +0.105 ns typical, +0.037 ns fast, both modes | clean-8, slack |
-| Clock-pin slew | 150 ps at typical | 96.5 ps | clean-8, clocks |
-| Slew, capacitance | the kit's limits | no pin over at any corner | clean-8, electrical |
-| Antennas | the kit's ratios | no net over | clean-8, antenna |
+| Size | about 31,000 cells, at most 62,000 | 38,685 logic cells, 49,601 with buffers and ties | clean-10, size |
+| Utilization | 52% | 54.11% of the core rows (sign-off's figure) | clean-10, placement |
+| Core setup at 100 MHz, slow corner | no negative slack | +0.418 ns | hold-10 and clean-10, slack |
+| Core hold, every corner | no negative slack | +0.091 ns slow, +0.149 ns typical, +0.051 ns fast, both modes | hold-10, slack (clean-10: -0.036 ns fast) |
+| Clock-pin slew | 150 ps at typical | 88.5 ps | clean-10, clocks |
+| Slew, capacitance | the kit's limits | no pin over at any corner | clean-10 and hold-10, electrical |
+| Antennas | the kit's ratios | no net over | clean-10, antenna |
 | Flat timing across both levels | no negative slack | setup +0.070 ns, hold +0.056 ns slow and +0.011 ns fast | clean-8, `make check-flat-timing` |
 | Line-clock insertion | at most 3.5 ns at the slow corner | 2.883 to 3.333 ns from the pad | clean-8, `make check-line-clock` |
 | Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-8, `make scan-sim` |
-| Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-8, gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% after 7 listed exclusions | clean-8, coverage |
-| Mutants | 85% of 30 | 26 of 30 at the partition and 26 of 30 at the chip (86.7%) | clean-8, mutants |
-| Static IR drop | 2% partition, 1% chip | 0.356% partition, 0.655% chip | clean-8, ir |
+| No unknown control output after reset | none | none (`tx_sync`, `tx_data`, `irq`, `spi_miso`) | `make xcheck` on 746e90b |
+| Gate-level runs | every bench run on both netlists | partition 24 of 24 | clean-10, gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% after 9 listed exclusions | clean-10, coverage |
+| Mutants | 85% of 30 | 25 of 30 at the partition (83.3%, open) | clean-10, mutants |
+| Static IR drop | 2% partition, 1% chip | 0.176% partition | clean-10, ir |
 | Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.15 mW) | clean-8, `make check-power-pads` |
-| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip drc (with density) and lvs clean | clean-8 |
-| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-8, goals |
-| Chip timing by the partition's views | no negative slack | setup +1.578 ns, hold +0.452 ns, every corner and mode | clean-8, chip slack |
-| Power | | 74.15 mW partition, 81.23 mW chip with pads | clean-8, power |
-| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (29 passed); chip **SIGNOFF PASS** (30 passed) on the same build | clean-8; chip-9 |
+| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean | clean-10 |
+| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-10, goals |
+| Power | | 74.11 mW partition | clean-10, power |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF FAIL** (slack, record; mutants open); chip not yet judged | clean-10 |
 
 ## Release 1.0
 
 Release 1.0 is the design and flow of commit 582aa31 as checked out at commit cef45f8, with run
-clean-8 as its run of record and run chip-9 for the chip's verdict. clean-8 ran commit ffe6852;
-cef45f8 differs from it only in the removed pending row (af48d8f), a fixed table in
-doc/checks.rst and these notes, and the commits after it change only the README, doc/ and runs/.
-Both levels are **signed off** on clean-8's build: the partition by clean-8's run, the chip by
-chip-9's. The release replaces the candidate of clean-7 (the same flow and figures), whose
-partition failed only its record check on a count that the post-route passes had moved.
+clean-8 as its run of record. Both of its levels are **signed off** on clean-8's build: **SIGNOFF
+PASS serval_core** in clean-8 (29 passed) and **SIGNOFF PASS serval_chip** in chip-9, the chip's
+sign-off run again on that build (30 passed). Its release bars passed at both levels (runs/index.rst,
+release-core-7 and release-chip-9). Its RTL has the two faults that commit 746e90b mends: short
+runts in a row are lost at a full ingress FIFO (1,409 of 1,672 counted in the runt-burst case), and
+a line hold resets an egress FIFO's core side between core clock edges, under the running egress
+rotator. Its `make signoff` does not run the four-state check. The hand-off views of `make
+handoff` and the bank-bus note of doc/floorplan.rst come from release 1.0's builds (clean-8 and
+clean-7).
 
 <img src="doc/images/core_routed.png" width="320" alt="Routed serval_core">
 
@@ -73,62 +92,15 @@ partition failed only its record check on a count that the post-route passes had
 the same MD5: eight banks in two columns about the central street, the rotators and table SRAMs
 across the middle. Made by `flow/picture.tcl`.*
 
-What sign-off passed on the partition in clean-8 (1 h 48 min): every group, **SIGNOFF PASS
-serval_core** (29 passed), among them function (bench, coverage, mutants, gate-level runs),
-equivalence and the rtl check with every replicated register kept, crossings, constraints, slack
-and clocks at every corner and mode, electrical, placement, routing, antennas, power grid and IR
-drop, drc with the kit's extra rules (6,440 s), lvs and record.
-
-What sign-off passed on the chip in clean-8 (alone after the partition's run, 2 h 49 min): 29
-groups, among them slack and electrical (timed by the partition's Liberty views; setup +1.578 ns,
-hold +0.452 ns), drc with the density rules (10,129 s), lvs (25 of 25), gate-level runs (24 of
-24), mutants (26 of 30), coverage, power (81.23 mW with pads), IR drop (0.655%) and record. Its
-levels check passed the partition's item (the partition's PASS on the same GDS and RTL) and
-failed on the row that `signoff/pending` still held for it: sign-off fails a pending row under
-which nothing fails. That row was the project's miss; commit af48d8f removed it. In chip-9 the
-chip's whole sign-off run on clean-8's build, in a checkout of cef45f8 with nothing beside it,
-said **SIGNOFF PASS serval_chip** (30 passed, 3 h 6 min): the same inputs by their SHA-256 sums,
-every figure but the bench's simulation time equal to clean-8's, and the levels check passed on
-the partition's PASS.
-
-Open for release 1.0:
-
-- One `make signoff` from a clean checkout that gives SIGNOFF PASS at both levels in one run. The
-  two verdicts stand on one build but from two runs (clean-8 and chip-9). clean-9, a `make
-  signoff` of cef45f8, was stopped after an hour, at the global route, with every database so far
-  equal to clean-8's, because the machine ran it about 1.8 times slower than clean-8 and it could
-  not have ended within the session.
-- None at the chip's release bars: on clean-8's build they said **SIGNOFF PASS serval_chip** (30
-  passed; runs/index.rst, release-chip-9). The partition's passed on clean-7's build, whose
-  partition clean-8 repeated: `signoff run --release` gave **SIGNOFF PASS serval_core** (29
-  passed); at a release, sign-off leaves out the kit's extra drc rules, which the ordinary runs
-  passed on the same GDS (runs/index.rst, release-core-7).
-- `make signoff` within six hours: clean-8 took 6 h 50 min to the end of the scan shift check
-  (core flow 1 h 54 min, partition sign-off 1 h 48 min, chip sign-off 2 h 49 min, own checks
-  and the scan shift check after them). The chip's sign-off process alone held up to 43.7 GB of
-  the machine's 47 GB, so it can share the machine with nothing, and its drc (about an hour of
-  sign-off's own preparation, then the density deck on one thread) is its critical path. The same
-  chip run took 3 h 6 min in chip-9, and clean-9's first stages ran 1.7 to 1.9 times slower than
-  clean-8's on the same machine, so the machine's own speed moves these times as much as the work.
-
-The hand-off views of both levels (`make handoff`) come from clean-8's build, made after its
-sign-off runs; the bank-bus note of doc/floorplan.rst comes from clean-7's routed partition, whose
-database clean-8 repeated with the same MD5. The farthest bank's bus (bank 1, mean route
-2,430 um) has +1.876 ns of setup and +0.064 ns of hold slack, and no bank-bus figure is negative.
-
-Since clean-6, commit 582aa31 added the repair after the ECO's last route (`flow/post_route.tcl`,
-`make core-post-route`): two passes that each read an extraction from a session of their own,
-buffer SRAM outputs with a far load, repair slew, capacitance and hold, and route only the nets
-they change. `make signoff` runs the chip's sign-off after the partition's, and detailed routing
-runs on 14 threads. `make release` runs the release bars (`signoff run --release`) at the
-partition and then at the chip, each in its own folder.
-
 ## RTL freeze
 
 The RTL was frozen at commit e3c8018. Every later change to `rtl/` names the report or failing
 test that requires it: commit 03c52e9 changed the SPI frame reset (chip gatesim failed 22 of 24
 items from one random start), and commit 2fdc1c8 keeps the registers that the RTL replicates from
-merging in synthesis (the rtl check failed on 5,315 registers, 84 resets and 72 mask inputs). The
+merging in synthesis (the rtl check failed on 5,315 registers, 84 resets and 72 mask inputs).
+Commit 746e90b counts every runt at its port and resets each FIFO side from its own domain (the
+runt-burst case of the bench counted 1,409 of 1,672 runts, and the bench's reset checks fired on
+every line hold). The
 outlines, which both levels' limits now hold as goals: die 3,529 x 3,535 um (12.475 mm2),
 partition 2,776.80 x 2,782.08 um (7.725 mm2), partition rows 2,756.64 x 2,759.40 um (7.607 mm2).
 doc/plan.rst gives them with the runs that set them.
@@ -136,35 +108,37 @@ doc/plan.rst gives them with the runs that set them.
 ## What is closed and what is open
 
 Closed: the specification, interface and review table, the Murphi models, the reference model and
-testbench (12 runs, 100% line and branch coverage, mutants over the bar at both levels), the whole
-RTL, constraints of both modes at both levels, synthesis with every replicated register kept, scan,
-floorplan, power grid, placement, clock trees, routing and GDS of both levels, timing, slew,
-capacitance and antennas of the partition at every corner after the post-route passes (clean-7
-and clean-8), sign-off at both levels on clean-8's build (**SIGNOFF PASS serval_core** in
-clean-8, **SIGNOFF PASS serval_chip** in chip-9), the hand-off views of both levels, bond pads (the kit's, read from the flow's platform), seal ring and
-fill, the pad list on the 100-lead package and the bond diagram, the integration notes, the
-bank-bus note (clean-7), and the own checks of utilization, line-clock insertion, supply pads,
-flat timing, bank latency on the RTL and the final netlist, minimum metal area and the chip's
-signal layers, each passing in clean-7 and clean-8 and seen to fail on a bad input with `make own-checks-bad`
-(9 of 9 on clean-7's build and on clean-8's).
+testbench (12 runs, 100% line and branch coverage, the runt-burst case and the reset checks of
+`make bench`), the whole RTL with the mends of 746e90b, constraints of both modes at both levels,
+synthesis with every replicated register kept, scan, floorplan, power grid, placement, clock
+trees, routing and GDS of both levels (clean-10), bond pads (the kit's, read from the flow's
+platform), seal ring and fill, the pad list on the 100-lead package and the bond diagram, the
+integration notes, and the own checks of utilization, line-clock insertion, supply pads, flat
+timing, bank latency on the RTL and the final netlist, minimum metal area, the chip's signal
+layers and the four-state check, each seen to fail on a bad input with `make own-checks-bad` (the
+first nine on clean-7's and clean-8's builds, the four-state check on the RTL of 746e90b).
 
 Open:
 
-- Both verdicts from one `make signoff` of a clean checkout: they stand on one build from two runs
-  (clean-8 for the partition, chip-9 for the chip), and clean-9, the `make signoff` of cef45f8,
-  was stopped (see release 1.0). Next: `make signoff` of the release commit at the start of a
-  session, with nothing beside it.
-- `make signoff` within six hours: 6 h 50 min in clean-8 (see release 1.0 and runs/index.rst,
-  profile-4).
-- Release bars: **SIGNOFF PASS** at the chip on clean-8's build (release-chip-9) and at the
-  partition on clean-7's identical build (runs/index.rst, release-core-7).
+- Sign-off of this design at both levels. The partition failed slack on one hold endpoint and
+  record in clean-10; both are mended (7078e25 in the flow, hold-10 on clean-10's database, and
+  6383cf1 in runs/signoff.csv), but no partition run has judged the mended build whole. Next:
+  `make signoff` of this commit on a clean checkout with nothing beside it.
+- The partition's mutants: 25 of 30 caught, one below the bar, with a survivor that no input within
+  the interface reaches (`signoff/pending`). The design and the draw stay as they are, so the
+  partition's best verdict is **SIGNOFF OPEN**, and the chip's with it.
+- The own checks, the scan shift check and the chip's sign-off on the changed design: clean-10 ran
+  them after the partition's run, on the build with the hold miss.
+- `make signoff` within six hours: clean-10's core flow took 1 h 25 min and the partition's
+  sign-off run 1 h 17 min, with other jobs beside them; the chip's run must follow the partition's
+  and alone took 2 h 49 min to 3 h 6 min for release 1.0.
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
   another device on a shared SPI bus could set the port's request once `core_clk` ran again. The
-  interface now says that the clocks run without a stop in functional operation and that the chip
+  interface says that the clocks run without a stop in functional operation and that the chip
   has no clock-stop mode (doc/interface.rst, section Resets); the design is unchanged, so this
   stays a limitation of use, and no test stops a clock.
-- The queue manager is about 2.3 times its planned size, so the design is about 24% over the
+- The queue manager is about 2.3 times its planned size, so the design is about 25% over the
   planned 31,000 logic cells.
 
 ## Using the repository
@@ -178,10 +152,10 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
 | `make ci` | Sign-off's lock, design, bench, coverage and mutants checks at the partition, lock, design, bench and coverage at the chip, the core flow through global placement, early sign-off at both levels, and the floorplan checks |
-| `make signoff` | Both levels from the RTL to GDS, `signoff run` at each, the pad list, pictures, own checks and the scan shift check |
+| `make signoff` | Both levels from the RTL to GDS, `signoff run` at each, the pad list, pictures, own checks (the four-state check and the bench among them) and the scan shift check |
 | `make release` | The release bars, `signoff run --release`, at the partition and then the chip, on the build of `make signoff` |
-| `make bench` | The twelve testbench runs on the RTL |
-| `make own-checks`, `make own-checks-bad` | The own checks, and each check on its bad input |
+| `make bench` | The twelve testbench runs on the RTL, with the reset checks bound into the core |
+| `make own-checks`, `make own-checks-bad` | The own checks (with `make xcheck` and `make bench`), and each check on its bad input |
 | `make latency`, `make latency-netlist`, `make xcheck`, `make scan-sim`, `make gatesim` | Bank latency on the RTL and on the final netlist, four-state check after reset, scan shift on the final netlist, sign-off's gate-level check |
 | `make core-bank-buses` | The bank-bus table of doc/floorplan.rst, from the routed partition |
 | `make handoff` | The hand-off views of both levels, collected under `build/handoff` |
@@ -193,7 +167,7 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 
 ## Hand-off views
 
-`make handoff` on clean-8's build collected 13 views of the partition and 8 of the chip (run
+`make handoff` on clean-8's build (release 1.0) collected 13 views of the partition and 8 of the chip (run
 clean-8 in runs/index.rst gives the GDS checksums). It copies each level's views from the build
 into `build/handoff/serval_core` and
 `build/handoff/serval_chip`, with a `MANIFEST.tsv` that gives each file's size, MD5 and source,
