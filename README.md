@@ -162,7 +162,7 @@ from `$FLOW_HOME`. The Murphi models need Debian's `rumur` package.
 | `make model` | The Murphi models of the queue manager (outside CI, about 7 minutes) |
 | `make spi-reset-proof`, `make spi-reset-proof-bad` | The proof that `rst_n` alone resets the SPI port in test mode, and the proof failing without the test-mode bypass |
 | `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-eco`, `core-post-route`, `core-final` | The core flow by stage |
-| `make core-patch` | An earlier timing patch on the routed core that splices held wires (not part of `core-final`; `core-post-route` replaced it, see runs/index.rst) |
+| `make core-patch` | An earlier timing patch on the routed core that splices held wires, last changed at commit d59dfef (not part of `core-final` or CI; `core-post-route` replaced it, see runs/index.rst, patch-1 and patch-2) |
 | `make core-abstract`, `chip-final`, `chip-gds`, `chip-pads` | The partition's views, the chip flow, its GDS and pad list |
 
 ## Hand-off views
