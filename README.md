@@ -41,37 +41,44 @@ checkout, built both levels from the RTL (runs/index.rst, clean-10):
   read-pointer synchronizer stuck at 0, changes only a write into an ingress FIFO that already
   holds an entry. The mended port writes at most one chunk per 16 line cycles and the core takes
   each within about 10, so no input within the interface reaches it.
-- The chip's sign-off run on clean-10's build was still running when these notes were written.
+- The chip's sign-off run on clean-10's build said **SIGNOFF FAIL serval_chip**: 29 groups passed
+  (mutants 26 of 30, gate-level runs 24 of 24, drc and lvs clean) and levels failed on the
+  partition's FAIL.
+- The own checks passed 8 of 10. Flat timing failed on the partition's hold miss, and the
+  line-clock insertion reached 3.627 ns from the chip's pad (limit 3.5 ns) at the head of a
+  `line_clk` scan chain, an ingress FIFO row register that the first clock-tree session had moved
+  next to its `rx_data` pin as if it were a port register. The scan shift check passed 32 of 32
+  chains.
 
-Figures below come from clean-10's partition run where it has them, from hold-10 for the
-partition's timing, and from release 1.0's runs (clean-8 and chip-9) for the chip and the own
-checks, which clean-10 has not yet reached.
+Figures below come from clean-10, and from hold-10 for the partition's timing with the hold
+mend.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-10, bench |
 | Every runt counted | `DROP_RUNT` up by 8k per burst of k runts on 8 ports, any length | 1,672 of 1,672 over 55 bursts, nominal and 240/128 clocks | `make bench`, run `drops` |
-| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-8, `make latency`, `make latency-netlist` |
+| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-10, `make latency`, `make latency-netlist` |
 | Size | about 31,000 cells, at most 62,000 | 38,685 logic cells, 49,601 with buffers and ties | clean-10, size |
-| Utilization | 52% | 54.11% of the core rows (sign-off's figure) | clean-10, placement |
+| Utilization | 52% | 54.11% of the core rows | clean-10, `make check-utilization` |
 | Core setup at 100 MHz, slow corner | no negative slack | +0.418 ns | hold-10 and clean-10, slack |
 | Core hold, every corner | no negative slack | +0.091 ns slow, +0.149 ns typical, +0.051 ns fast, both modes | hold-10, slack (clean-10: -0.036 ns fast) |
 | Clock-pin slew | 150 ps at typical | 88.5 ps | clean-10, clocks |
 | Slew, capacitance | the kit's limits | no pin over at any corner | clean-10 and hold-10, electrical |
 | Antennas | the kit's ratios | no net over | clean-10, antenna |
-| Flat timing across both levels | no negative slack | setup +0.070 ns, hold +0.056 ns slow and +0.011 ns fast | clean-8, `make check-flat-timing` |
-| Line-clock insertion | at most 3.5 ns at the slow corner | 2.883 to 3.333 ns from the pad | clean-8, `make check-line-clock` |
-| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-8, `make scan-sim` |
-| No unknown control output after reset | none | none (`tx_sync`, `tx_data`, `irq`, `spi_miso`) | `make xcheck` on 746e90b |
-| Gate-level runs | every bench run on both netlists | partition 24 of 24 | clean-10, gatesim |
+| Flat timing across both levels | no negative slack | hold -0.079 ns fast (the partition's miss); setup +0.273 ns | clean-10, `make check-flat-timing` (clean-8: no miss) |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 2.735 to 3.627 ns from the pad (miss at one scan-chain head) | clean-10, `make check-line-clock` (clean-8: 2.883 to 3.333 ns) |
+| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-10, `make scan-sim` |
+| No unknown control output after reset | none | none (`tx_sync`, `tx_data`, `irq`, `spi_miso`) | clean-10, `make xcheck` |
+| Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-10, gatesim |
 | Coverage | 90% of lines and branches | 100% and 100% after 9 listed exclusions | clean-10, coverage |
-| Mutants | 85% of 30 | 25 of 30 at the partition (83.3%, open) | clean-10, mutants |
-| Static IR drop | 2% partition, 1% chip | 0.176% partition | clean-10, ir |
-| Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.15 mW) | clean-8, `make check-power-pads` |
-| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean | clean-10 |
+| Mutants | 85% of 30 | 25 of 30 at the partition (83.3%, open), 26 of 30 at the chip | clean-10, mutants |
+| Static IR drop | 2% partition, 1% chip | 0.176% partition, 0.655% chip | clean-10, ir |
+| Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.11 mW) | clean-10, `make check-power-pads` |
+| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip drc (with density) and lvs clean | clean-10 |
 | Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-10, goals |
-| Power | | 74.11 mW partition | clean-10, power |
-| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF FAIL** (slack, record; mutants open); chip not yet judged | clean-10 |
+| Chip timing by the partition's views | no negative slack | setup +1.662 ns, hold +0.410 ns, every corner and mode | clean-10, chip slack |
+| Power | | 74.11 mW partition, 81.20 mW chip with pads | clean-10, power |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF FAIL** (slack, record; mutants open); chip **SIGNOFF FAIL** (levels) | clean-10 |
 
 ## Release 1.0
 
@@ -127,8 +134,8 @@ Open:
 - The partition's mutants: 25 of 30 caught, one below the bar, with a survivor that no input within
   the interface reaches (`signoff/pending`). The design and the draw stay as they are, so the
   partition's best verdict is **SIGNOFF OPEN**, and the chip's with it.
-- The own checks, the scan shift check and the chip's sign-off on the changed design: clean-10 ran
-  them after the partition's run, on the build with the hold miss.
+- The line-clock insertion at the heads of `line_clk` scan chains (3.627 ns in clean-10), and the
+  own checks and the chip's sign-off on a build with the hold mend.
 - `make signoff` within six hours: clean-10's core flow took 1 h 25 min and the partition's
   sign-off run 1 h 17 min, with other jobs beside them; the chip's run must follow the partition's
   and alone took 2 h 49 min to 3 h 6 min for release 1.0.
