@@ -33,9 +33,10 @@ checkout, built both levels from the RTL (runs/index.rst, clean-10):
   to a row of its ingress FIFO), record failed on three figures that the mends moved, and mutants
   stayed open.
 - The hold miss is mended in the flow by commit 7078e25. On clean-10's routed database, the
-  post-route passes and the finish made again with it (run hold-10) passed sign-off's slack check,
-  39 of 39 items, with setup +0.418 ns and hold +0.051 ns. runs/signoff.csv holds the new figures
-  (commit 6383cf1).
+  post-route passes and the finish made again with it (run hold-10) gave setup +0.418 ns and hold
+  +0.051 ns, and runs/signoff.csv holds the new figures (commit 6383cf1). The partition's whole
+  sign-off run on hold-10's build said **SIGNOFF OPEN serval_core**: 28 groups passed and only
+  mutants stayed open.
 - Mutants: 25 of 30 caught, one below the bar, and `signoff/pending` lists the item, so the
   partition can be at best **SIGNOFF OPEN**. The new survivor, bit 0 of port 6's ingress
   read-pointer synchronizer stuck at 0, changes only a write into an ingress FIFO that already
@@ -78,7 +79,7 @@ mend.
 | Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-10, goals |
 | Chip timing by the partition's views | no negative slack | setup +1.662 ns, hold +0.410 ns, every corner and mode | clean-10, chip slack |
 | Power | | 74.11 mW partition, 81.20 mW chip with pads | clean-10, power |
-| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF FAIL** (slack, record; mutants open); chip **SIGNOFF FAIL** (levels) | clean-10 |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF OPEN** (28 passed, mutants open) on hold-10's build, **SIGNOFF FAIL** (slack, record) in clean-10; chip **SIGNOFF FAIL** (levels) in clean-10 | hold-10; clean-10 |
 
 ## Release 1.0
 
@@ -128,9 +129,9 @@ first nine on clean-7's and clean-8's builds, the four-state check on the RTL of
 Open:
 
 - Sign-off of this design at both levels. The partition failed slack on one hold endpoint and
-  record in clean-10; both are mended (7078e25 in the flow, hold-10 on clean-10's database, and
-  6383cf1 in runs/signoff.csv), but no partition run has judged the mended build whole. Next:
-  `make signoff` of this commit on a clean checkout with nothing beside it.
+  record in clean-10; both are mended (7078e25 in the flow, 6383cf1 in runs/signoff.csv), and on
+  hold-10's build the partition is OPEN on mutants alone. Next: `make signoff` of this commit on a
+  clean checkout with nothing beside it.
 - The partition's mutants: 25 of 30 caught, one below the bar, with a survivor that no input within
   the interface reaches (`signoff/pending`). The design and the draw stay as they are, so the
   partition's best verdict is **SIGNOFF OPEN**, and the chip's with it.
