@@ -36,19 +36,23 @@ detailed_placement
 # The plan puts the line-port registers right behind their pins, but placement pulled some towards
 # their logic (g_rx[5].u_port.nibble_q[0] stood far enough away that its clock leaf took 0.74 ns,
 # 0.62 ns after the mean of line_clk). A register more than 100 um from its pin is moved to 20 um
-# inside the pin, and the line clock's tree is then built over the ports. The scan chains' heads
-# and tails on the same pins are clocked by other clocks and stay where they are.
+# inside the pin, and the line clock's tree is then built over the ports. A scan chain's head or
+# tail on the same pin is reached only through its scan input or the scan multiplexer, and stays
+# where it is: in run clean-10 two line_clk chains began on ingress FIFO rows, which were moved to
+# the pins and left 0.6 ns later than the mean of line_clk behind their row's clock gate.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set moved 0
 foreach port [get_ports {rx_* tx_*}] {
   set registers {}
   if {[get_property $port direction] eq "input"} {
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      lappend registers [get_cells -of_objects $pin]
+    foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend registers [get_cells -of_objects $pin]
+      }
     }
   } else {
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
       lappend registers [get_cells -of_objects $pin]
     }
   }
