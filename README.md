@@ -22,8 +22,9 @@ inside chunk 0 is counted at its ingress port, so every runt reaches `RX_DROPS` 
 any `rx_sync` spacing. Each FIFO side is reset only by a level of its own clock domain, so an
 egress FIFO's core side leaves the ready state only after `line_held` has closed its port. `make
 signoff` also runs the four-state check and the project's bench with its reset checks (commit
-0e1e913), and the post-route passes give a delay cell to each hold endpoint that repair leaves
-within its margin (commit 7078e25).
+0e1e913), the post-route passes give a delay cell to each hold endpoint that repair leaves within
+its margin (commit 7078e25), and the first clock-tree session moves only functional port
+registers to their pins (commit 60ba35a).
 
 **This design is not signed off.** Run clean-10, `make signoff` of commit 0e1e913 on a clean
 checkout, built both levels from the RTL (runs/index.rst, clean-10):
@@ -50,9 +51,13 @@ checkout, built both levels from the RTL (runs/index.rst, clean-10):
   `line_clk` scan chain, an ingress FIFO row register that the first clock-tree session had moved
   next to its `rx_data` pin as if it were a port register. The scan shift check passed 32 of 32
   chains.
+- With commit 60ba35a, clean-10's build made again from the clock trees (run cts-10) passed the
+  line-clock check (2.758 to 3.138 ns from the pad), flat timing and sign-off's slack and clocks
+  checks (setup +0.414 ns, hold +0.058 ns), but one capacitance pin came out 0.7% over its limit
+  (`u_queue.u_events.rx_cell_q[1]/Q`, 302.2 fF of 300 at the slow corner).
 
-Figures below come from clean-10, and from hold-10 for the partition's timing with the hold
-mend.
+Figures below come from clean-10, from hold-10 for the partition's timing with the hold mend, and
+from cts-10 for the two checks that its clock-tree mend changes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,10 +69,10 @@ mend.
 | Core setup at 100 MHz, slow corner | no negative slack | +0.418 ns | hold-10 and clean-10, slack |
 | Core hold, every corner | no negative slack | +0.091 ns slow, +0.149 ns typical, +0.051 ns fast, both modes | hold-10, slack (clean-10: -0.036 ns fast) |
 | Clock-pin slew | 150 ps at typical | 88.5 ps | clean-10, clocks |
-| Slew, capacitance | the kit's limits | no pin over at any corner | clean-10 and hold-10, electrical |
+| Slew, capacitance | the kit's limits | no pin over at any corner in clean-10 and hold-10; one capacitance pin 0.7% over in cts-10 | clean-10, hold-10, cts-10, electrical |
 | Antennas | the kit's ratios | no net over | clean-10, antenna |
-| Flat timing across both levels | no negative slack | hold -0.079 ns fast (the partition's miss); setup +0.273 ns | clean-10, `make check-flat-timing` (clean-8: no miss) |
-| Line-clock insertion | at most 3.5 ns at the slow corner | 2.735 to 3.627 ns from the pad (miss at one scan-chain head) | clean-10, `make check-line-clock` (clean-8: 2.883 to 3.333 ns) |
+| Flat timing across both levels | no negative slack | setup +0.213 ns, hold +0.058 ns slow and +0.050 ns fast (clean-10: hold -0.079 ns fast) | cts-10, `make check-flat-timing` |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 2.758 to 3.138 ns from the pad (clean-10: 3.627 ns at a scan-chain head) | cts-10, `make check-line-clock` |
 | Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-10, `make scan-sim` |
 | No unknown control output after reset | none | none (`tx_sync`, `tx_data`, `irq`, `spi_miso`) | clean-10, `make xcheck` |
 | Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-10, gatesim |
@@ -135,8 +140,9 @@ Open:
 - The partition's mutants: 25 of 30 caught, one below the bar, with a survivor that no input within
   the interface reaches (`signoff/pending`). The design and the draw stay as they are, so the
   partition's best verdict is **SIGNOFF OPEN**, and the chip's with it.
-- The line-clock insertion at the heads of `line_clk` scan chains (3.627 ns in clean-10), and the
-  own checks and the chip's sign-off on a build with the hold mend.
+- The capacitance pin of cts-10, 0.7% over at the slow corner, which both post-route passes had
+  counted and repaired on their own extraction; the cause is not yet found. The own checks, the
+  chip's sign-off and the scan check have not run on a build with both flow mends.
 - `make signoff` within six hours: clean-10's core flow took 1 h 25 min and the partition's
   sign-off run 1 h 17 min, with other jobs beside them; the chip's run must follow the partition's
   and alone took 2 h 49 min to 3 h 6 min for release 1.0.
