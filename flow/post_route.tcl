@@ -120,6 +120,44 @@ buffer_far_macro_outputs $block 150 sg13g2_buf_4 $stage
 set start [clock seconds]
 set_mode func
 repair_design -slew_margin 10 -cap_margin 10
+
+# Buffer at its driver each net that repair_design leaves over its capacitance limit
+# In run cts-10 both passes left u_queue.u_events.rx_cell_q[1]/Q at its 300 fF limit with no cell
+# added, and sign-off read 302.2 fF. Only drivers with setup slack to spare get the buffer.
+proc buffer_capacitance_violators {stage cell setup_floor} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set count 0
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      puts "$stage: capacitance violator $name left alone, not a cell pin"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_floor} {
+      puts "$stage: capacitance violator $name left alone, setup slack $setup ns"
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[catch {insert_buffer -buffer_cell $cell -net $net \
+                  -buffer_name ${stage}_cap_buffer_$count -net_name ${stage}_cap_net_$count} message]} {
+      puts "$stage: capacitance violator $name left alone, $message"
+      continue
+    }
+    puts "$stage: $cell after $name, setup slack $setup ns"
+    incr count
+  }
+  return $count
+}
+puts "$stage: [buffer_capacitance_violators $stage sg13g2_buf_4 2.0] nets over their capacitance limit buffered"
 puts "$stage: [protect_port_paths 1] nets between ports kept free of hold delay"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
