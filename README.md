@@ -54,7 +54,9 @@ checkout, built both levels from the RTL (runs/index.rst, clean-10):
 - With commit 60ba35a, clean-10's build made again from the clock trees (run cts-10) passed the
   line-clock check (2.758 to 3.138 ns from the pad), flat timing and sign-off's slack and clocks
   checks (setup +0.414 ns, hold +0.058 ns), but one capacitance pin came out 0.7% over its limit
-  (`u_queue.u_events.rx_cell_q[1]/Q`, 302.2 fF of 300 at the slow corner).
+  (`u_queue.u_events.rx_cell_q[1]/Q`, 302.2 fF of 300 at the slow corner). Commit 7eef949 buffers
+  such a net after repair; its post-route passes on the same build passed sign-off's electrical,
+  slack and clocks checks.
 
 Figures below come from clean-10, from hold-10 for the partition's timing with the hold mend, and
 from cts-10 for the two checks that its clock-tree mend changes.
@@ -69,7 +71,7 @@ from cts-10 for the two checks that its clock-tree mend changes.
 | Core setup at 100 MHz, slow corner | no negative slack | +0.418 ns | hold-10 and clean-10, slack |
 | Core hold, every corner | no negative slack | +0.091 ns slow, +0.149 ns typical, +0.051 ns fast, both modes | hold-10, slack (clean-10: -0.036 ns fast) |
 | Clock-pin slew | 150 ps at typical | 88.5 ps | clean-10, clocks |
-| Slew, capacitance | the kit's limits | no pin over at any corner in clean-10 and hold-10; one capacitance pin 0.7% over in cts-10 | clean-10, hold-10, cts-10, electrical |
+| Slew, capacitance | the kit's limits | no pin over at any corner in clean-10, hold-10 and cts-10 with 7eef949; one capacitance pin 0.7% over in cts-10 before it | clean-10, hold-10, cts-10, electrical |
 | Antennas | the kit's ratios | no net over | clean-10, antenna |
 | Flat timing across both levels | no negative slack | setup +0.213 ns, hold +0.058 ns slow and +0.050 ns fast (clean-10: hold -0.079 ns fast) | cts-10, `make check-flat-timing` |
 | Line-clock insertion | at most 3.5 ns at the slow corner | 2.758 to 3.138 ns from the pad (clean-10: 3.627 ns at a scan-chain head) | cts-10, `make check-line-clock` |
@@ -140,9 +142,9 @@ Open:
 - The partition's mutants: 25 of 30 caught, one below the bar, with a survivor that no input within
   the interface reaches (`signoff/pending`). The design and the draw stay as they are, so the
   partition's best verdict is **SIGNOFF OPEN**, and the chip's with it.
-- The capacitance pin of cts-10, 0.7% over at the slow corner, which both post-route passes had
-  counted and repaired on their own extraction; the cause is not yet found. The own checks, the
-  chip's sign-off and the scan check have not run on a build with both flow mends.
+- A whole run of the flow as it now stands (7078e25, 60ba35a and 7eef949): the partition's full
+  sign-off, the own checks, the chip's sign-off and the scan check have not judged one build with
+  all three flow mends.
 - `make signoff` within six hours: clean-10's core flow took 1 h 25 min and the partition's
   sign-off run 1 h 17 min, with other jobs beside them; the chip's run must follow the partition's
   and alone took 2 h 49 min to 3 h 6 min for release 1.0.
