@@ -73,7 +73,7 @@ from cts-10 for the two checks that its clock-tree mend changes.
 | Clock-pin slew | 150 ps at typical | 88.5 ps | clean-10, clocks |
 | Slew, capacitance | the kit's limits | no pin over at any corner in clean-10, hold-10 and cts-10 with 7eef949; one capacitance pin 0.7% over in cts-10 before it | clean-10, hold-10, cts-10, electrical |
 | Antennas | the kit's ratios | no net over | clean-10, antenna |
-| Flat timing across both levels | no negative slack | setup +0.213 ns, hold +0.058 ns slow and +0.050 ns fast (clean-10: hold -0.079 ns fast) | cts-10, `make check-flat-timing` |
+| Flat timing across both levels | no negative slack | setup +0.214 ns, hold +0.058 ns slow and +0.026 ns fast (clean-10: hold -0.079 ns fast) | cts-10 with 7eef949, `make check-flat-timing` |
 | Line-clock insertion | at most 3.5 ns at the slow corner | 2.758 to 3.138 ns from the pad (clean-10: 3.627 ns at a scan-chain head) | cts-10, `make check-line-clock` |
 | Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-10, `make scan-sim` |
 | No unknown control output after reset | none | none (`tx_sync`, `tx_data`, `irq`, `spi_miso`) | clean-10, `make xcheck` |
