@@ -23,8 +23,9 @@ any `rx_sync` spacing. Each FIFO side is reset only by a level of its own clock 
 egress FIFO's core side leaves the ready state only after `line_held` has closed its port. `make
 signoff` also runs the four-state check and the project's bench with its reset checks (commit
 0e1e913), the post-route passes give a delay cell to each hold endpoint that repair leaves within
-its margin (commit 7078e25), and the first clock-tree session moves only functional port
-registers to their pins (commit 60ba35a).
+its margin (commit 7078e25) and a buffer to each net that repair leaves over its capacitance limit
+(commit 7eef949), and the first clock-tree session moves only functional port registers to their
+pins (commit 60ba35a).
 
 **This design is not signed off.** Run clean-10, `make signoff` of commit 0e1e913 on a clean
 checkout, built both levels from the RTL (runs/index.rst, clean-10):
