@@ -11,7 +11,7 @@ logic and the 12 SRAMs.
 <img src="doc/images/chip.png" width="320" alt="serval_chip, routed and filled">
 
 *The chip (3,529 x 3,535 um): pad ring, bond pads and core ring around the partition. Made by
-`flow/chip_picture.tcl` in run clean-10, byte for byte the picture of release 1.0. The routed
+`flow/chip_picture.tcl` in run clean-11, byte for byte the picture of release 1.0. The routed
 partition is pictured below, the pad list is in doc/pads.rst and the bond diagram in
 doc/images/bond_diagram.png.*
 
@@ -27,67 +27,56 @@ its margin (commit 7078e25) and a buffer to each net that repair leaves over its
 (commit 7eef949), and the first clock-tree session moves only functional port registers to their
 pins (commit 60ba35a).
 
-**This design is not signed off.** Run clean-10, `make signoff` of commit 0e1e913 on a clean
-checkout, built both levels from the RTL (runs/index.rst, clean-10):
+**This design is not signed off.** Run clean-11, `make signoff` of commit ebabd48 on a clean
+checkout with nothing beside it, built both levels from the RTL in 4 h 23 min
+(runs/index.rst, clean-11):
 
-- The partition's sign-off run said **SIGNOFF FAIL serval_core**: 26 groups passed, slack failed
-  on one hold endpoint at the fast corner (-0.036 ns in both modes, from `g_rx[1].u_port.nibble_q[3]`
-  to a row of its ingress FIFO), record failed on three figures that the mends moved, and mutants
-  stayed open.
-- The hold miss is mended in the flow by commit 7078e25. On clean-10's routed database, the
-  post-route passes and the finish made again with it (run hold-10) gave setup +0.418 ns and hold
-  +0.051 ns, and runs/signoff.csv holds the new figures (commit 6383cf1). The partition's whole
-  sign-off run on hold-10's build said **SIGNOFF OPEN serval_core**: 28 groups passed and only
-  mutants stayed open.
+- The partition's sign-off run said **SIGNOFF FAIL serval_core**: 27 groups passed (slack, clocks,
+  electrical, drc, lvs, gatesim, coverage among them), mutants stayed open, and record failed on
+  one figure, 20,257 endpoints under exceptions against the 20,269 of runs/signoff.csv, a count
+  that record holds exactly and that the flow mends since hold-10 moved.
+- runs/signoff.csv still holds hold-10's figures, so record fails on this build until the figures
+  are recorded again from it.
 - Mutants: 25 of 30 caught, one below the bar, and `signoff/pending` lists the item, so the
-  partition can be at best **SIGNOFF OPEN**. The new survivor, bit 0 of port 6's ingress
-  read-pointer synchronizer stuck at 0, changes only a write into an ingress FIFO that already
-  holds an entry. The mended port writes at most one chunk per 16 line cycles and the core takes
-  each within about 10, so no input within the interface reaches it.
-- The chip's sign-off run on clean-10's build said **SIGNOFF FAIL serval_chip**: 29 groups passed
-  (mutants 26 of 30, gate-level runs 24 of 24, drc and lvs clean) and levels failed on the
-  partition's FAIL.
-- The own checks passed 8 of 10. Flat timing failed on the partition's hold miss, and the
-  line-clock insertion reached 3.627 ns from the chip's pad (limit 3.5 ns) at the head of a
-  `line_clk` scan chain, an ingress FIFO row register that the first clock-tree session had moved
-  next to its `rx_data` pin as if it were a port register. The scan shift check passed 32 of 32
-  chains.
-- With commit 60ba35a, clean-10's build made again from the clock trees (run cts-10) passed the
-  line-clock check (2.758 to 3.138 ns from the pad), flat timing and sign-off's slack and clocks
-  checks (setup +0.414 ns, hold +0.058 ns), but one capacitance pin came out 0.7% over its limit
-  (`u_queue.u_events.rx_cell_q[1]/Q`, 302.2 fF of 300 at the slow corner). Commit 7eef949 buffers
-  such a net after repair; its post-route passes on the same build passed sign-off's electrical,
-  slack and clocks checks.
+  partition can be at best **SIGNOFF OPEN**. The five survivors change nothing that an input
+  within the interface reaches; the newest, bit 0 of port 6's ingress read-pointer synchronizer
+  stuck at 0, changes only a write into an ingress FIFO that already holds an entry, and the
+  mended port writes at most one chunk per 16 line cycles while the core takes each within about
+  10.
+- The chip's sign-off run said **SIGNOFF FAIL serval_chip**: 29 groups passed (mutants 26 of 30,
+  gate-level runs 24 of 24, drc and lvs clean) and levels failed on the partition's FAIL.
+- The own checks passed 10 of 10 (the four-state check and the bench among them) and the scan
+  shift check 32 of 32 chains.
 
-Figures below come from clean-10, from hold-10 for the partition's timing with the hold mend, and
-from cts-10 for the two checks that its clock-tree mend changes.
+Figures below come from clean-11.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-10, bench |
+| Throughput | 8 cells in and 8 out per 240 core cycles | 240 (worst of 16 phases) | clean-11, bench |
 | Every runt counted | `DROP_RUNT` up by 8k per burst of k runts on 8 ports, any length | 1,672 of 1,672 over 55 bursts, nominal and 240/128 clocks | `make bench`, run `drops` |
-| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-10, `make latency`, `make latency-netlist` |
-| Size | about 31,000 cells, at most 62,000 | 38,685 logic cells, 49,601 with buffers and ties | clean-10, size |
-| Utilization | 52% | 54.11% of the core rows | clean-10, `make check-utilization` |
-| Core setup at 100 MHz, slow corner | no negative slack | +0.418 ns | hold-10 and clean-10, slack |
-| Core hold, every corner | no negative slack | +0.091 ns slow, +0.149 ns typical, +0.051 ns fast, both modes | hold-10, slack (clean-10: -0.036 ns fast) |
-| Clock-pin slew | 150 ps at typical | 88.5 ps | clean-10, clocks |
-| Slew, capacitance | the kit's limits | no pin over at any corner in clean-10, hold-10 and cts-10 with 7eef949; one capacitance pin 0.7% over in cts-10 before it | clean-10, hold-10, cts-10, electrical |
-| Antennas | the kit's ratios | no net over | clean-10, antenna |
-| Flat timing across both levels | no negative slack | setup +0.214 ns, hold +0.058 ns slow and +0.026 ns fast (clean-10: hold -0.079 ns fast) | cts-10 with 7eef949, `make check-flat-timing` |
-| Line-clock insertion | at most 3.5 ns at the slow corner | 2.758 to 3.138 ns from the pad (clean-10: 3.627 ns at a scan-chain head) | cts-10, `make check-line-clock` |
-| Scan | at most 32 chains, one clock each | 32 chains; every chain shifts without loss on the final netlist | clean-10, `make scan-sim` |
-| No unknown control output after reset | none | none (`tx_sync`, `tx_data`, `irq`, `spi_miso`) | clean-10, `make xcheck` |
-| Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-10, gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% after 9 listed exclusions | clean-10, coverage |
-| Mutants | 85% of 30 | 25 of 30 at the partition (83.3%, open), 26 of 30 at the chip | clean-10, mutants |
-| Static IR drop | 2% partition, 1% chip | 0.176% partition, 0.655% chip | clean-10, ir |
-| Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.11 mW) | clean-10, `make check-power-pads` |
-| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip drc (with density) and lvs clean | clean-10 |
-| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-10, goals |
-| Chip timing by the partition's views | no negative slack | setup +1.662 ns, hold +0.410 ns, every corner and mode | clean-10, chip slack |
-| Power | | 74.11 mW partition, 81.20 mW chip with pads | clean-10, power |
-| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF OPEN** (28 passed, mutants open) on hold-10's build, **SIGNOFF FAIL** (slack, record) in clean-10; chip **SIGNOFF FAIL** (levels) in clean-10 | hold-10; clean-10 |
+| Bank read and write latency | 6 and at most 4 core cycles, every bank | 6 and at most 4 for every bank, on the RTL and on the final netlist | clean-11, `make latency`, `make latency-netlist` |
+| Size | about 31,000 cells, at most 62,000 | 38,685 logic cells, 49,601 with buffers and ties | clean-11, size |
+| Utilization | 52% | 54.02% of the core rows | clean-11, `make check-utilization` |
+| Core setup at 100 MHz, slow corner | no negative slack | +0.415 ns | clean-11, slack |
+| Core hold, every corner | no negative slack | +0.084 ns slow, +0.124 ns typical, +0.058 ns fast, both modes | clean-11, slack |
+| Clock-pin slew | 150 ps at typical | 87.1 ps | clean-11, clocks |
+| Slew, capacitance | the kit's limits | no pin over at any corner | clean-11, electrical |
+| Antennas | the kit's ratios | no net over | clean-11, antenna |
+| Flat timing across both levels | no negative slack | setup +0.214 ns, hold +0.058 ns slow and +0.026 ns fast | clean-11, `make check-flat-timing` |
+| Line-clock insertion | at most 3.5 ns at the slow corner | 2.758 to 3.138 ns from the pad | clean-11, `make check-line-clock` |
+| Scan | at most 32 chains, one clock each | 32 chains with 13,594 flip-flops; every chain shifts without loss on the final netlist | clean-11, `make scan-sim` |
+| No unknown control output after reset | none | none (`tx_sync`, `tx_data`, `irq`, `spi_miso`) | clean-11, `make xcheck` |
+| Gate-level runs | every bench run on both netlists | partition 24 of 24, chip 24 of 24 | clean-11, gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% after 9 listed exclusions | clean-11, coverage |
+| Mutants | 85% of 30 | 25 of 30 at the partition (83.3%, open), 26 of 30 at the chip | clean-11, mutants |
+| Static IR drop | 2% partition, 1% chip | 0.178% partition, 0.654% chip | clean-11, ir |
+| Supply pads' DC current | within the kit's limits at the workload's power | 17.5 times below the limit at the worst pad and ring (74.10 mW) | clean-11, `make check-power-pads` |
+| DRC, LVS | clean | partition drc (with the kit's extra rules) and lvs clean; chip drc (with density) and lvs clean | clean-11 |
+| Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-11, goals |
+| Chip timing by the partition's views | no negative slack | setup +1.663 ns, hold +0.410 ns, every corner and mode | clean-11, chip slack |
+| Power | | 74.10 mW partition, 81.19 mW chip with pads | clean-11, power |
+| `make signoff` time | within six hours | 4 h 23 min on a clean checkout | clean-11 |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF FAIL** (record; mutants open), chip **SIGNOFF FAIL** (levels) | clean-11 |
 
 ## Release 1.0
 
@@ -127,7 +116,7 @@ Closed: the specification, interface and review table, the Murphi models, the re
 testbench (12 runs, 100% line and branch coverage, the runt-burst case and the reset checks of
 `make bench`), the whole RTL with the mends of 746e90b, constraints of both modes at both levels,
 synthesis with every replicated register kept, scan, floorplan, power grid, placement, clock
-trees, routing and GDS of both levels (clean-10), bond pads (the kit's, read from the flow's
+trees, routing and GDS of both levels (clean-11), bond pads (the kit's, read from the flow's
 platform), seal ring and fill, the pad list on the 100-lead package and the bond diagram, the
 integration notes, and the own checks of utilization, line-clock insertion, supply pads, flat
 timing, bank latency on the RTL and the final netlist, minimum metal area, the chip's signal
@@ -136,19 +125,12 @@ first nine on clean-7's and clean-8's builds, the four-state check on the RTL of
 
 Open:
 
-- Sign-off of this design at both levels. The partition failed slack on one hold endpoint and
-  record in clean-10; both are mended (7078e25 in the flow, 6383cf1 in runs/signoff.csv), and on
-  hold-10's build the partition is OPEN on mutants alone. Next: `make signoff` of this commit on a
-  clean checkout with nothing beside it.
-- The partition's mutants: 25 of 30 caught, one below the bar, with a survivor that no input within
+- Sign-off of this design at both levels. In clean-11 the partition failed record on one count
+  of endpoints under exceptions, whose figures are still hold-10's in runs/signoff.csv, and the chip failed levels on
+  the partition's FAIL.
+- The partition's mutants: 25 of 30 caught, one below the bar, with survivors that no input within
   the interface reaches (`signoff/pending`). The design and the draw stay as they are, so the
   partition's best verdict is **SIGNOFF OPEN**, and the chip's with it.
-- A whole run of the flow as it now stands (7078e25, 60ba35a and 7eef949): the partition's full
-  sign-off, the own checks, the chip's sign-off and the scan check have not judged one build with
-  all three flow mends.
-- `make signoff` within six hours: clean-10's core flow took 1 h 25 min and the partition's
-  sign-off run 1 h 17 min, with other jobs beside them; the chip's run must follow the partition's
-  and alone took 2 h 49 min to 3 h 6 min for release 1.0.
 - The SPI frame logic is out of reset between the release of `rst_n` and the arming of the port
   (about 50 ns with `core_clk` running). If `core_clk` stopped in that window, clock edges for
   another device on a shared SPI bus could set the port's request once `core_clk` ran again. The
