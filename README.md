@@ -48,6 +48,12 @@ checkout with nothing beside it, built both levels from the RTL in 4 h 23 min
 - The own checks passed 10 of 10 (the four-state check and the bench among them) and the scan
   shift check 32 of 32 chains.
 
+<img src="doc/images/core_routed_clean11.png" width="320" alt="Routed serval_core, clean-11">
+
+*The routed partition of clean-11, the layout that this commit's figures judge. Made by
+`flow/picture.tcl` from clean-11's `build/core/final.odb` (`QT_QPA_PLATFORM=offscreen
+IN_ODB=build/core/final.odb OUT_PNG=... openroad -no_init -gui -exit flow/picture.tcl`).*
+
 Figures below come from clean-11.
 
 | Target | Specification | Measured | Source |
