@@ -10,7 +10,8 @@ build (Runs, section chip-9, SIGNOFF PASS at the chip with the same figures): ev
 passes on the RTL (sign-off's bench group at both levels) and on the final netlists of the partition
 and the chip (the gatesim group, 24 of 24 items at each level). For the RTL of commit 746e90b,
 clean-10's partition run passed the bench and gatesim groups and ``make bench`` passed with its
-reset checks (Runs, sections runts-resets and clean-10). ``make xcheck`` and ``make bench`` run in
+reset checks (Runs, sections runts-resets and clean-10), and clean-11's runs passed the bench and
+gatesim groups at both levels (24 of 24 items each) and ``make bench`` (Runs, section clean-11). ``make xcheck`` and ``make bench`` run in
 ``make signoff``'s own checks from commit 0e1e913. A second reading of the plan gave cases S1 to S4.
 The fix of S1 changed the queue manager to per-port list positions, and the changed design was
 reviewed again in the same way (A1 to A9).
