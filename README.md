@@ -28,28 +28,26 @@ its margin (commit 7078e25) and a buffer to each net that repair leaves over its
 pins (commit 60ba35a).
 
 **This design is not signed off.** Both of its levels are at **SIGNOFF OPEN**, each on the
-partition's mutants alone. Run clean-11, `make signoff` of commit ebabd48 on a clean checkout with
-nothing beside it, built both levels from the RTL in 4 h 23 min; record-11 and chip-11 judged the
-same build again (runs/index.rst, clean-11, record-11 and chip-11):
+partition's mutants alone. Run clean-12, `make signoff` of commit ac01bc4 on a clean checkout with
+nothing beside it, built both levels from the RTL in 5 h 7 min and repeated clean-11 (`make
+signoff` of ebabd48, 4 h 23 min) database for database (runs/index.rst, clean-11 and clean-12):
 
-- clean-11's partition run said SIGNOFF FAIL serval_core: 27 groups passed (slack, clocks,
-  electrical, drc, lvs, gatesim, coverage among them), mutants stayed open, and record failed on
-  one figure, 20,257 endpoints under exceptions against the 20,269 that runs/signoff.csv then held
-  from hold-10, a count that record holds exactly and that the flow mends since hold-10 moved. Its
-  chip run failed levels on that FAIL and passed the other 29 groups.
-- record-11, the partition's run with `--record` on clean-11's build, wrote clean-11's figures to
-  runs/signoff.csv (commit 83c9201) and said **SIGNOFF OPEN serval_core**: 27 passed, open:
-  mutants.
-- chip-11, the chip's run again on clean-11's build after record-11, said **SIGNOFF OPEN
-  serval_chip**: 29 passed (mutants 26 of 30, gate-level runs 24 of 24, drc and lvs clean), open:
-  levels, on the partition's OPEN.
+- The partition's sign-off run said **SIGNOFF OPEN serval_core**: 28 groups passed (slack, clocks,
+  electrical, drc, lvs, gatesim, coverage and record among them), open: mutants. In clean-11 the
+  same build failed record on one exact count, which runs/signoff.csv then held from hold-10;
+  record-11 wrote clean-11's figures there (commit 83c9201).
+- The chip's sign-off run said **SIGNOFF OPEN serval_chip**: 29 groups passed (mutants 26 of 30,
+  gate-level runs 24 of 24, drc and lvs clean), open: levels, on the partition's OPEN. chip-11
+  gave the same verdict on clean-11's build.
 - Mutants: 25 of 30 caught at the partition, one below the bar, and `signoff/pending` lists the
   item. The five survivors change nothing that an input within the interface reaches; the newest,
   bit 0 of port 6's ingress read-pointer synchronizer stuck at 0, changes only a write into an
   ingress FIFO that already holds an entry, and the mended port writes at most one chunk per 16
   line cycles while the core takes each within about 10.
+- Sign-off exits 0 on SIGNOFF OPEN, so `make signoff` counts its nine steps as passed; that tally
+  signs nothing off.
 - The own checks passed 10 of 10 (the four-state check and the bench among them) and the scan
-  shift check 32 of 32 chains.
+  shift check 32 of 32 chains, in both runs.
 
 <img src="doc/images/core_routed_clean11.png" width="320" alt="Routed serval_core, clean-11">
 
@@ -57,7 +55,8 @@ same build again (runs/index.rst, clean-11, record-11 and chip-11):
 `flow/picture.tcl` from clean-11's `build/core/final.odb` (`QT_QPA_PLATFORM=offscreen
 IN_ODB=build/core/final.odb OUT_PNG=... openroad -no_init -gui -exit flow/picture.tcl`).*
 
-Figures below come from clean-11.
+Figures below come from clean-11; clean-12 repeated its build and every figure that sign-off and
+the own checks print.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -84,8 +83,8 @@ Figures below come from clean-11.
 | Die | frozen outlines | partition 2,776.80 x 2,782.08 um, die 3,529 x 3,535 um | clean-11, goals |
 | Chip timing by the partition's views | no negative slack | setup +1.663 ns, hold +0.410 ns, every corner and mode | clean-11, chip slack |
 | Power | | 74.10 mW partition, 81.19 mW chip with pads | clean-11, power |
-| `make signoff` time | within six hours | 4 h 23 min on a clean checkout | clean-11 |
-| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF OPEN** (mutants), chip **SIGNOFF OPEN** (levels, on the partition's OPEN); FAIL in clean-11 itself on record | record-11, chip-11 |
+| `make signoff` time | within six hours | 4 h 23 min (clean-11) and 5 h 7 min (clean-12) on a clean checkout | clean-11, clean-12 |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF OPEN** (mutants), chip **SIGNOFF OPEN** (levels, on the partition's OPEN) | clean-12 |
 
 ## Release 1.0
 
@@ -134,10 +133,8 @@ first nine on clean-7's and clean-8's builds, the four-state check on the RTL of
 
 Open:
 
-- Sign-off of this design at both levels: both are at SIGNOFF OPEN on clean-11's build (record-11
-  and chip-11), with the partition's mutants the only unmet item. One `make signoff` that gives
-  those verdicts in a single run has not been made: clean-11 failed the partition's record on the
-  figures then recorded, which are now clean-11's own.
+- Sign-off of this design at both levels: one `make signoff` (clean-12) gives SIGNOFF OPEN at both,
+  with the partition's mutants the only unmet item.
 - The partition's mutants: 25 of 30 caught, one below the bar, with survivors that no input within
   the interface reaches (`signoff/pending`). The design and the draw stay as they are, so the
   partition's best verdict is **SIGNOFF OPEN**, and the chip's with it.
